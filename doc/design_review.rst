@@ -1,0 +1,148 @@
+Design review
+=============
+
+The plan was reviewed twice before design work, each time by readers who had only the
+requirements and the plan. They worked concrete cases through it and reported the
+faults they could show. The table keeps each finding, the fix now in the
+specification, and the test or run that covers it. Bench runs are named as in the
+verification notes.
+
+First review
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 1
+     - A one-cycle gap in ``dose_valid`` moves a beamlet nine positions after its north
+       neighbour. Its north read returns last step's record and no forward matches.
+     - high
+     - Each slot keeps its T10 records, tagged by row and column, until the SRAM can
+       return them, and T2 selects by address.
+     - bench run ``test=stalls`` (gaps of 1 to 4 cycles at every phase of a block),
+       checked against the model
+   * - 2
+     - A slot leaves a row after 8 columns, so self and west records of columns 8j-1 and
+       8j are lost, and column 0 is never read. Edge columns dropped their neighbours in
+       the next lane.
+     - high
+     - Per-row carry of the last two east records, one read of column 0 per bank per
+       step, ``edge_`` ports between adjacent lanes.
+     - model cases with different history at columns 8j-1 and 8j and across every lane
+       boundary, in every bench run
+   * - 3
+     - Slots A and B finish a reorder half word in the same cycle and collide on bank
+       ``l``'s single write port.
+     - medium
+     - Slot B's half word is held one cycle.
+     - ``test=workload`` checks every gray level of every step in blanking-plate order
+   * - 4
+     - Slot B's last block needs the next step's input, so a step followed by a long
+       gap is never finished, and with input it takes the next step's stamp and base.
+     - high
+     - One step per input word, a one-block slot B buffer, a drain of slot B alone, and
+       stamp, base set and step carried with each beamlet.
+     - ``test=gaps`` stops input after a step's last word for a long gap and checks
+       the frame and the stamps seen by the next step
+   * - 5
+     - The coarse pass keeps all four single-port banks busy and overwrites rows still
+       needed, and heat has no SRAM cycle.
+     - high
+     - Line buffers for rows r-1 and r, in-place write of row r, and heat held in
+       per-group accumulators.
+     - ``test=workload`` and ``test=coarse`` run heat through several passes against
+       the model's map and base temperatures
+   * - 6
+     - SRAMs and gated registers hold random state after reset, so step 0 reads random
+       records.
+     - high
+     - Clear history and map after every core reset with ``dose_ready`` low, and the
+       reset in every clock-gate enable.
+     - ``test=reset_all`` from random contents with a dose in the first allowed cycle,
+       and the four-state reset simulation
+   * - 7
+     - A PHY-domain reset alone leaves the core's hand-over toggle set, so a half is
+       framed while written, and the dose port keeps accepting.
+     - high
+     - One reset request in ``clk`` resets both sides through a four-phase handshake,
+       ``dose_ready`` low meanwhile, dropped steps counted.
+     - ``test=lock_loss`` pulses ``pll_lock`` across the cycles of a hand-over and a
+       release
+   * - 8
+     - A ``fakeregfile_128x64`` has all pins on its 33.6 um edge, so a row of four banks
+       does not fit the outline.
+     - medium
+     - Unrotated banks mirrored in pairs around a shared gap, two pairs on the north
+       and two on the south edge of each lane, and the die derived from the synthesized
+       area.
+     - the placed lane at 56% and the floorplan check in CI
+   * - 9
+     - The cell ceilings are twice the estimates, so a lane of 60,000 cells passes.
+     - medium
+     - None. Synthesis settings alone move ASAP7 counts by about half, so the ceiling
+       only guards against a runaway netlist. Sizes are held by the reported counts
+       and the 56% utilization.
+     - cell counts in the run table
+   * - 10
+     - With ``LANE_BEAMLETS`` = 1 a step takes 1,024 cycles against the goal of 512.
+     - medium
+     - None while the value stays 2. A change to 1 would restate the goal first.
+     - ``FIGURE flash_cycles`` of ``test=workload``
+
+Second review
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 11
+     - The new base set was taken at the next step boundary after the broadcast, so a
+       700-cycle stall moved it by a step, and a boundary inside the broadcast gave
+       lanes sets from different passes.
+     - high
+     - Step n uses the set of group ``(n >> 2) - 2`` in every lane, chosen by the step
+       number carried with the beamlet. The set is ready at least 700 cycles early.
+     - ``test=stalls`` and ``test=gaps`` against a model that has no notion of cycles
+   * - 12
+     - Nothing said when the coarse row advances or how row 0 is reused, and
+       ``dose_step`` read either as an absolute count or as an increment.
+     - high
+     - ``dose_step`` carries ``advance`` (stamp increment) and ``row_advance``. The map
+       is a ring: a reused row is cleared, the pass runs from the oldest row, and rows
+       beyond the seam read zero.
+     - ``test=coarse`` runs more than 64 row advances and wraps the stamp
+   * - 13
+     - Heat added to a map word during a pass was overwritten by the pass's write from
+       its line buffer.
+     - high
+     - Heat is merged only at a group end, before the pass, from the group's own
+       accumulator, and the row changes only there.
+     - ``test=coarse`` with heat arriving during every pass
+   * - 14
+     - A short ``pll_lock`` dip could reset the PHY side alone, and an ``rst_n`` pulse
+       while ``word_clk_out`` stopped could reset the core side alone.
+     - high
+     - The PHY side holds a sticky lock-lost flag, and both sides reset only from the one
+       request in ``clk``, held until ``phy_clk`` answers both levels of the handshake.
+     - ``test=lock_loss`` with short dips and with the PHY clock stopped during a core
+       reset
+   * - 15
+     - The top's IR analysis loaded only the reorder banks and the PHY, not the five
+       hardened partitions fed through the mesh.
+     - medium
+     - Each partition's M6 pins carry that partition's own signed-off power in the top's
+       run, which is the default for a hardened block, and a partition without a run
+       leaves the top open.
+     - the top's sign-off IR run (not run yet)
