@@ -114,6 +114,8 @@ For each lane l and block j, a step's heat is ::
     heat = min(65535, (sum of E' over the 64 beamlets of the block) >> 10)
 
 The lanes send 16 heat values per step each, 64 per chip, to the coarse partition.
+The largest possible value is 61,439 (64 x 15 x 65,535 >> 10), so the limit is never
+reached and the lane needs no clamp.
 
 Coarse map
 ~~~~~~~~~~
@@ -244,8 +246,13 @@ Edge exchange
 
 Lane l sends each column-127 record of step n to lane l+1 at its T10 (the west term of
 column 0 in step n+1), and each column-0 record of step n-1 to lane l-1 when it reads
-it during step n (the east term of column 127 in step n). Each lane holds one record
-per row for each direction, and the top adds two register stages between lanes. Lane 0
+it, before step n overwrites it (the east term of column 127 in step n). Bank r reads
+column 0 at slot A position 8(r-2) of step n for banks 2 to 7, and at positions 496
+and 504 of step n-1 for banks 0 and 1, where the bank is idle in both slots. Each lane
+holds one record per row for each direction, and the top adds two register stages
+between lanes. The exchange has no handshake. It relies on every lane issuing each
+position in the same cycle, which holds because the top drives all four lanes from one
+register stage. At least 25 positions separate a record's arrival from its use. Lane 0
 receives no west records and lane 3 no east records, so those records stay zero.
 
 Coarse partition
@@ -320,8 +327,10 @@ pll_lock low   none        requests a reorder reset (loss of lock)
 =============  ==========  ===========================================================
 
 Core reset. While ``rst_n`` is low and until both sweeps have ended, ``dose_ready`` is
-low. Each lane then writes zero records to all 128 addresses of its banks (128 cycles)
-and the coarse partition clears its 256 addresses (256 cycles). A register request
+low. Each lane then writes zero records to all 128 addresses of its banks (128 cycles,
+``cfg_ready`` rises 129 cycles after the partition's reset ends) and the coarse
+partition clears its 256 addresses (256 cycles). Configuration writes are ignored while
+a partition is in reset. A register request
 waits, unanswered, until the core reset ends, and is then served.
 
 Register reset. ``reg_ack`` is low and requests are ignored while ``reg_rst_n`` is low. A
