@@ -1,0 +1,40 @@
+# CLOCKS
+# In shift mode the test clock muxes clock the PHY and register domains from the clk port,
+# so one clock reaches every flop and the word clock and reg_clk are not used.
+create_clock -name clk -period 10000 [get_ports clk]
+set_clock_uncertainty -setup 28 [get_clocks clk]
+set_clock_uncertainty -hold 8 [get_clocks clk]
+
+# MODE
+# Shift mode holds test_mode and scan_en high: the clock muxes select clk, every clock gate
+# is open through its test enable, and every flop takes its scan input.
+set_case_analysis 1 [get_ports test_mode]
+set_case_analysis 1 [get_ports scan_en]
+
+# ON-CHIP VARIATION
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late 1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late 1.05 -net_delay
+# The reorder banks have one typical view for every corner, so their own delays are
+# derated 10% each way.
+set_timing_derate -early -cell_delay 0.90 [get_lib_cells */fakeregfile_128x64]
+set_timing_derate -late -cell_delay 1.10 [get_lib_cells */fakeregfile_128x64]
+
+# PORT DRIVERS AND LOADS
+set phy_ports [get_ports {phy_refclk tx_serial_p[*] tx_serial_n[*]}]
+set digital_inputs [delete_from_list [all_inputs] $phy_ports]
+set digital_outputs [delete_from_list [all_outputs] $phy_ports]
+
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y $digital_inputs
+set_load 10 $digital_outputs
+
+# PORT BUDGETS
+source /opt/signoff/sdc.tcl
+set core [at_mean_arrival clk]
+set inputs [delete_from_list $digital_inputs [get_ports {clk reg_clk test_mode scan_en}]]
+
+set_input_delay {*}$core -max 5000 $inputs
+set_input_delay {*}$core -min 0 $inputs
+set_output_delay {*}$core -max 5000 $digital_outputs
+set_output_delay {*}$core -min 0 $digital_outputs

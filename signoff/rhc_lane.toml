@@ -1,0 +1,59 @@
+include = "signoff/rhc_lane.limits.toml"
+design = "designs/rhc_lane.json"
+
+[files]
+synth = "build/rhc_lane/1_synth.v"
+odb = "build/rhc_lane/6_final.odb"
+gds = "build/rhc_lane/6_final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/rhc_lane.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/rhc_lane.shift.sdc"]
+
+# MACROS
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["models/fakeregfile_128x64.sv"]
+
+# Not in the lane, but in the rest of the design that the top bench runs around it
+[[macro]]
+name = "fakeram_256x64"
+model = ["models/fakeram_256x64.sv"]
+
+[[macro]]
+name = "tx_phy"
+model = ["tb/tx_phy_model.sv"]
+
+# PORT BUDGETS
+# Derived in the constraints notes from the top floorplan: the lane keeps 27% of the
+# period on each port path and the top's wire and register take 70%.
+[[timing.port]]
+name = ["*"]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10
+
+[[timing.port]]
+name = ["*"]
+modes = ["func"]
+input_ns = [0.0, 0.659]
+output_ns = [0.0, 0.659]
+
+[[timing.port]]
+name = ["*"]
+modes = ["shift"]
+input_ns = [0.0, 5.0]
+output_ns = [0.0, 5.0]
+
+# SCAN
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the scan flow swaps flops for scan flops and stitches the chains after synthesis, so only the netlist has them"
+
+[power]
+workload = "test=workload"
