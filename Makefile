@@ -1,21 +1,45 @@
 SHELL := /bin/bash
 .SHELLFLAGS := -eo pipefail -c
 
-LEVELS := rhc_lane rhc_coarse kalausi_rhc
 SIGNOFF ?= signoff
 
 # STAGES
--include mk/partitions.mk
--include mk/top.mk
+include mk/partitions.mk
+include mk/top.mk
 
-.PHONY: ci bench early signoff handoff clean
+.PHONY: ci bench early check-floorplan clean
 
 # CI
-ci:
-	$(SIGNOFF) run signoff/kalausi_rhc.toml --only lock,design,bench
+# Function, then the lane to global placement with its early sign-off, then the
+# early runs of the other levels and the floorplan and scan targets.
+ci: bench ci-place early check-floorplan
 
 bench:
-	$(SIGNOFF) run signoff/kalausi_rhc.toml --only design,bench
+	$(SIGNOFF) run signoff/kalausi_rhc.toml --only lock,design,bench
+
+FLOW_ERRORS := \[ERROR |not found|no valid objects|unconstrained endpoint|Unconnected|PSM-00(38|39|69)
+
+ci-place:
+	$(MAKE) place-rhc_lane place-rhc_coarse
+	! grep -H -E '$(FLOW_ERRORS)' build/rhc_lane/logs/*.log build/rhc_coarse/logs/*.log
+
+early:
+	$(MAKE) synth-kalausi_rhc
+	$(SIGNOFF) run signoff/rhc_lane.toml --early build/rhc_lane/3_place.odb
+	$(SIGNOFF) run signoff/rhc_coarse.toml --early build/rhc_coarse/3_place.odb
+	$(SIGNOFF) run signoff/kalausi_rhc.toml --early build/kalausi_rhc/1_synth.v
+
+CHECK_FLOORPLAN := $(OPENROAD) scripts/check_floorplan.tcl
+
+check-floorplan:
+	env LEVEL=rhc_lane PLACED=build/rhc_lane/3_place.odb CHAINS=build/rhc_lane/scan_chains.txt \
+	  $(rhc_lane_FLOORPLAN) $(CHECK_FLOORPLAN)
+	env LEVEL=rhc_coarse PLACED=build/rhc_coarse/3_place.odb CHAINS=build/rhc_coarse/scan_chains.txt \
+	  $(rhc_coarse_FLOORPLAN) $(CHECK_FLOORPLAN)
+	! env LEVEL=rhc_lane PLACED=build/rhc_lane/3_place.odb CHAINS=build/rhc_lane/scan_chains.txt \
+	  $(rhc_lane_FLOORPLAN) $$(cat tests/cases/floorplan_bad/settings.env) \
+	  DAMAGE=tests/cases/floorplan_bad/damage.tcl $(CHECK_FLOORPLAN) > build/check_floorplan_bad.log
+	grep -q 'FAIL  macros/orientation' build/check_floorplan_bad.log
 
 clean:
 	rm -rf build/*

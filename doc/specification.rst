@@ -223,8 +223,9 @@ Counted from the history read edge T0 of the beamlet:
 cycle   work
 ======  =====================================================================
 T0      SRAM read edge (address registered the cycle before)
-T1      read data registered, forwarding compare prepared
-T2      forwarding mux, stamp difference, time bin, weight select
+T1      read data registered with each term's stamp difference and time bin,
+        forwarding compare prepared
+T2      forwarding mux, weight select from the registered bins
 T3-T4   five products, two-stage multipliers (ten per lane)
 T5      five-term sum plus base temperature
 T6      clamp and temperature table lookup

@@ -120,6 +120,7 @@ module rhc_coarse_sequencer (
   assign in_pass = (state == PASS);
   assign row_offset = count[9:4];
   assign fetch = in_pass && !count[10] && !(advance && (row_offset == 6'd63));
+  // The group's heat joins the old row cur, the newest row or, after an advance, the one before it.
   assign merge = in_pass && !count[10] && (row_offset == {5'h1F, !advance});
   assign finish = in_pass && (count >= 11'(WRITE_FIRST)) && (count <= 11'(STREAM_LAST));
   assign broadcast_send = (state == BROADCAST) && (count < 11'(4 * BROADCAST_WORDS));
@@ -161,6 +162,8 @@ module rhc_coarse_sequencer (
     index_1 <= index;
     index_2 <= index_1;
     index_3 <= index_2;
+    // The kernel takes output word w while stream word w+1 is in the window, so output
+    // word 0 meets stream word 1 and output word 15 meets the next row's word 0.
     left_4 <= (index_3[3:0] == 4'd1);
     right_4 <= (index_3[3:0] == 4'd0);
   end

@@ -11,15 +11,35 @@ module rhc_lane_bin
   // Only the low 14 bits of the elapsed time are formed. The upper 18 bits are zero exactly when the
   // record's upper stamp bits equal the step's, less the borrow of the low part, so two equality compares
   // against values held per step replace the long carry chain.
-  logic [14:0] low_difference;
+  logic [13:0] half_difference;
+  logic [14:0] group_generate;    // carry-in at bit 0, stamp bit b at bit b+1
+  logic [14:0] group_propagate;
   logic [13:0] elapsed;
   logic        borrow;
+  logic        same_high;
+  logic        same_high_less_one;
   logic        long_ago;
 
-  assign low_difference = {1'b0, now[13:0]} - {1'b0, stamp[13:0]};
-  assign elapsed = low_difference[13:0];
-  assign borrow = low_difference[14];
-  assign long_ago = borrow ? (stamp[STAMP_W-1:14] != now_high_less_one) : (stamp[STAMP_W-1:14] != now[STAMP_W-1:14]);
+  // The stamp arrives from the history read late in its cycle, so the low difference is built as a
+  // parallel-prefix subtraction to keep its depth logarithmic.
+  assign half_difference = ~(now[13:0] ^ stamp[13:0]);
+
+  always_comb begin
+    group_generate = {now[13:0] & ~stamp[13:0], 1'b1};
+    group_propagate = {half_difference, 1'b0};
+    for (int span = 1; span < 15; span = span * 2) begin
+      for (int b = 14; b >= span; b--) begin
+        group_generate[b] = group_generate[b] | (group_propagate[b] & group_generate[b-span]);
+        group_propagate[b] = group_propagate[b] & group_propagate[b-span];
+      end
+    end
+  end
+
+  assign elapsed = half_difference ^ group_generate[13:0];
+  assign borrow = !group_generate[14];
+  assign same_high = stamp[STAMP_W-1:14] == now[STAMP_W-1:14];
+  assign same_high_less_one = stamp[STAMP_W-1:14] == now_high_less_one;
+  assign long_ago = borrow ? !same_high_less_one : !same_high;
 
   // Bit length of the elapsed time, with 15 for 16,384 and more
   always_comb begin

@@ -130,39 +130,48 @@ module rhc_lane_slot
     end
   end
 
-  // T1 RECORD WINDOW
-  logic [RECORD_W-1:0] record_self_t1;
-  logic [RECORD_W-1:0] record_west_t1;
-  logic [RECORD_W-1:0] record_east_t1;
-  logic [RECORD_W-1:0] record_south_t1;
-  logic [ENERGY_W-1:0] north_energy_t1;
+  // T0 STEP STAMP
+  // The stamp is selected by step parity as the beamlet enters stage 0, so the bins formed for T1 start
+  // from a register.
+  logic [STAMP_W-1:0]  now_t0;
+  logic [STAMP_W-15:0] now_high_less_one_t0;
+
+  always_ff @(posedge stage_clk[0]) begin
+    now_t0 <= step_stamp[issue_step[0]];
+    now_high_less_one_t0 <= step_high_less_one[issue_step[0]];
+  end
+
+  // T1 RECORD WINDOW AND TIME BINS
+  logic [3:0][ENERGY_W-1:0] term_energy_t1;   // self, west, east, south
+  logic [3:0][3:0]          term_bin_t1;
+  logic [ENERGY_W-1:0]      north_energy_t1;
 
   rhc_lane_window #(
     .FIRST_ROW (FIRST_ROW)
   ) u_window (
-    .clk              (clk),
-    .rst_n            (rst_n),
-    .test_mode        (test_mode),
-    .load_clk         (stage_clk[1]),
-    .read_row         (stage_row[0]),
-    .read_column      (stage_column[0]),
-    .done_valid       (stage_valid[1]),
-    .done_row         (stage_row[1]),
-    .done_column      (stage_column[1]),
-    .bank_data        (bank_data),
-    .column0_valid    (column0_valid),
-    .column0_row      (column0_row),
-    .from_west_valid  (from_west_valid),
-    .from_west_row    (from_west_row),
-    .from_west_record (from_west_record),
-    .from_east_valid  (from_east_valid),
-    .from_east_row    (from_east_row),
-    .from_east_record (from_east_record),
-    .record_self      (record_self_t1),
-    .record_west      (record_west_t1),
-    .record_east      (record_east_t1),
-    .record_south     (record_south_t1),
-    .north_energy     (north_energy_t1)
+    .clk               (clk),
+    .rst_n             (rst_n),
+    .test_mode         (test_mode),
+    .load_clk          (stage_clk[1]),
+    .read_row          (stage_row[0]),
+    .read_column       (stage_column[0]),
+    .done_valid        (stage_valid[1]),
+    .done_row          (stage_row[1]),
+    .done_column       (stage_column[1]),
+    .bank_data         (bank_data),
+    .column0_valid     (column0_valid),
+    .column0_row       (column0_row),
+    .from_west_valid   (from_west_valid),
+    .from_west_row     (from_west_row),
+    .from_west_record  (from_west_record),
+    .from_east_valid   (from_east_valid),
+    .from_east_row     (from_east_row),
+    .from_east_record  (from_east_record),
+    .now               (now_t0),
+    .now_high_less_one (now_high_less_one_t0),
+    .term_energy       (term_energy_t1),
+    .term_bin          (term_bin_t1),
+    .north_energy      (north_energy_t1)
   );
 
   // T1 FORWARDING COMPARE
@@ -201,13 +210,9 @@ module rhc_lane_slot
     peer_match_t1 <= peer_match;
   end
 
-  // T2 FORWARDING MUX, TIME BINS AND WEIGHTS
+  // T2 FORWARDING MUX AND WEIGHTS
   logic [2:0][ENERGY_W-1:0]  own_energy;
   logic [ENERGY_W-1:0]       north_energy;
-  logic [STAMP_W-1:0]        now;
-  logic [STAMP_W-15:0]       now_high_less_one;
-  logic [3:0][RECORD_W-1:0]  term_record;   // self, west, east, south
-  logic [3:0][3:0]           term_bin;
   logic [3:0][WEIGHT_W-1:0]  term_weight;
   logic [4:0][ENERGY_W-1:0]  energy_t2;     // self, west, east, south, north
   logic [3:0][WEIGHT_W-1:0]  weight_t2;
@@ -226,29 +231,13 @@ module rhc_lane_slot
     end
   end
 
-  assign now = step_stamp[stage_step[1][0]];
-  assign now_high_less_one = step_high_less_one[stage_step[1][0]];
-  assign term_record = {record_south_t1, record_east_t1, record_west_t1, record_self_t1};
-
-  for (genvar term = 0; term < 4; term++) begin : g_bin
-    rhc_lane_bin u_bin (
-      .now               (now),
-      .now_high_less_one (now_high_less_one),
-      .stamp             (term_record[term][RECORD_W-1:ENERGY_W]),
-      .bin               (term_bin[term])
-    );
-  end
-
-  assign term_weight[0] = kernel[0][term_bin[0]];
-  assign term_weight[1] = kernel[1][term_bin[1]];
-  assign term_weight[2] = kernel[1][term_bin[2]];
-  assign term_weight[3] = kernel[2][term_bin[3]];
+  assign term_weight[0] = kernel[0][term_bin_t1[0]];
+  assign term_weight[1] = kernel[1][term_bin_t1[1]];
+  assign term_weight[2] = kernel[1][term_bin_t1[2]];
+  assign term_weight[3] = kernel[2][term_bin_t1[3]];
 
   always_ff @(posedge stage_clk[2]) begin
-    for (int term = 0; term < 4; term++) begin
-      energy_t2[term] <= term_record[term][ENERGY_W-1:0];
-    end
-    energy_t2[4] <= north_energy;
+    energy_t2 <= {north_energy, term_energy_t1};
     weight_t2 <= term_weight;
   end
 

@@ -1,4 +1,4 @@
-// Record window of one slot: read data, row carries and edge records gathered into the five terms.
+// Record window of one slot: read data, row carries and edge records gathered into the five terms and their bins.
 module rhc_lane_window
   import rhc_pkg::*;
 #(
@@ -25,16 +25,24 @@ module rhc_lane_window
   input  logic [2:0]                from_east_row,
   input  logic [RECORD_W-1:0]       from_east_record,
 
-  output logic [RECORD_W-1:0]       record_self,
-  output logic [RECORD_W-1:0]       record_west,
-  output logic [RECORD_W-1:0]       record_east,
-  output logic [RECORD_W-1:0]       record_south,
+  input  logic [STAMP_W-1:0]        now,               // stage 0, step stamp of the beamlet
+  input  logic [STAMP_W-15:0]       now_high_less_one,
+
+  output logic [3:0][ENERGY_W-1:0]  term_energy,       // self, west, east, south
+  output logic [3:0][3:0]           term_bin,
   output logic [ENERGY_W-1:0]       north_energy
 );
 
   function automatic logic [RECORD_W-1:0] record_of(input logic [63:0] word);
     return {word[63:32], word[ENERGY_W-1:0]};
   endfunction
+
+  // T1 RECORDS
+  // Only the self and east records keep their stamps, since they move on to the next beamlet.
+  logic [RECORD_W-1:0] record_self;
+  logic [RECORD_W-1:0] record_east;
+  logic [ENERGY_W-1:0] west_energy;
+  logic [ENERGY_W-1:0] south_energy;
 
   // ROW CARRIES AND EAST EDGE RECORDS
   logic [3:0][RECORD_W-1:0] carry_older;   // west record of the next visit
@@ -109,18 +117,43 @@ module rhc_lane_window
 
   // TERM RECORDS
   // Inside a row segment the self and west records are the previous beamlet's east and self records.
-  logic [2:0] row;
-  logic       segment_start;
+  logic [2:0]               row;
+  logic                     segment_start;
+  logic [3:0][RECORD_W-1:0] next_record;   // self, west, east, south
 
   assign row = 3'(FIRST_ROW) + {1'b0, read_row};
   assign segment_start = read_column[2:0] == 3'd0;
 
-  always_ff @(posedge load_clk) begin
-    record_self <= segment_start ? carry_newer[read_row] : record_east;
-    record_west <= segment_start ? carry_older[read_row] : record_self;
-    record_east <= (read_column == 7'd127) ? east_edge[read_row] : record_of(bank_data[row]);
-    record_south <= (row == 3'd7) ? '0 : record_of(bank_data[row+3'd1]);
-    north_energy <= (row == 3'd0) ? '0 : bank_data[row-3'd1][ENERGY_W-1:0];
+  assign next_record[0] = segment_start ? carry_newer[read_row] : record_east;
+  assign next_record[1] = segment_start ? carry_older[read_row] : record_self;
+  assign next_record[2] = (read_column == 7'd127) ? east_edge[read_row] : record_of(bank_data[row]);
+  assign next_record[3] = (row == 3'd7) ? '0 : record_of(bank_data[row+3'd1]);
+
+  // TIME BINS
+  // Every bin is formed here against the stamp of the beamlet that loads the window, including the bins of
+  // records that waited in the carries, the edge registers or the shift. A bin is never kept from an
+  // earlier beamlet, because that beamlet can belong to the previous step.
+  logic [3:0][3:0] next_bin;
+
+  for (genvar term = 0; term < 4; term++) begin : g_bin
+    rhc_lane_bin u_bin (
+      .now               (now),
+      .now_high_less_one (now_high_less_one),
+      .stamp             (next_record[term][RECORD_W-1:ENERGY_W]),
+      .bin               (next_bin[term])
+    );
   end
+
+  // T1 REGISTERS
+  always_ff @(posedge load_clk) begin
+    record_self <= next_record[0];
+    west_energy <= next_record[1][ENERGY_W-1:0];
+    record_east <= next_record[2];
+    south_energy <= next_record[3][ENERGY_W-1:0];
+    north_energy <= (row == 3'd0) ? '0 : bank_data[row-3'd1][ENERGY_W-1:0];
+    term_bin <= next_bin;
+  end
+
+  assign term_energy = {south_energy, record_east[ENERGY_W-1:0], west_energy, record_self[ENERGY_W-1:0]};
 
 endmodule
