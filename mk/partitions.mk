@@ -1,0 +1,109 @@
+FLOW_HOME ?= /opt/orfs/flow
+PARTITIONS := rhc_lane rhc_coarse
+PARTITION_CORES ?= 4
+
+# The platform's list, which make's command line must repeat, with DFFHQx4 added
+# because it has no scan equivalent. After the scan swap the layout stages may size
+# the scan flops.
+SYNTH_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
+LAYOUT_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4*
+STAGE := sh flow/common/stage.sh
+OPENROAD := openroad -no_init -exit
+
+# LANE
+rhc_lane_SOURCE := lane
+rhc_lane_MACROS := fakeregfile_128x64
+rhc_lane_FLOORPLAN := CORE_UTILIZATION=56 CORE_ASPECT=0.78 CORE_HEIGHT= CORE_MARGIN=1.08 \
+  PAIR_GAP=20 PORT_COLUMN=12
+rhc_lane_PLACE := PLACE_DENSITY=0.65
+
+# COARSE
+rhc_coarse_SOURCE := coarse
+rhc_coarse_MACROS := fakeram_256x64
+rhc_coarse_FLOORPLAN := CORE_UTILIZATION=56 CORE_ASPECT= CORE_HEIGHT=84.24 CORE_MARGIN=1.08
+rhc_coarse_PLACE := PLACE_DENSITY=0.55
+
+define partition_rules
+$(1)_DIR := build/$(1)
+$(1)_RTL = $$(sort $$(wildcard rtl/common/*.sv rtl/$$($(1)_SOURCE)/*.sv))
+$(1)_SDC := constraints/$(1).func.sdc
+$(1)_ENV = env FLOW_HOME=$(FLOW_HOME) BUILD_DIR=$$($(1)_DIR) \
+  LEVEL_DIR=flow/$(1) SDC_FILE=$$($(1)_SDC) MACRO_NAMES="$$($(1)_MACROS)" \
+  DONT_USE_CELLS="$(LAYOUT_DONT_USE)" QT_QPA_PLATFORM=offscreen
+$(1)_KIT := flow/common/kit.tcl
+
+.PHONY: synth-$(1) floorplan-$(1) place-$(1) abstract-$(1)
+
+# The thread count is exported rather than written into the commands, so that it never
+# changes a stage's stamp.
+synth-$(1) floorplan-$(1) place-$(1) abstract-$(1): export NUM_CORES = $(PARTITION_CORES)
+
+# SYNTHESIS
+# ORFS keeps its own work under build/<level>/orfs. Its results are cleared in a make
+# run of their own first, so that its date checks never skip a run that the content
+# stamp asked for.
+synth-$(1):
+	$$(STAGE) $$($(1)_DIR) 1_synth \
+	  "$$($(1)_RTL) flow/$(1)/config.mk flow/common/synth.mk" \
+	  "$$($(1)_DIR)/1_synth.v $$($(1)_DIR)/1_synth.odb" \
+	  sh -c 'orfs="make -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=flow/$(1)/config.mk \
+	    WORK_HOME=$(CURDIR)/$$($(1)_DIR)/orfs FLOW_HOME=$(FLOW_HOME) CORNER=WC" && \
+	  $$$$orfs clean_synth && \
+	  $$$$orfs DONT_USE_CELLS="$(SYNTH_DONT_USE)" synth && \
+	  cp $$($(1)_DIR)/orfs/results/asap7/$(1)/base/1_2_yosys.v $$($(1)_DIR)/1_synth.v && \
+	  cp $$($(1)_DIR)/orfs/results/asap7/$(1)/base/1_synth.odb $$($(1)_DIR)/1_synth.odb && \
+	  cp $$($(1)_DIR)/orfs/reports/asap7/$(1)/base/synth_stat.txt $$($(1)_DIR)/1_synth_stat.txt'
+
+# FLOORPLAN
+floorplan-$(1): synth-$(1)
+	$$(STAGE) $$($(1)_DIR) 2_1_floorplan \
+	  "$$($(1)_DIR)/1_synth.v $$($(1)_SDC) $$($(1)_KIT) flow/common/floorplan.tcl \
+	   flow/common/scan_swap.tcl flow/common/macros.tcl flow/$(1)/macros.tcl" \
+	  "$$($(1)_DIR)/2_1_floorplan.odb" \
+	  $$($(1)_ENV) $$($(1)_FLOORPLAN) $(OPENROAD) flow/common/floorplan.tcl
+	$$(STAGE) $$($(1)_DIR) 2_2_pins \
+	  "$$($(1)_DIR)/2_1_floorplan.stamp $$($(1)_KIT) flow/common/io.tcl flow/common/pins.tcl \
+	   flow/$(1)/pins.tcl" \
+	  "$$($(1)_DIR)/2_2_pins.odb" \
+	  $$($(1)_ENV) $(OPENROAD) flow/common/io.tcl
+	$$(STAGE) $$($(1)_DIR) 2_3_pdn \
+	  "$$($(1)_DIR)/2_2_pins.stamp $$($(1)_KIT) flow/common/pdn.tcl" \
+	  "$$($(1)_DIR)/2_3_pdn.odb $$($(1)_DIR)/2_floorplan.odb" \
+	  $$($(1)_ENV) $(OPENROAD) flow/common/pdn.tcl
+
+# PLACEMENT
+place-$(1): floorplan-$(1)
+	$$(STAGE) $$($(1)_DIR) 3_1_global_place \
+	  "$$($(1)_DIR)/2_3_pdn.stamp $$($(1)_SDC) $$($(1)_KIT) flow/common/global_place.tcl" \
+	  "$$($(1)_DIR)/3_1_global_place.odb" \
+	  $$($(1)_ENV) $$($(1)_PLACE) $(OPENROAD) flow/common/global_place.tcl
+	$$(STAGE) $$($(1)_DIR) 3_2_scan \
+	  "$$($(1)_DIR)/3_1_global_place.stamp $$($(1)_KIT) flow/common/scan_stitch.tcl" \
+	  "$$($(1)_DIR)/3_2_scan.odb $$($(1)_DIR)/scan_chains.txt" \
+	  $$($(1)_ENV) $(OPENROAD) flow/common/scan_stitch.tcl
+	$$(STAGE) $$($(1)_DIR) 3_3_repair \
+	  "$$($(1)_DIR)/3_2_scan.stamp $$($(1)_SDC) $$($(1)_KIT) flow/common/repair.tcl" \
+	  "$$($(1)_DIR)/3_place.odb" \
+	  $$($(1)_ENV) $(OPENROAD) flow/common/repair.tcl
+	$$(STAGE) $$($(1)_DIR) 3_4_report \
+	  "$$($(1)_DIR)/3_3_repair.stamp $$($(1)_SDC) $$($(1)_KIT) flow/common/report.tcl" \
+	  "$$($(1)_DIR)/reports/summary.txt $$($(1)_DIR)/3_place.png" \
+	  $$($(1)_ENV) $(OPENROAD) flow/common/report.tcl
+
+# ABSTRACT
+# One OpenROAD session for each corner, so that a view never mixes two corners.
+abstract-$(1): place-$(1)
+	$$(STAGE) $$($(1)_DIR) 4_abstract_slow \
+	  "$$($(1)_DIR)/3_3_repair.stamp $$($(1)_SDC) $$($(1)_KIT) flow/common/abstract.tcl" \
+	  "$$($(1)_DIR)/abstract/$(1).lef $$($(1)_DIR)/abstract/$(1)_slow.lib" \
+	  $$($(1)_ENV) VIEW_CORNER=slow $(OPENROAD) flow/common/abstract.tcl
+	$$(STAGE) $$($(1)_DIR) 4_abstract_fast \
+	  "$$($(1)_DIR)/3_3_repair.stamp $$($(1)_SDC) $$($(1)_KIT) flow/common/abstract.tcl" \
+	  "$$($(1)_DIR)/abstract/$(1)_fast.lib" \
+	  $$($(1)_ENV) VIEW_CORNER=fast $(OPENROAD) flow/common/abstract.tcl
+endef
+
+$(foreach level,$(PARTITIONS),$(eval $(call partition_rules,$(level))))
+
+.PHONY: partitions
+partitions: $(addprefix abstract-,$(PARTITIONS))
