@@ -20,7 +20,7 @@ bench:
 FLOW_ERRORS := \[ERROR |not found|no valid objects|unconstrained endpoint|Unconnected|PSM-00(38|39|69)
 
 ci-place:
-	$(MAKE) place-rhc_lane place-rhc_coarse
+	$(MAKE) -j2 abstract-rhc_lane abstract-rhc_coarse
 	! grep -H -E '$(FLOW_ERRORS)' build/rhc_lane/logs/*.log build/rhc_coarse/logs/*.log
 
 early:
