@@ -7,7 +7,7 @@ SIGNOFF ?= signoff
 include mk/partitions.mk
 include mk/top.mk
 
-.PHONY: ci bench early check-floorplan clean
+.PHONY: ci ci-place bench early check-floorplan pictures clean
 
 # CI
 # Function, then the lane to global placement with its early sign-off, then the
@@ -43,3 +43,13 @@ check-floorplan:
 
 clean:
 	rm -rf build/*
+
+# PICTURES
+# The committed layout pictures in doc/images are reduced copies of the flow's own.
+PICTURE_STAGE ?= 3_place
+
+pictures:
+	mkdir -p doc/images
+	for level in kalausi_rhc rhc_lane rhc_coarse; do \
+	  convert build/$$level/$(PICTURE_STAGE).png -resize 800x -colors 64 doc/images/$${level}_$(PICTURE_STAGE:3_%=%).png; \
+	done

@@ -1,0 +1,81 @@
+Runs
+====
+
+One row per run that reached a stage worth keeping. Setup figures are at SS (0.63 V,
+100 C) with 5% derates and 28 ps uncertainty, hold at FF. Clocks are ideal before the
+clock tree. Figures that rest on the abstract SRAM views are estimates. A dash means
+the stage did not measure it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Level
+     - Stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - Hold (ps)
+     - GR overflow
+     - DRC
+     - Cell area (um2), utilization
+     - Record
+   * - lane-place-1
+     - rhc_lane
+     - placement
+     - -89.6
+     - -17,548
+     - -
+     - 45,609
+     - -
+     - 6,919, 60.4%
+     - :doc:`lane_placement`
+   * - lane-place-2
+     - rhc_lane
+     - placement
+     - -0.6
+     - -1.2
+     - -
+     - 0
+     - -
+     - 6,798, 59.6%
+     - :doc:`lane_placement`
+   * - coarse-place-1
+     - rhc_coarse
+     - placement
+     - 0.0
+     - 0
+     - -
+     - 17,411
+     - -
+     - 4,200, 58.5%
+     - :doc:`scan_stitch_overflow`
+   * - coarse-place-2
+     - rhc_coarse
+     - placement
+     - +3.8
+     - 0
+     - -
+     - 0
+     - -
+     - 4,125, 57.4%
+     - :doc:`scan_stitch_overflow`
+   * - top-place-1
+     - kalausi_rhc
+     - placement, stand-in partitions
+     - +99.4
+     - 0
+     - -
+     - -
+     - -
+     - 1,020, 7.9% of free area
+     - :doc:`top_placement`
+   * - top-place-2
+     - kalausi_rhc
+     - placement, early abstracts
+     - +100.2
+     - 0
+     - -
+     - 0
+     - -
+     - 1,026, 6.0% of free area
+     - :doc:`top_placement`
