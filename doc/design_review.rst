@@ -146,3 +146,53 @@ Second review
        run, which is the default for a hardened block, and a partition without a run
        leaves the top open.
      - the top's sign-off IR run (not run yet)
+
+Changes after the reviews
+-------------------------
+
+Two changes to the plan were reviewed in the same way, by a reader who had only the
+requirements and the specification: the time bins moved from T2 into T1 to meet the
+clock, and ``dose_step`` widened ``advance`` to 15 bits so that bins 11 to 15 can be
+reached (mutant runs showed them dead with a 10-bit field).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 16
+     - The specification did not say when a column-0 record is binned. Banks 0 and 1
+       read column 0 at positions 496 and 504 of step n-1, before step n's stamp is
+       known, so binning on entry would give bin 0 instead of bin 10 for an advance of
+       1,000.
+     - medium
+     - Records keep their full stamp until they enter the consumer's T1 register, and
+       the bin is formed there. The RTL already does so.
+     - ``test=stalls`` and ``test=workload`` with advances across all bins
+   * - 17
+     - "A term's elapsed time is the step's advance" is false for the north term.
+     - low
+     - Worded as every term but north.
+     - text only
+   * - 18
+     - The T1 row named a registered stamp difference that nothing uses, and kernel
+       entries 0x131 to 0x13F are never read.
+     - low
+     - The table names only the bins, and the interface says those writes have no
+       effect. Synthesis keeps no flop without a load.
+     - cell counts in the run table
+   * - 19
+     - Edge-exchange margins were stated from issue to issue, and forwarding retention
+       as "until readable", which fails for a consumer 11 cycles behind.
+     - low
+     - Margins restated in cycles after arrival (about 12), and retention until the
+       producer's T13.
+     - ``test=stalls`` (gaps of 1 to 4 cycles)
+
+The reviewer also noted that, since every non-north elapsed time equals the step's
+``advance``, one bin per step computed at the top would replace the lane's eight stamp
+subtractors. We keep the per-record bins for now. The saving is listed as open work.

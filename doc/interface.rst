@@ -44,7 +44,7 @@ reorder reset, while slot B drains a block, and while the reorder half of the ne
 is not free. The 512 words of a step are counted from reset. ``dose_data[16l+7:16l]`` is
 the slot A dose of lane l and ``dose_data[16l+15:16l+8]`` its slot B dose; the
 specification maps positions to beamlets. ``dose_step`` on the first word of a step gives
-``advance`` (bits 9:0) and ``row_advance`` (bit 10).
+``advance`` (bits 14:0) and ``row_advance`` (bit 15).
 
 Register port
 ~~~~~~~~~~~~~
@@ -70,6 +70,8 @@ address        name         type  reset           content
 0x006          STEPS        RO    0               [31:0] steps whose first word was accepted
 0x007          STAMP        RO    0               [31:0] stamp of the current step
 0x100-0x13F    KERNEL       WO    0               [11:0] K[class][bin], address 0x100 + 16 class + bin
+                                                  (the north class uses bin 0 only, so
+                                                  0x131-0x13F have no effect)
 0x200-0x23F    TEMP_SCALE   WO    0x8000          [15:0] T[index], address 0x200 + index
 =============  ===========  ====  ==============  ============================================
 

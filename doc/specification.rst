@@ -49,10 +49,13 @@ read on the first word of a step only and is ignored on the other 511.
 ============  ===============  ================================================
 bits          field            meaning
 ============  ===============  ================================================
-9:0           ``advance``      time since the previous flash step, in stamp units
-10            ``row_advance``  the coarse map moves on by one row (see coarse map)
-15:11         reserved         ignored, write 0
+14:0          ``advance``      time since the previous flash step, in stamp units
+15            ``row_advance``  the coarse map moves on by one row (see coarse map)
 ============  ===============  ================================================
+
+Every record is rewritten in every step, so the elapsed time of every term but north
+is the step's ``advance``. Its 15 bits reach every time bin, the last one from 16,384
+on.
 
 The stamp of step n is ``now(n) = now(n-1) + advance(n)`` modulo 2^32, with
 ``now(-1) = 0``. An absolute step count is never sent, so an elapsed time is always a
@@ -223,8 +226,8 @@ Counted from the history read edge T0 of the beamlet:
 cycle   work
 ======  =====================================================================
 T0      SRAM read edge (address registered the cycle before)
-T1      read data registered with each term's stamp difference and time bin,
-        forwarding compare prepared
+T1      read data registered with each term's time bin, forwarding compare
+        prepared
 T2      forwarding mux, weight select from the registered bins
 T3-T4   five products, two-stage multipliers (ten per lane)
 T5      five-term sum plus base temperature
@@ -237,8 +240,15 @@ T11     SRAM write edge
 
 Forwarding rule. A north record read at T0 can be older than the step's deposit, since
 stalls stretch the 8-position distance. Each slot keeps every record from its T10
-until its T11 write can be read back, tagged with row and column, and T2 takes the
-newest matching tagged record, else the SRAM data. The north deposit then enters its
+until the producer's T13, tagged with row and column, and T2 takes the newest matching
+tagged record, else the SRAM data. A consumer 11 or more cycles behind reads the new
+record from the bank.
+
+Time bins. A record's bin is formed from its full 32-bit stamp and the consuming
+beamlet's stamp as the record enters that beamlet's T1 register. Records that wait in
+a register first (row carries, column-0 reads, edge records, the east-to-self-to-west
+shift) keep their full stamp until then, because a column-0 read for step n happens
+before step n's stamp is known. The north deposit then enters its
 consumer's sum at the producer's T13, one cycle inside the 14-cycle requirement. No
 stage may be added to this loop.
 
@@ -253,7 +263,9 @@ and 504 of step n-1 for banks 0 and 1, where the bank is idle in both slots. Eac
 holds one record per row for each direction, and the top adds two register stages
 between lanes. The exchange has no handshake. It relies on every lane issuing each
 position in the same cycle, which holds because the top drives all four lanes from one
-register stage. At least 25 positions separate a record's arrival from its use. Lane 0
+register stage. At least 25 positions separate a record's producer from its consumer, which leaves
+about 12 cycles between the record's arrival and its use. The next column-0 read of a
+row comes 9 positions after the last use of the held east record, about 12 cycles. Lane 0
 receives no west records and lane 3 no east records, so those records stay zero.
 
 Coarse partition

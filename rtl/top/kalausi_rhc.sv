@@ -9,9 +9,7 @@ module kalausi_rhc
   input  logic        dose_valid,
   output logic        dose_ready,
   input  logic [63:0] dose_data,
-  /* verilator lint_off UNUSEDSIGNAL */
-  input  logic [15:0] dose_step,       // bits 15:11 reserved
-  /* verilator lint_on UNUSEDSIGNAL */
+  input  logic [15:0] dose_step,
 
   // REGISTER PORT
   input  logic        reg_clk,
@@ -82,7 +80,7 @@ module kalausi_rhc
     .dose_valid    (dose_valid),
     .dose_ready    (dose_ready),
     .dose_data     (dose_data),
-    .dose_step     (dose_step[10:0]),
+    .dose_step     (dose_step),
     .cfg_ready     (cfg_ready),
     .reorder_ready (reorder_ready),
     .half_free     (half_free),

@@ -10,7 +10,7 @@ module rhc_top_dose
   input  logic        dose_valid,
   output logic        dose_ready,
   input  logic [63:0] dose_data,
-  input  logic [10:0] dose_step,       // advance and row_advance, reserved bits dropped
+  input  logic [15:0] dose_step,       // advance and row_advance
 
   // READINESS
   input  logic [4:0]  cfg_ready,       // every partition's clear sweep has ended
@@ -90,7 +90,7 @@ module rhc_top_dose
   logic        in_accept;
   logic        in_first;
   logic [63:0] in_data;
-  logic [9:0]  in_advance;
+  logic [14:0] in_advance;
   logic        in_row_advance;
   logic        data_clk;
   logic        step_clk;
@@ -131,8 +131,8 @@ module rhc_top_dose
   end
 
   always_ff @(posedge step_clk) begin
-    in_advance <= dose_step[9:0];
-    in_row_advance <= dose_step[10];
+    in_advance <= dose_step[14:0];
+    in_row_advance <= dose_step[15];
   end
 
   // STEP STATE
@@ -155,7 +155,7 @@ module rhc_top_dose
       lane_step <= 3'd0;
       lane_advance <= 1'b0;
     end else begin
-      stamp <= stamp + {22'd0, in_advance};
+      stamp <= stamp + {17'd0, in_advance};
       steps <= steps + 32'd1;
       lane_step <= steps[2:0];
       lane_advance <= in_row_advance;
