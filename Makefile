@@ -7,7 +7,7 @@ SIGNOFF ?= signoff
 include mk/partitions.mk
 include mk/top.mk
 
-.PHONY: ci ci-place bench early check-floorplan pictures clean
+.PHONY: ci ci-place bench early check-floorplan pictures excerpts clean
 
 # CI
 # Function, then the lane to global placement with its early sign-off, then the
@@ -53,3 +53,20 @@ pictures:
 	for level in kalausi_rhc rhc_lane rhc_coarse; do \
 	  convert build/$$level/$(PICTURE_STAGE).png -resize 800x -colors 64 doc/images/$${level}_$(PICTURE_STAGE:3_%=%).png; \
 	done
+
+# REPORT EXCERPTS
+# runs/reports holds short excerpts of the flow's own reports, made by this target.
+excerpts:
+	mkdir -p runs/reports
+	for level in rhc_lane rhc_coarse; do \
+	  { echo "Cell count after synthesis of $$level, from build/$$level/1_synth_stat.txt (make synth-$$level)"; \
+	    grep -E 'cells$$|Chip area|of which' build/$$level/1_synth_stat.txt | head -4; } > runs/reports/$${level}_synth.txt; \
+	  { echo "Placement summary of $$level, from build/$$level/reports/summary.txt (make place-$$level)"; \
+	    cat build/$$level/reports/summary.txt; echo; \
+	    echo "Worst setup paths (SS, ideal clocks), from build/$$level/reports/setup_paths.txt"; \
+	    grep -E '^Startpoint|^Endpoint|slack \(' build/$$level/reports/setup_paths.txt | head -12; } > runs/reports/$${level}_place.txt; \
+	done
+	{ echo "Placement summary of kalausi_rhc, from build/kalausi_rhc/reports/3_place_summary.txt (make place-kalausi_rhc)"; \
+	  cat build/kalausi_rhc/reports/3_place_summary.txt; echo; \
+	  echo "Worst setup paths (SS, ideal clocks), from build/kalausi_rhc/reports/3_place_paths.txt"; \
+	  grep -E '^Startpoint|^Endpoint|slack \(' build/kalausi_rhc/reports/3_place_paths.txt | head -12; } > runs/reports/kalausi_rhc_place.txt
