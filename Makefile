@@ -6,16 +6,23 @@ SIGNOFF ?= signoff
 # STAGES
 include mk/partitions.mk
 include mk/top.mk
+include mk/checks.mk
 
-.PHONY: ci ci-place bench early check-floorplan pictures excerpts clean
+.PHONY: ci ci-place ci-checks bench early check-floorplan pictures excerpts clean
 
 # CI
 # Function, then the lane to global placement with its early sign-off, then the
 # early runs of the other levels and the floorplan and scan targets.
-ci: bench ci-place early check-floorplan
+ci: bench ci-place early check-floorplan ci-checks
 
 bench:
-	$(SIGNOFF) run signoff/kalausi_rhc.toml --only lock,design,bench
+	$(SIGNOFF) run signoff/kalausi_rhc.toml --only lock,design,bench,mutants -j 4
+
+# The partitions' chains are flushed on their placed databases, and the reset check
+# runs on the RTL, each also once on a damaged input that must fail.
+ci-checks:
+	$(MAKE) -j2 scan-flush-rhc_lane scan-flush-rhc_coarse
+	$(MAKE) reset-xcheck reset-xcheck-bad
 
 FLOW_ERRORS := \[ERROR |not found|no valid objects|unconstrained endpoint|Unconnected|PSM-00(38|39|69)
 
