@@ -172,7 +172,7 @@ reached (mutant runs showed them dead with a 10-bit field).
      - medium
      - Records keep their full stamp until they enter the consumer's T1 register, and
        the bin is formed there. The RTL already does so.
-     - ``test=stalls`` and ``test=workload`` with advances across all bins
+     - ``test=workload``, whose advances reach every bin
    * - 17
      - "A term's elapsed time is the step's advance" is false for the north term.
      - low

@@ -26,11 +26,12 @@ accumulator and the broadcast base sets. For each flash step it takes the 512 in
 Because the specification makes results independent of stalls, one expected frame per step
 serves every run of a scenario. The model also counts how often each clamp, bin and the ring
 wrap occur, and it can inject named faults (a lost north term, a missing clamp, a seam that
-wraps, a wrong base set and others) to show that the cases are sensitive to each part.
+wraps, a wrong base set, a north product one off, a lost heat bit, a lost kernel bit and others)
+to show that the cases are sensitive to each part.
 
 ``model/test_rhc_model.py`` holds unit checks against hand-worked values: bin boundaries and
 stamp wrap, the position-to-beamlet mapping, two steps of beamlets worked by hand (north and
-west terms, scale lookup, gray clamp), frame packing, a lane boundary and the chip edge, the
+west terms, scale lookup, gray clamp), the step sideband fields with an advance of 16,384, frame packing, a lane boundary and the chip edge, the
 base set of a step, merge and seam, pass clamp and map edges, and the ring wrap.
 
 Test cases
@@ -42,8 +43,9 @@ with a comment line that names the command, and its first word is its entry coun
 =====================  =========================================================================
 file                   content
 =====================  =========================================================================
-dose_patterns.hex      8 dose patterns of 512 input words (zero, uniform, all 255, block
-                       contrast, low, high, stripes, sparse)
+dose_patterns.hex      10 dose patterns of 512 input words (zero, uniform, all 255, block
+                       contrast, low, high, stripes, sparse, and the two crafted steps of
+                       ``directed``)
 NAME/config.hex        register writes ``{step[15:0], addr[15:0], data[31:0]}``, applied before
                        the step
 NAME/steps.hex         per step ``{crc[31:0], stamp[31:0], payload[15:0], pattern[15:0],
@@ -56,20 +58,31 @@ frames. Later steps carry only a CRC-32 (reflected polynomial 0xEDB88320, each w
 from bit 0) of their 410 payload words, to keep the files small. The header word is formed by
 the testbench from the step number.
 
-Two scenarios are used:
+Three scenarios are used:
 
-- ``main`` (268 steps) exercises the arithmetic. Advances hit bins 0 to 10, kernel weights differ
-  by class and bin, and the scale table is jagged. Steps 12 to 15 saturate the accumulator, the
-  merge, the pass, the scale index and the gray level. A fast decay from step 16 brings the base
-  back into the table's range, and a kernel of total weight 256 from step 32 keeps heat in the map
-  until its rows reach the seam. Every group but group 1 advances the map, so the ring wraps after
-  group 64, and step 264 uses the first base set of the wrapped ring. Payload words are kept for
-  steps 0 to 15.
+- ``main`` (268 steps) exercises the arithmetic. Advances hit every bin from 0 to 15 (the last
+  from 16,384 up to 32,767), every reachable kernel entry is written, and the scale table is
+  jagged. The kernel written before step 16 has the low eight bits of each entry inverted against
+  the one of step 0, so each of those bits is used both set and clear in every bin. Steps 12 to 15
+  saturate the accumulator, the merge, the pass, the scale index and the gray level. A fast decay
+  from step 16 brings the base back into the table's range, and a kernel of total weight 256 from
+  step 32 keeps heat in the map until its rows reach the seam. Every group but group 1 advances
+  the map, so the ring wraps after group 64, and step 264 uses the first base set of the wrapped
+  ring. Payload words are kept for steps 0 to 15.
 - ``plain`` (160 steps) keeps the reset values of all tables, so a step's frame depends on its dose
   pattern only. No payload word is zero, so a frame cut by a reorder reset is always seen.
+- ``directed`` (16 steps, every payload word kept) aims at single bits that random traffic leaves
+  unseen. Steps 0 to 3 run with ``LEVEL_ENERGY`` 6,000, so block heat lies between 1,000 and
+  5,000 and its upper bits reach the base of steps 8 to 11 without any clamp. Step 4 deposits
+  nothing, step 5 sets chosen gray levels, and step 6 (advance 4,096) puts 512 beamlets, spread
+  over every lane, slot and row pair, exactly at ``sum5`` = 2^18 - 1 with ``LEVEL_ENERGY`` 3 and odd
+  kernel weights. A product one too high then moves the scale index from 0 to 1, which changes the
+  gray level from 15 to 10. Each of the five terms has an even gray level (and so an even low
+  partial product) in at least seven beamlets of every lane and slot. The generator checks every
+  crafted sum against the model.
 
 Every model fault is caught by at least one scenario, which ``--check`` verifies. To regenerate
-the cases and rerun that check (about five minutes)::
+the cases and rerun that check (about four minutes)::
 
     python3 model/test_rhc_model.py
     python3 model/make_cases.py --check
@@ -83,8 +96,11 @@ Testbench
 both resets, the register port (four-phase), the dose port, ``test_mode`` = 0 and ``scan_en`` =
 0. Inputs change on the falling edge of their clock. The PHY model ``tb/tx_phy_model.sv`` (module
 ``tx_phy``) makes ``word_clk_out`` from a period, a start offset and a run flag in package
-``rhc_phy_link_pkg``, drives ``pll_lock`` from that package, and appends every ``tx_data`` word
-sampled on ``word_clk`` to a queue there, with its time.
+``rhc_phy_link_pkg``. The period is 943 ps unless a run sets another. That is 0.2% slower than
+``clk``, so the phase between the two clocks drifts through every value. The period is read once
+per word clock, so a change of rate takes effect at the next rising edge. The model drives
+``pll_lock`` from the same package and appends every ``tx_data`` word sampled on ``word_clk`` to a
+queue there, with its time.
 
 The frame checker compares every word with the expected payload or its CRC. Between frames only
 idle words are allowed. Frames must come in step order, and a header may appear only after the
@@ -102,6 +118,11 @@ The testbench also checks these rules in every run:
   ``reg_rdata`` stable while high, and is low from the third ``reg_clk`` edge of ``reg_rst_n``
   low,
 - no control output is unknown after reset, and no output is judged before reset has acted,
+- outside resets and lock losses, ``dose_ready`` is never low inside a step. Before the first word
+  of step s it may stay low for 40 cycles after the last word of step s-1 (the 32-cycle drain) and
+  until 16 cycles after the last payload word of step s-2 was sampled, because the half of step s-2
+  must be free again. The PHY model samples that word after the framer has read it, so the margin
+  covers only the release toggle,
 - a watchdog ends a run after 4 ms, or after 60,000 cycles with no dose word and no frame.
 
 At the end of a run it reads ``ID``, ``STATUS`` (3), ``DROPPED``, ``STEPS``, ``STAMP``,
@@ -118,18 +139,22 @@ workload       main       All 268 steps back to back at nominal PHY rate (943 ps
                           cycles per step between the first words of steps 2 and 11 and
                           prints ``FIGURE flash_cycles``. Covers the saturations, the ring wrap,
                           heat arriving during every pass, and the power activity.
-stalls         main       Steps 0 to 9 with input gaps of 1 to 4 cycles, each length at each   1, 2
-                          of the 32 phases of a block (the run fails if one is missing).
+stalls         main       Steps 0 to 9 with input gaps of 1 to 4 cycles, each length at each   1, 2, 6
+                          of the 32 phases of a block (the run fails if one is missing). Then
+                          ``rst_n`` for 16 cycles during step 10, and steps 0 to 9 again with
+                          the tables written anew, so history, map and base sets must start
+                          from zero although they held heat.
 gaps           main       Steps 0 to 9,  stopping after each step's last word for 0 to 6,000    4
                           cycles (so slot B drains alone), long gaps inside steps, and a
                           register reset in each ``reg_clk`` cycle of a read and of a write,
                           each followed by a read in the first cycle after it.
-registers      main       Steps 0 to 9 with reads of every register during traffic (``STEPS``
+registers      directed   All 16 steps with reads of every register during traffic (``STEPS``
                           and ``STAMP`` within the values of the access), writes to read-only,
                           unused and aliasing addresses (0x140, 0x240), and same-value table
                           writes.
-phy_rates      main       Steps 0 to 9 with the word clock at 1,300 ps, then 700 ps, stopped
-                          for 1,500 cycles, then 1,013 ps. No step may be dropped.
+phy_rates      main       Steps 0 to 9 with the word clock at 1,600 ps, so steps 2 and 3 wait
+                          for the half of the step two before, then 700 ps, stopped for 1,500
+                          cycles, then 1,013 ps. No step may be dropped.
 lock_loss      plain      ``pll_lock`` dips in each of 10 cycles of a hand-over and 6 of a       7
                           release, then a long loss with the word clock stopped, during which
                           ``STATUS`` shows lock low and reorder reset active.
@@ -155,9 +180,44 @@ The design review's findings map to the runs as follows:
   always arrives during the previous group's pass, and the base sets are checked through the
   gray levels.
 - Finding 6 is random state after reset. ``core_reset`` and ``all_resets`` reset in mid-traffic
-  and offer a dose in the first cycle after the reset.
+  and offer a dose in the first cycle after the reset. Their scenario keeps flat tables, so
+  ``stalls`` also resets in mid-traffic on ``main``, where stale history or map words would change
+  the gray levels.
 - Finding 7 is a PHY-domain reset alone. ``lock_loss`` sweeps the loss of lock over a hand-over
   and a release.
+
+Mutants and coverage
+--------------------
+
+Sign-off counts a mutant as caught when any run fails or hangs. These mutants survived the
+runs before the ``directed`` scenario and the readiness rule were added, and are now caught:
+
+=========================================================  ==========  =========================
+mutant                                                     run         first failure
+=========================================================  ==========  =========================
+lane 3 kernel entry class 1, bin 12, bit 7 stuck at 0      workload    step 17 payload CRC
+lane 0 slot A north product, low partial bit 0 inverted    registers   step 6 payload word 51
+lane 2 heat bit 11 stuck at 0                              registers   step 8 payload word 25
+``half_free`` indexed by half 0 for every step             stalls      ``dose_ready`` at step 1
+=========================================================  ==========  =========================
+
+The last one never loses data. It only holds every odd step until the step before it is framed,
+which the readiness rule sees.
+
+Two mutants cannot change any output, and we know of no test that shows them:
+
+- The reset term in the clock enable of a reorder bank's slot B hold register. The hold register
+  has no reset. Its valid flag has one, and the register is loaded in every cycle that sets the
+  flag, so without the term only the bank's write address and data change, while its write enable
+  is low during a core reset.
+- Lane 3's ``base_valid`` input register stuck at 1. Between broadcasts the coarse partition holds
+  its base outputs, so the lane rewrites the value it already has. During a broadcast the lane
+  copies the other lanes' values into its own blocks of the set being written, but the columns
+  come in order and its own 16 come last, so every block holds its own value again before any
+  step reads that set.
+
+With all eight runs, line and branch coverage of the RTL is 100% (796 lines, 288 branches), and
+no exclusion is needed.
 
 Limits
 ------
@@ -165,11 +225,166 @@ Limits
 Some parts of the specification cannot be reached from the ports, and the runs do not cover them:
 
 - Every record is rewritten every step, so the elapsed time is always that step's ``advance``
-  (at most 1,023). Bins 11 to 15 and a stamp wrap at 2^32 (about 4.2 million steps) are covered by
-  the model's unit checks only.
+  (at most 32,767). A stamp wrap at 2^32 needs at least 131,077 steps and is covered by the model's
+  unit checks only.
 - The heat clamp is never reached, because 64 deposits of at most 15 x 65,535 give at most
   61,439 after the shift.
-- The ring wrap needs 64 groups of four steps, so the workload alone takes about half of the
-  40-second budget of all runs.
+- The ring wrap needs 64 groups of four steps, so the workload alone takes about 13 of the 28
+  seconds that all runs take together (the budget is 40 seconds).
 - A write that meets a register reset may complete or be lost, so those runs use reads and
   same-value writes only.
+
+Scan and reset checks
+---------------------
+
+Every flop is an ``SDFH`` scan flop, stitched by location into two chains at each level
+after global placement. ``SDFH`` has only ``QN``, so every flop inverts the bit it
+shifts, and a chain of n flops inverts n times. The lockup latches where a top chain
+changes clock domain are transparent while the clock is low, so they add no cycle.
+Sign-off does not trace the chains and has no four-state reset check, so two short
+simulations of our own cover them:
+
+- ``make scan-flush-rhc_lane``, ``scan-flush-rhc_coarse`` and ``scan-flush-kalausi_rhc``
+  shift a pattern through every chain of a level's netlist,
+- ``make reset-xcheck`` resets the top-level RTL from an unknown state and checks that
+  no control output is unknown afterwards.
+
+``make dft-checks`` runs all four. Scratch files go to ``build/dft/``.
+
+Scan flush
+~~~~~~~~~~
+
+The netlist is written by OpenROAD from the level's routed database, or from the placed
+one until the level is routed (``SCAN_DATABASE`` names another). Cells without signal
+pins are left out. Cell functions come from the kit's Liberty for all three threshold
+flavours, through Yosys, because the kit's own Verilog covers RVT only. Liberty gives the clock gate no function, so ``ICGx1_ASAP7_75t_R`` has a
+model of its own. The SRAMs use the project's models.
+
+The simulation runs in Icarus in shift mode (``test_mode`` = 1, ``scan_en`` = 1) with a
+100 MHz clock on ``clk``. Every other input is left open, so an unknown value there
+must never reach a chain. Each ``scan_in`` gets its own pseudo-random pattern, whose level
+changes with a probability of 1/16 at each bit. The shift lasts twice the longest chain
+plus 100 cycles, so every chain delivers at least 100 more bits than the longest chain
+holds. Inputs change at the falling edge. A chain passes when every bit read at ``scan_out`` after its length
+in edges equals the bit shifted in, inverted once for each flop, and none is unknown.
+The length and inversion count are taken from the scan flow's chain report. The runs
+keep the toggle rate low, which cut the coarse partition's simulation to a third, and a
+fault of length, order or inversion still shows at every run boundary.
+
+When a chain fails, the testbench matches its output against every input, delay and
+polarity, first exactly and then on its known bits only, and names the best match
+(for example ``chain 6 carries scan_in[8] after 4 edges``).
+
+At the top the partitions are hardened, and their chains are flushed at their own
+level. Each partition is replaced by a stub that shifts its ``scan_in`` bits through a
+number of flops on its ``clk`` pin while its ``test_mode`` and ``scan_en`` are 1. Each
+partition gets a different depth, so a chain that reaches the wrong partition, or the
+wrong top port, shows the wrong length.
+
+============  ==========  =====
+top bits      partition   depth
+============  ==========  =====
+3:2           u_coarse    1
+5:4           u_lane0     2
+7:6           u_lane1     3
+9:8           u_lane2     4
+11:10         u_lane3     5
+============  ==========  =====
+
+Results on the placed databases of the current build:
+
+============  ======  ============  ===========  ==============  ========  ======
+level         chain   length        inverting    bits compared   run       result
+============  ======  ============  ===========  ==============  ========  ======
+rhc_lane      0, 1    3365, 3365    yes, yes     3465, 3465      125 s     pass
+rhc_coarse    0, 1    2805, 2806    yes, no      2907, 2906      78 s      pass
+kalausi_rhc   0       873           yes          973             24 s      fail
+kalausi_rhc   1       873           yes          973                       pass
+kalausi_rhc   2-11    1 to 5        no           1841 to 1845              pass
+============  ======  ============  ===========  ==============  ========  ======
+
+The top's chain 0 fails because the written netlist drives ``scan_out[0]`` from both the
+chain and a tie cell::
+
+    chain 0 FAIL: length 873, inverting 1, 0 of 973 bits wrong, 531 unknown
+    chain 0 carries scan_in[0] after 873 edges, inverting 1, where known
+
+The RTL ties ``scan_out[1:0]`` low. Before the stitch, that tie and the tie of lane 0's
+``edge_from_west`` inputs are one net, named ``scan_out[0]`` after the port. The top's scan
+stitch moves the port to the last flop but keeps the tie net, which still feeds the
+lane, under its old name. ``write_verilog`` then writes that net as bit 0 of the port
+bus, so the bit has two drivers and reads X wherever the chain shifts a 1. The database
+itself is connected correctly, and with the tie net renamed before the netlist is
+written all twelve chains pass. The fix belongs in the top's scan stitch (rename the tie net),
+because a hand-off netlist written the same way would carry the same short.
+
+Reset check
+~~~~~~~~~~~
+
+Icarus does not accept the RTL's selects on packed arrays or its ``automatic``
+declarations, so yosys-slang elaborates the RTL flat first, with processes kept, and
+Icarus simulates that Verilog. ``if`` and ``case`` keep their four-state meaning. The
+SRAM models, plain models of ``ICGx1``, ``INVx1`` and ``AO22x1`` and a PHY stand-in (a
+locked PLL and a free-running 941 ps word clock) are simulated from their own sources.
+
+Every register and SRAM word starts unknown. ``rst_n`` is held low for its minimum of
+16 ``clk`` cycles and ``reg_rst_n`` for its minimum of 4 ``reg_clk`` cycles, both from the
+start, with ``clk`` at 941 ps and ``reg_clk`` at 10 ns. ``dose_valid`` and ``reg_req`` are
+low, ``test_mode`` and ``scan_en`` are 0, and the data inputs stay unknown, as the
+interface allows while their valid or request is low. The run then idles for 600 ``clk``
+cycles after ``rst_n`` rises, which covers both SRAM clear sweeps.
+
+Each control output must be 0 or 1 at every falling edge of its clock from the edge on
+which its reset rises until the end of the run:
+
+===================================================  ===========  =============================
+control output                                       clock        known from
+===================================================  ===========  =============================
+``dose_ready``                                       ``clk``      3rd edge of ``rst_n`` low
+``scan_out[11:0]``                                   ``clk``      1st edge of ``rst_n`` low
+``reg_ack``                                          ``reg_clk``  1st edge of ``reg_rst_n`` low
+``cfg_ready`` of each partition, ``base_valid``      ``clk``      4th edge of ``rst_n`` low
+``gray_valid``, ``heat_valid``, ``edge_to_*_valid``  ``clk``      4th edge of ``rst_n`` low
+===================================================  ===========  =============================
+
+All 25 outputs pass, and the run ends with ``dose_ready`` and every ``cfg_ready`` at 1.
+It takes about 10 s. ``tx_data`` is data and is not judged.
+
+Checks of the checks
+~~~~~~~~~~~~~~~~~~~~
+
+Each check has a target that passes only when the check fails on a damaged input kept
+in ``tests/cases/``:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 40 42
+
+   * - target
+     - damage
+     - failure seen
+   * - ``scan-flush-bad``
+     - At the top, the 100th flop of chain 1 is bypassed, and the ``scan_out[0]`` pins of
+       ``u_lane1`` and ``u_lane2`` trade nets (``scan_bad/damage.tcl``, run on the database
+       before the netlist is written).
+     - ``chain 1 carries scan_in[1] after 872 edges, inverting 0``,
+       ``chain 6 carries scan_in[8] after 4 edges, inverting 0``,
+       ``chain 8 carries scan_in[6] after 3 edges, inverting 0``
+   * - ``reset-xcheck-bad``
+     - The lane's ``cfg_ready`` is left out of its reset (``reset_bad/lane_cfg_ready.patch``,
+       applied to a copy of the RTL).
+     - ``FAIL  u_lane0.cfg_ready  unknown in 131 samples, last at edge 130 after reset``,
+       and the same for lanes 1 to 3
+
+Limits
+~~~~~~
+
+- Only shift is simulated. Capture, and the paths from functional logic into the scan
+  flops, are left to sign-off's timing in the shift mode.
+- The partitions' chains are flushed on their own netlists, not inside the top.
+- RTL simulation is optimistic where an ``if`` or ``case`` selects on an unknown value
+  (it takes the ``else`` branch), so a control that is known here could still be unknown
+  in a gate-level simulation. The reset check covers resets from the start only, and
+  the bench covers resets in mid-traffic.
+- No routed database exists yet, so the flush has run only on placed netlists without
+  the clock tree.

@@ -30,6 +30,9 @@ LEVEL_ENERGY_RESET = 0x0100
 COARSE_KERN_RESET = 0x081C40
 SCALE_RESET = 0x8000
 
+ADVANCE_MASK = 0x7FFF
+ROW_ADVANCE_BIT = 15
+
 HEADER_TAG = 0xA7
 HEADER_MARK = 0x5A3C
 
@@ -52,6 +55,9 @@ FAULTS = (
     "drain_block_stamp",
     "level_energy_byte",
     "corner_as_edge",
+    "north_low_bit",
+    "heat_bit11",
+    "kernel_bit7",
 )
 
 
@@ -176,7 +182,7 @@ class Model:
         self.accumulator = [0] * MAP_COLUMNS
         self.group_advance = False
         self.base_sets = {}
-        self.last_step_words = None
+        self.sums = [0] * BEAMLETS
 
     def write_register(self, address, data):
         self.config.write(address, data)
@@ -188,7 +194,10 @@ class Model:
         if "bin_shift" in self.faults and bin_index > 0:
             bin_index = min(15, bin_index + 1)
         self.coverage.add("bin%d_class%d" % (bin_index, weight_class), 1 if energy else 0)
-        return energy * self.config.kernel[weight_class][bin_index]
+        weight = self.config.kernel[weight_class][bin_index]
+        if "kernel_bit7" in self.faults and weight_class == 1 and bin_index == 12:
+            weight &= ~0x80
+        return energy * weight
 
     def base_for_step(self, step):
         group = (step >> 2) - 2
@@ -206,8 +215,8 @@ class Model:
         faults = self.faults
 
         previous_now = self.now
-        self.now = (self.now + (dose_step & 0x3FF)) & MASK32
-        row_advance = (dose_step >> 10) & 1
+        self.now = (self.now + (dose_step & ADVANCE_MASK)) & MASK32
+        row_advance = (dose_step >> ROW_ADVANCE_BIT) & 1
         now = self.now
         base = self.base_for_step(self.step)
         if "base_column_swap" in faults:
@@ -218,6 +227,7 @@ class Model:
         new_energy = [0] * BEAMLETS
         new_stamp = [now] * BEAMLETS
         gray = [0] * BEAMLETS
+        self.sums = [0] * BEAMLETS
         level_energy = config.level_energy
         if "level_energy_byte" in faults:
             level_energy &= 0xFF
@@ -244,7 +254,11 @@ class Model:
                     north = new_energy[index - COLUMNS]
                     coverage.add("bin0_class3", 1 if north else 0)
                     sum5 += north * north_weight
+                    if "north_low_bit" in faults:
+                        # the multiplier's low partial product (weight bits 5:0) with bit 0 inverted
+                        sum5 += -1 if (north * (north_weight & 63)) & 1 else 1
 
+                self.sums[index] = sum5
                 block_base = base[column >> 3]
                 temp = (sum5 >> 12) + block_base
                 if block_base:
@@ -283,8 +297,10 @@ class Model:
             for column in range(COLUMNS):
                 heat[column >> 3] += energy[offset + column]
         result = []
-        for total in heat:
+        for column, total in enumerate(heat):
             value = total >> 10
+            if "heat_bit11" in self.faults and column >> 4 == 2:
+                value &= ~0x800
             if value > MASK16:
                 self.coverage.add("heat_clamp")
                 value = MASK16

@@ -71,11 +71,22 @@ class HandWorkedBeamlets(unittest.TestCase):
 
         # (0,6) after advance 5: west 3328 * K[1][3] = 3407872, temp 832, index 13,
         # corr 255 * 0x9000 >> 15 = 286, gray 18 clamps to 15, E' 3840
-        gray = model.flash_step(doses_at({(0, 6): 255}), (3 << 11) | 5)
+        gray = model.flash_step(doses_at({(0, 6): 255}), (1 << 15) | 5)
         self.assertEqual(gray[6], 15)
         self.assertEqual(gray[5], 0)
         self.assertEqual(model.history_record(0, 6), (5 << 32) | 3840)
         self.assertEqual(model.now, 5)
+
+    def test_sideband_fields(self):
+        # advance 16,384 with row_advance: the self term falls into bin 15, and bit 15 adds no time
+        model = self.model
+        model.write_register(rm.ADDR_KERNEL + 15, 985)   # K[0][15]
+        model.flash_step(doses_at({(0, 5): 200}), 0)
+        gray = model.flash_step(doses_at({(0, 5): 200}), (1 << 15) | 16384)
+        self.assertEqual(model.now, 16384)
+        self.assertTrue(model.group_advance)
+        # self 3328 * 985 >> 12 = 800, index 12, corr 100, gray 6
+        self.assertEqual(gray[5], 6)
 
     def test_frame_packing(self):
         gray = self.model.flash_step(doses_at({(0, 5): 200, (1, 5): 100}), 0)

@@ -2,7 +2,7 @@ module kalausi_rhc_tb;
 
   localparam int STEP_WORDS = 512;
   localparam int PAYLOAD_WORDS = 410;
-  localparam int PATTERNS = 8;
+  localparam int PATTERNS = 10;
   localparam int MAX_STEPS = 512;
   localparam int MAX_CONFIG = 512;
   localparam int MAX_PAYLOADS = 40;
@@ -13,6 +13,8 @@ module kalausi_rhc_tb;
   localparam int LOCK_SETTLE = 60;           // clk cycles after lock returns before the dose port must be back
   localparam int HANDOVER_FIRST = 45;        // a step's last half word is written about 45 cycles into the next step
   localparam int HANDOVER_OFFSETS = 10;
+  localparam int DRAIN_SLACK = 40;           // slot B drains its last block for 32 cycles
+  localparam int RELEASE_SLACK = 16;         // clk cycles from a frame's last word until its half is free
 
   // CLOCKS AND RESETS
   logic clk = 1'b0;
@@ -90,6 +92,8 @@ module kalausi_rhc_tb;
   int          steps_started = 0;      // first words accepted in this epoch
   int          steps_input_done = 0;   // last words accepted in this epoch
   longint unsigned start_cycle [0:MAX_STEPS];
+  longint unsigned input_done_cycle [0:MAX_STEPS];
+  longint unsigned framed_cycle [0:MAX_STEPS];   // 0 while the step's frame is not complete
   longint unsigned rst_release_cycle = 0;
   bit          ready_seen_since_reset = 1'b0;
   bit          driver_abort = 1'b0;
@@ -285,6 +289,7 @@ module kalausi_rhc_tb;
         end
         in_frame = 1'b0;
         frames_received++;
+        framed_cycle[frame_step] = cycle;
         next_step = frame_step + 1;
         last_progress_cycle = cycle;
       end
@@ -297,6 +302,7 @@ module kalausi_rhc_tb;
       if (frame_index == PAYLOAD_WORDS) begin
         in_frame = 1'b0;
         frames_received++;
+        framed_cycle[frame_step] = cycle;
         next_step = frame_step + 1;
         last_progress_cycle = cycle;
       end
@@ -489,8 +495,29 @@ module kalausi_rhc_tb;
     end
   endtask
 
+  // Outside resets and lock losses, dose_ready may be low only between steps: while slot B drains, and
+  // until the half of step s-2 is free again for step s.
+  task automatic check_ready_low(input int step, input int position);
+    longint unsigned due;
+    if (!core_checks_on || !rst_n || !ready_seen_since_reset || !epoch_checked) return;
+    if (lock_window_open || abort_window || core_window) return;
+    if (position > 0)
+      fail($sformatf("dose_ready low at word %0d of step %0d", position, step));
+    if (step == 0) return;
+    due = input_done_cycle[step - 1] + DRAIN_SLACK;
+    if (step >= 2) begin
+      if (framed_cycle[step - 2] == 0) return;
+      if (framed_cycle[step - 2] + RELEASE_SLACK > due) due = framed_cycle[step - 2] + RELEASE_SLACK;
+    end
+    if (cycle > due)
+      fail($sformatf("dose_ready low at step %0d, %0d cycles after the last word of step %0d%s", step,
+                     cycle - input_done_cycle[step - 1], step - 1,
+                     step >= 2 ? $sformatf(" and %0d after the frame of step %0d", cycle - framed_cycle[step - 2], step - 2) : ""));
+  endtask
+
   // offers one word from the next negedge until it is accepted; returns 0 on abort
-  task automatic send_word(input logic [63:0] data, input logic [15:0] sideband, output bit sent);
+  task automatic send_word(input logic [63:0] data, input logic [15:0] sideband, input int step, input int position,
+                           output bit sent);
     int waited;
     sent = 1'b0;
     waited = 0;
@@ -504,6 +531,7 @@ module kalausi_rhc_tb;
       dose_data = data;
       dose_step = sideband;
       if (dose_ready === 1'b1) break;
+      check_ready_low(step, position);
       waited++;
       if (waited > 200000) fail("dose_ready low for 200000 cycles");
     end
@@ -555,7 +583,7 @@ module kalausi_rhc_tb;
         stall = stall_before(step, position);
         if (stall > 0) idle_cycles(stall);
         sideband = (position == 0) ? step_sideband(step) : 16'(next_random());
-        send_word(pattern_words[1 + STEP_WORDS * step_pattern(step) + position], sideband, sent);
+        send_word(pattern_words[1 + STEP_WORDS * step_pattern(step) + position], sideband, step, position, sent);
         if (!sent) begin
           driver_busy = 1'b0;
           return;
@@ -564,7 +592,10 @@ module kalausi_rhc_tb;
           start_cycle[step] = cycle + 1;
           steps_started = step + 1;
         end
-        if (position == STEP_WORDS - 1) steps_input_done = step + 1;
+        if (position == STEP_WORDS - 1) begin
+          input_done_cycle[step] = cycle + 1;
+          steps_input_done = step + 1;
+        end
       end
       idle_cycles(gap_after(step));
     end
@@ -609,6 +640,7 @@ module kalausi_rhc_tb;
     lock_events = 0;
     headers_seen = 0;
     last_header_step = -1;
+    for (int step = 0; step < MAX_STEPS; step++) framed_cycle[step] = 0;
     checker_on = 1'b1;
   endfunction
 
@@ -716,6 +748,24 @@ module kalausi_rhc_tb;
   endtask
 
   // RUNS
+  // Core reset during the step after the last one, once history and map hold heat, then the scenario
+  // again from step 0, so that every record, map word and table must be back at its reset value.
+  task automatic reset_and_replay(input int steps);
+    fork
+      drive_steps(steps, steps + 1);
+      begin
+        wait (steps_started > steps);
+        wait_clk(200);
+        driver_abort = 1'b1;
+      end
+    join
+    core_reset(16);
+    start_epoch(1'b1);
+    apply_config(0);
+    drive_steps(0, steps - 1);
+    wait_frames(20000);
+  endtask
+
   task automatic run_sustained(input int steps);
     power_up();
     start_epoch(1'b1);
@@ -742,6 +792,7 @@ module kalausi_rhc_tb;
         for (int length = 1; length <= 4; length++)
           if (stall_coverage[phase][length] == 0)
             fail($sformatf("no stall of %0d cycles at block phase %0d", length, phase));
+      reset_and_replay(steps);
     end
     check_final_registers(0);
     if (frames_received != steps) fail($sformatf("%0d frames of %0d steps", frames_received, steps));
@@ -749,7 +800,7 @@ module kalausi_rhc_tb;
 
   task automatic run_phy_rates();
     power_up();
-    rhc_phy_link_pkg::word_period_ps = 1300;
+    rhc_phy_link_pkg::word_period_ps = 1600;
     start_epoch(1'b1);
     apply_config(0);
     fork
@@ -823,7 +874,7 @@ module kalausi_rhc_tb;
     start_epoch(1'b1);
     apply_config(0);
     fork
-      drive_steps(0, 9);
+      drive_steps(0, step_count - 1);
       begin
         wait (driver_busy);
         register_traffic();
@@ -1058,6 +1109,7 @@ module kalausi_rhc_tb;
       for (int length = 1; length <= 4; length++) stall_coverage[phase][length] = 0;
     case (test_name)
       "lock_loss", "core_reset", "all_resets": load_scenario("plain");
+      "registers": load_scenario("directed");
       default: load_scenario("main");
     endcase
     $display("test %s on scenario %s, clk %0d ps", test_name, scenario, clk_high_ps + clk_low_ps);

@@ -2,7 +2,7 @@
 package rhc_phy_link_pkg;
 
   // PLL CONTROL
-  int unsigned word_period_ps = 941;   // word clock period
+  int unsigned word_period_ps = 943;   // word clock period, 0.2% slow so that its phase drifts against clk
   int unsigned start_offset_ps = 137;  // first rising edge
   bit clock_running = 1'b1;
   bit lock = 1'b0;

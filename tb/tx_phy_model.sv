@@ -9,20 +9,23 @@ module tx_phy (
   output logic [3:0]  tx_serial_n
 );
 
+  int unsigned period_ps;
   int unsigned high_ps;
   logic [39:0] last_word;
 
   // WORD CLOCK
+  // The period is sampled once a cycle, so a change of rate never gives a negative low phase.
   initial begin
     word_clk_out = 1'b0;
     #(rhc_phy_link_pkg::start_offset_ps * 1ps);
     forever begin
       if (rhc_phy_link_pkg::clock_running) begin
-        high_ps = rhc_phy_link_pkg::word_period_ps / 2;
+        period_ps = rhc_phy_link_pkg::word_period_ps;
+        high_ps = period_ps / 2;
         word_clk_out = 1'b1;
         #(high_ps * 1ps);
         word_clk_out = 1'b0;
-        #((rhc_phy_link_pkg::word_period_ps - high_ps) * 1ps);
+        #((period_ps - high_ps) * 1ps);
       end else begin
         #(50ps);
       end
