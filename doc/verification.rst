@@ -26,8 +26,9 @@ accumulator and the broadcast base sets. For each flash step it takes the 512 in
 Because the specification makes results independent of stalls, one expected frame per step
 serves every run of a scenario. The model also counts how often each clamp, bin and the ring
 wrap occur, and it can inject named faults (a lost north term, a missing clamp, a seam that
-wraps, a wrong base set, a north product one off, a lost heat bit, a lost kernel bit and others)
-to show that the cases are sensitive to each part.
+wraps, a wrong base set, a north product one off, a lost heat bit, a lost kernel bit, a lost
+partial product of the coarse centre weight and others) to show that the cases are sensitive to
+each part.
 
 ``model/test_rhc_model.py`` holds unit checks against hand-worked values: bin boundaries and
 stamp wrap, the position-to-beamlet mapping, two steps of beamlets worked by hand (north and
@@ -73,7 +74,9 @@ Three scenarios are used:
   pattern only. No payload word is zero, so a frame cut by a reorder reset is always seen.
 - ``directed`` (16 steps, every payload word kept) aims at single bits that random traffic leaves
   unseen. Steps 0 to 3 run with ``LEVEL_ENERGY`` 6,000, so block heat lies between 1,000 and
-  5,000 and its upper bits reach the base of steps 8 to 11 without any clamp. Step 4 deposits
+  5,000 and its upper bits reach the base of steps 8 to 11 without any clamp. The centre weight
+  of the coarse kernel is 42, the only unsaturated pass weight with bit 1 set, so merged cells of
+  4,000 and more put their bit 11 through that partial product into the same base. Step 4 deposits
   nothing, step 5 sets chosen gray levels, and step 6 (advance 4,096) puts 512 beamlets, spread
   over every lane, slot and row pair, exactly at ``sum5`` = 2^18 - 1 with ``LEVEL_ENERGY`` 3 and odd
   kernel weights. A product one too high then moves the scale index from 0 to 1, which changes the
@@ -137,13 +140,14 @@ run            scenario   drives and checks                                     
 =============  =========  ====================================================================  =======
 workload       main       All 268 steps back to back at nominal PHY rate (943 ps). Measures      2, 3, 5
                           cycles per step between the first words of steps 2 and 11 and
-                          prints ``FIGURE flash_cycles``. Covers the saturations, the ring wrap,
-                          heat arriving during every pass, and the power activity.
-stalls         main       Steps 0 to 9 with input gaps of 1 to 4 cycles, each length at each   1, 2, 6
+                          prints ``FIGURE flash_cycles``. Covers the saturations, the ring
+                          wrap, heat arriving during every pass, and the power activity.
+stalls         main       Steps 0 to 9 with input gaps of 1 to 4 cycles, each length at each    1, 2, 6
                           of the 32 phases of a block (the run fails if one is missing). Then
-                          ``rst_n`` for 16 cycles during step 10, and steps 0 to 9 again with
-                          the tables written anew, so history, map and base sets must start
-                          from zero although they held heat.
+                          steps 10 to 12 and ``rst_n`` for 16 cycles 200 cycles into step 12,
+                          inside the coarse pass of group 2 while heat of group 3 arrives.
+                          Then steps 0 to 9 again with the tables written anew, so history,
+                          map and base sets must start from zero although they held heat.
 gaps           main       Steps 0 to 9,  stopping after each step's last word for 0 to 6,000    4
                           cycles (so slot B drains alone), long gaps inside steps, and a
                           register reset in each ``reg_clk`` cycle of a read and of a write,
@@ -199,6 +203,7 @@ lane 3 kernel entry class 1, bin 12, bit 7 stuck at 0      workload    step 17 p
 lane 0 slot A north product, low partial bit 0 inverted    registers   step 6 payload word 51
 lane 2 heat bit 11 stuck at 0                              registers   step 8 payload word 25
 ``half_free`` indexed by half 0 for every step             stalls      ``dose_ready`` at step 1
+coarse kernel slot 2, centre product bit 12 stuck at 0     registers   step 8 payload word 1
 =========================================================  ==========  =========================
 
 The last one never loses data. It only holds every odd step until the step before it is framed,
@@ -215,6 +220,32 @@ Two mutants cannot change any output, and we know of no test that shows them:
   copies the other lanes' values into its own blocks of the set being written, but the columns
   come in order and its own 16 come last, so every block holds its own value again before any
   step reads that set.
+
+The coarse partition's own sign-off draws its mutants in ``rtl/coarse`` only and catches 26 of 30,
+and 17 of 20 in control logic. Its seven survivors cannot change any output either. Most of them
+rest on one timing fact. A group ends with the last heat of its fourth step, so two group ends are
+at least 2,016 cycles apart, while a pass and its broadcast take 1,115 cycles. The sequencer is
+therefore always idle when a group ends, and it stays idle for at least 900 cycles before every
+pass, the first one after a reset included.
+
+- ``stream_enable`` without its sweep term, or with its reset and sweep terms inverted. Both clock
+  the stream, the line buffers and the kernel while the sequencer is idle or broadcasting, and not
+  during the clear sweep (the second not in reset either). Nothing is fetched or merged then, so
+  zeros are shifted in, and the whole pipeline is zero before the next pass starts. In the design
+  every pass ends with 20 zero words, which leave the middle line buffer zero, and every other
+  stage is refilled before its result is written. The kernel reaches the map only through the
+  pass's writes. The ``stalls`` run resets in mid-pass and both mutants pass it.
+- ``advance_taken`` with the parity compare inverted. A group's advance flag is then cleared when
+  the next group is accepted instead of its own. The next group of the same parity sends its first
+  heat only after that, so the flag is always clear in time.
+- ``group_accept`` also taken in the clear sweep. A group is ready only after 64 heat values from
+  every lane, and ``dose_ready`` stays low until the sweep ends, so no group is ready during it.
+- The reset of ``read_valid`` in lanes 1 and 2 of the accumulator left out. The heat input register
+  is reset, so ``read_valid`` is zero from the second reset cycle, and ``write_valid`` keeps its own
+  reset. Any reset of two cycles or more hides it, and ``rst_n`` lasts at least 16.
+- ``current_row`` starting at 8. The sweep clears all 64 rows, and every read, write, merge, clear
+  and broadcast address is formed from ``cur``, so the map is only rotated by eight rows (in the
+  same banks) and every value read is unchanged.
 
 With all eight runs, line and branch coverage of the RTL is 100% (796 lines, 288 branches), and
 no exclusion is needed.

@@ -278,9 +278,10 @@ def scenario_directed():
     config = {0: [], 4: []}
 
     # Hot blocks: heat of 1,000 to 5,000 a step sets the upper heat bits without reaching any clamp, and
-    # the base of steps 8 to 11 stays inside the scale table.
+    # the base of steps 8 to 11 stays inside the scale table. The centre weight (42) has bit 1 set, which
+    # no other unsaturated pass uses, and merged cells from 4,000 up carry bit 11 into it.
     config[0].append((rm.ADDR_LEVEL_ENERGY, 6000))
-    config[0].append((rm.ADDR_COARSE_KERN, 0x020828))
+    config[0].append((rm.ADDR_COARSE_KERN, 0x02082A))
     config[0] += kernel_writes(random, [(300, 1400), (80, 700), (60, 600), (200, 1100)])[0]
     for index in range(64):
         value = CRAFT_SCALE.get(index, 0x9000 - 0x180 * (index % 5) - (0x1800 if index % 2 else 0))

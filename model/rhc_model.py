@@ -58,6 +58,7 @@ FAULTS = (
     "north_low_bit",
     "heat_bit11",
     "kernel_bit7",
+    "centre_product_bit",
 )
 
 
@@ -372,10 +373,14 @@ class Model:
                 if right is not None:
                     edges += middle[right]
                     corners += older[right] + newer[right]
+                centre = centre_weight * middle[column]
+                if "centre_product_bit" in self.faults and column % 4 == 2:
+                    # the partial product of weight bit 1 loses cell bit 11
+                    centre -= (centre_weight & 2) * (middle[column] & 0x800)
                 if "corner_as_edge" in self.faults:
-                    value = (centre_weight * middle[column] + edge_weight * (edges + corners)) >> 8
+                    value = (centre + edge_weight * (edges + corners)) >> 8
                 else:
-                    value = (centre_weight * middle[column] + edge_weight * edges + corner_weight * corners) >> 8
+                    value = (centre + edge_weight * edges + corner_weight * corners) >> 8
                 if value > MASK16:
                     self.coverage.add("pass_clamp")
                     if "no_pass_clamp" not in self.faults:

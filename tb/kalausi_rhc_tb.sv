@@ -568,12 +568,12 @@ module kalausi_rhc_tb;
   endfunction
 
   // drives steps first to last of the scenario; stops early on driver_abort or driver_stop
-  task automatic drive_steps(input int first, input int last);
+  task automatic drive_steps(input int first, input int last, input bit with_config = 1'b1);
     bit sent;
     driver_busy = 1'b1;
     for (int step = first; step <= last; step++) begin
       if (driver_abort || driver_stop) break;
-      if (step > 0 && config_before(step)) begin
+      if (with_config && step > 0 && config_before(step)) begin
         idle_cycles(QUIET_CYCLES);
         apply_config(step);
       end
@@ -748,13 +748,15 @@ module kalausi_rhc_tb;
   endtask
 
   // RUNS
-  // Core reset during the step after the last one, once history and map hold heat, then the scenario
-  // again from step 0, so that every record, map word and table must be back at its reset value.
+  // Core reset 200 cycles into step steps+2, once history and map hold heat, then the scenario again
+  // from step 0, so that every record, map word and table must be back at its reset value. With steps
+  // at 2 mod 4 the reset falls inside the coarse pass of the group that step steps+1 ends, while heat
+  // of the next group arrives. That step's writes are left out, because the reset cuts its frame anyway.
   task automatic reset_and_replay(input int steps);
     fork
-      drive_steps(steps, steps + 1);
+      drive_steps(steps, steps + 2, 1'b0);
       begin
-        wait (steps_started > steps);
+        wait (steps_started > steps + 2);
         wait_clk(200);
         driver_abort = 1'b1;
       end
