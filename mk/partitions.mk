@@ -32,11 +32,13 @@ $(1)_ENV = env FLOW_HOME=$(FLOW_HOME) BUILD_DIR=$$($(1)_DIR) \
   DONT_USE_CELLS="$(LAYOUT_DONT_USE)" QT_QPA_PLATFORM=offscreen
 $(1)_KIT := flow/common/kit.tcl
 
-.PHONY: synth-$(1) floorplan-$(1) place-$(1) abstract-$(1)
+.PHONY: synth-$(1) floorplan-$(1) place-$(1) abstract-$(1) cts-$(1) route-$(1) final-$(1) \
+  views-$(1)
 
 # The thread count is exported rather than written into the commands, so that it never
 # changes a stage's stamp.
-synth-$(1) floorplan-$(1) place-$(1) abstract-$(1): export NUM_CORES = $(PARTITION_CORES)
+synth-$(1) floorplan-$(1) place-$(1) abstract-$(1) cts-$(1) route-$(1) final-$(1) views-$(1): \
+  export NUM_CORES = $(PARTITION_CORES)
 
 # SYNTHESIS
 # ORFS keeps its own work under build/<level>/orfs. Its results are cleared in a make
@@ -101,9 +103,64 @@ abstract-$(1): place-$(1)
 	  "$$($(1)_DIR)/3_3_repair.stamp $$($(1)_SDC) $$($(1)_KIT) flow/common/abstract.tcl" \
 	  "$$($(1)_DIR)/abstract/$(1)_fast.lib" \
 	  $$($(1)_ENV) VIEW_CORNER=fast $(OPENROAD) flow/common/abstract.tcl
+	$$(STAGE) $$($(1)_DIR) 4_abstract_typical \
+	  "$$($(1)_DIR)/3_3_repair.stamp $$($(1)_SDC) $$($(1)_KIT) flow/common/abstract.tcl" \
+	  "$$($(1)_DIR)/abstract/$(1)_typical.lib" \
+	  $$($(1)_ENV) VIEW_CORNER=typical $(OPENROAD) flow/common/abstract.tcl
+
+# CLOCK TREE
+cts-$(1): place-$(1)
+	$$(STAGE) $$($(1)_DIR) 4_cts \
+	  "$$($(1)_DIR)/3_3_repair.stamp $$($(1)_SDC) flow/common/corners.tcl flow/common/cts.tcl" \
+	  "$$($(1)_DIR)/4_cts.odb" \
+	  $$($(1)_ENV) $(OPENROAD) flow/common/cts.tcl
+
+# ROUTING
+# Judge a run at global route, and start detailed routing only from a clean one.
+route-$(1): cts-$(1)
+	$$(STAGE) $$($(1)_DIR) 5_1_global_route \
+	  "$$($(1)_DIR)/4_cts.stamp $$($(1)_SDC) flow/common/corners.tcl flow/common/global_route.tcl" \
+	  "$$($(1)_DIR)/5_1_grt.odb" \
+	  $$($(1)_ENV) $(OPENROAD) flow/common/global_route.tcl
+	$$(STAGE) $$($(1)_DIR) 5_2_route \
+	  "$$($(1)_DIR)/5_1_global_route.stamp flow/common/corners.tcl flow/common/route.tcl" \
+	  "$$($(1)_DIR)/5_route.odb" \
+	  $$($(1)_ENV) $(OPENROAD) flow/common/route.tcl
+
+# FINISHING
+final-$(1): route-$(1)
+	$$(STAGE) $$($(1)_DIR) 6_1_fill \
+	  "$$($(1)_DIR)/5_2_route.stamp $$($(1)_KIT) flow/common/finish.tcl" \
+	  "$$($(1)_DIR)/6_final.odb $$($(1)_DIR)/6_final.def" \
+	  $$($(1)_ENV) $(OPENROAD) flow/common/finish.tcl
+	$$(STAGE) $$($(1)_DIR) 6_2_gds \
+	  "$$($(1)_DIR)/6_1_fill.stamp flow/common/stream.sh" \
+	  "$$($(1)_DIR)/6_final.gds" \
+	  $$($(1)_ENV) sh flow/common/stream.sh $$($(1)_DIR) $(1) $$($(1)_MACROS)
+	$$(STAGE) $$($(1)_DIR) 6_3_report \
+	  "$$($(1)_DIR)/6_1_fill.stamp $$($(1)_SDC) flow/common/corners.tcl flow/common/final_report.tcl" \
+	  "$$($(1)_DIR)/reports/final.txt $$($(1)_DIR)/6_final.png" \
+	  $$($(1)_ENV) $(OPENROAD) flow/common/final_report.tcl
+
+# VIEWS
+# The top's views come from the routed database, one session for each corner. They
+# replace the placed abstracts under the same names.
+views-$(1): final-$(1)
+	$$(STAGE) $$($(1)_DIR) 7_views_slow \
+	  "$$($(1)_DIR)/6_1_fill.stamp $$($(1)_SDC) $$($(1)_KIT) flow/common/views.tcl" \
+	  "$$($(1)_DIR)/abstract/$(1).lef $$($(1)_DIR)/abstract/$(1)_slow.lib" \
+	  $$($(1)_ENV) VIEW_CORNER=slow $(OPENROAD) flow/common/views.tcl
+	$$(STAGE) $$($(1)_DIR) 7_views_typical \
+	  "$$($(1)_DIR)/6_1_fill.stamp $$($(1)_SDC) $$($(1)_KIT) flow/common/views.tcl" \
+	  "$$($(1)_DIR)/abstract/$(1)_typical.lib" \
+	  $$($(1)_ENV) VIEW_CORNER=typical $(OPENROAD) flow/common/views.tcl
+	$$(STAGE) $$($(1)_DIR) 7_views_fast \
+	  "$$($(1)_DIR)/6_1_fill.stamp $$($(1)_SDC) $$($(1)_KIT) flow/common/views.tcl" \
+	  "$$($(1)_DIR)/abstract/$(1)_fast.lib" \
+	  $$($(1)_ENV) VIEW_CORNER=fast $(OPENROAD) flow/common/views.tcl
 endef
 
 $(foreach level,$(PARTITIONS),$(eval $(call partition_rules,$(level))))
 
 .PHONY: partitions
-partitions: $(addprefix abstract-,$(PARTITIONS))
+partitions: $(addprefix views-,$(PARTITIONS))

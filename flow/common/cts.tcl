@@ -1,0 +1,124 @@
+set common_dir [file dirname [info script]]
+set build_dir $::env(BUILD_DIR)
+source $common_dir/corners.tcl
+read_db $build_dir/3_place.odb
+read_sdc $::env(SDC_FILE)
+source $platform/setRC.tcl
+set_dont_use $::env(DONT_USE_CELLS)
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+# CLOCK WIRES
+# The tree is routed on M4 to M6. The platform estimates every clock wire at 51 ohm/um,
+# against 19 on M5, which would make the builder stack buffers for no reason.
+set_wire_rc -clock -layer M5
+
+# BANK CLOCK PINS
+# The builder would put the banks on a macro tree of their own, clocked well before
+# the registers. Their clock pins leave the net here and are hung on the register
+# tree once it is built.
+set bank_pins {}
+foreach clock [all_clocks] {
+  foreach source [get_property $clock sources] {
+    set root [[$block findBTerm [get_full_name $source]] getNet]
+    foreach iterm [$root getITerms] {
+      if {[[[$iterm getInst] getMaster] isBlock]} {
+        lappend bank_pins [list $iterm $root]
+        $iterm disconnect
+      }
+    }
+  }
+}
+puts "cts: [llength $bank_pins] bank clock pins taken off the root"
+
+# TREE
+# BUFx12 at the root and the branches. The leaves choose between BUFx4 and BUFx12,
+# which keeps the flop clock pins under 60 ps at TT.
+clock_tree_synthesis -root_buf BUFx12_ASAP7_75t_L \
+  -buf_list {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx12_ASAP7_75t_L} \
+  -sink_clustering_enable -sink_clustering_size 20 -sink_clustering_max_diameter 40 \
+  -repair_clock_nets -apply_ndr none
+
+# HANG THE BANKS
+# The builder balances the ungated registers against the gated trees with delay
+# buffers, so the clock gate pins arrive anywhere from about 170 to 300 ps. Each bank
+# is fed from the gate pin net that scores best on arrival plus 1 ps per um from the
+# bank, through one BUFx6f. That clocks the banks ahead of the registers on purpose,
+# because the bank read paths into the window terms are the critical paths while the
+# bank inputs have over 200 ps to spare, and an early bank clock also eases the
+# banks' 50 ps hold.
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+set gates {}
+foreach inst [$block getInsts] {
+  if {[string match ICG* [[$inst getMaster] getName]]} {
+    set arrival [get_property [get_pins [$inst getName]/CLK] arrival_max_rise]
+    lappend gates [list $inst $arrival]
+  }
+}
+set stand_in [[ord::get_db] findMaster BUFx6f_ASAP7_75t_L]
+set created 0
+foreach entry $bank_pins {
+  lassign $entry iterm root
+  set bank [$iterm getInst]
+  set net_name "[$bank getName]_clock"
+  set net [$block findNet $net_name]
+  if {$net eq "NULL"} {
+    set pin_box [$iterm getBBox]
+    set pin_x [$pin_box xMin]
+    set pin_y [$pin_box yMin]
+    set nearest ""
+    set best 1e18
+    foreach gate $gates {
+      lassign $gate inst arrival
+      lassign [$inst getLocation] x y
+      set score [expr {$arrival + (abs($x - $pin_x) + abs($y - $pin_y)) / double($dbu)}]
+      if {$score < $best} {
+        set best $score
+        set nearest $inst
+      }
+    }
+    set net [odb::dbNet_create $block $net_name]
+    $net setSigType CLOCK
+    set buffer [odb::dbInst_create $block $stand_in "[$bank getName]_clock_buffer"]
+    [$buffer findITerm A] connect [[$nearest findITerm CLK] getNet]
+    [$buffer findITerm Y] connect $net
+    $buffer setLocation $pin_x $pin_y
+    $buffer setPlacementStatus PLACED
+    incr created
+    puts "cts: [$bank getName] hangs beside [$nearest getName]"
+  }
+  $iterm connect $net
+}
+puts "cts: $created bank clock buffers"
+global_connect
+detailed_placement
+
+# CONSTRAINTS AFTER THE TREE
+# The port budgets count from the registers' mean arrival, which exists only now.
+# scan_en and test_mode are left free during repair, so that the shift paths between
+# scan flops also get hold repair.
+set ::clock_tree_built 1
+read_sdc $::env(SDC_FILE)
+set_propagated_clock [all_clocks]
+unset_case_analysis [get_ports {test_mode scan_en}]
+estimate_parasitics -placement
+report_corner_slack tree
+
+# TIMING REPAIR
+# Hold is repaired to 15 ps at FF, because the partition loses 4 to 6 ps of hold in
+# flat timing across the levels.
+repair_timing -setup -repair_tns 100
+repair_timing -hold -hold_margin 15
+detailed_placement
+check_placement
+estimate_parasitics -placement
+report_corner_slack repair
+
+# CLOCK REPORT
+report_clock_skew -setup
+report_clock_skew -hold
+report_clock_latency
+report_check_types -max_slew -max_capacitance -max_fanout
+
+write_db $build_dir/4_cts.odb
