@@ -61,5 +61,10 @@ workload = "test=workload"
 # STRUCTURE
 [[allow]]
 what = "unread_input"
-names = ["cfg_wdata[16]", "cfg_wdata[17]", "cfg_wdata[18]", "cfg_wdata[19]", "cfg_wdata[20]", "cfg_wdata[21]", "cfg_wdata[22]", "cfg_wdata[23]", "cfg_wdata[24]", "cfg_wdata[25]", "cfg_wdata[26]", "cfg_wdata[27]", "cfg_wdata[28]", "cfg_wdata[29]", "cfg_wdata[30]", "cfg_wdata[31]"]
-reason = "the configuration bus carries 32-bit register writes, and no lane register is wider than 16 bits"
+names = ["cfg_wdata[16]", "cfg_wdata[17]", "cfg_wdata[18]", "cfg_wdata[19]", "cfg_wdata[20]", "cfg_wdata[21]", "cfg_wdata[22]", "cfg_wdata[23]", "cfg_wdata[24]", "cfg_wdata[25]", "cfg_wdata[26]", "cfg_wdata[27]", "cfg_wdata[28]", "cfg_wdata[29]", "cfg_wdata[30]", "cfg_wdata[31]", "dose_step[1]"]
+reason = "the configuration bus carries 32-bit writes and no lane register is wider than 16 bits, and of the step number the lane reads only bit 0 (reorder half) and bit 2 (base set)"
+
+[[allow]]
+what = "constant_output"
+names = ["gray_addr[6]", "gray_addr[14]"]
+reason = "the high row bit of each slot's half-word address is fixed, because slot A serves rows 0 to 3 and slot B rows 4 to 7"
