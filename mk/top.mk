@@ -19,6 +19,8 @@ TOP_PHY_LEF ?= views/tx_phy.lef
 TOP_PHY_LIB ?= views/tx_phy_ss.lib
 TOP_BLOCK_LEFS := $(TOP_LANE_LEF) $(TOP_COARSE_LEF) $(TOP_PHY_LEF)
 TOP_BLOCK_LIBS := $(TOP_LANE_LIB) $(TOP_COARSE_LIB) $(TOP_PHY_LIB)
+TOP_BLOCK_FAST_LIBS := build/rhc_lane/abstract/rhc_lane_fast.lib \
+  build/rhc_coarse/abstract/rhc_coarse_fast.lib views/tx_phy_ff.lib
 
 # The platform sets its own list, so the additions go on the command line. DFFHQx4 has
 # no scan twin.
@@ -29,7 +31,7 @@ PARTITION_RTL ?= $(sort $(wildcard rtl/lane/*.sv rtl/coarse/*.sv))
 TOP_SYNTH_INPUTS := $(sort $(wildcard rtl/common/*.sv)) $(PARTITION_RTL) $(TOP_RTL) \
   $(TOP_FLOW)/config.mk flow/common/synth.mk
 
-export FLOW_HOME TOP_DIR TOP_FUNC_SDC TOP_BLOCK_LEFS TOP_BLOCK_LIBS
+export FLOW_HOME TOP_DIR TOP_FUNC_SDC TOP_BLOCK_LEFS TOP_BLOCK_LIBS TOP_BLOCK_FAST_LIBS
 export TOP_DONT_USE
 export NUM_CORES := $(TOP_THREADS)
 export QT_QPA_PLATFORM := offscreen
@@ -42,7 +44,7 @@ TOP_YOSYS_NETLIST := $(TOP_DIR)/orfs/results/asap7/$(TOP)/base/1_2_yosys.v
 
 TOP_OPENROAD := openroad -no_init -no_splash -threads $(TOP_THREADS) -exit
 
-.PHONY: synth-$(TOP) floorplan-$(TOP) place-$(TOP)
+.PHONY: synth-$(TOP) floorplan-$(TOP) place-$(TOP) cts-$(TOP) route-$(TOP) final-$(TOP) flat-timing
 
 # SYNTHESIS
 synth-$(TOP):
@@ -80,3 +82,97 @@ place-$(TOP): floorplan-$(TOP)
 	  "$(TOP_DIR)/3_2_scan_stitch.stamp $(TOP_FLOW)/detail_place.tcl $(TOP_FLOW)/report.tcl" \
 	  "$(TOP_DIR)/3_3_detail_place.odb $(TOP_DIR)/3_place.odb $(TOP_DIR)/3_place.png" \
 	  $(TOP_OPENROAD) $(TOP_FLOW)/detail_place.tcl
+
+# CLOCK TREE
+TOP_TIMING_INPUTS := $(TOP_FLOW)/corners.tcl $(TOP_FLOW)/stage_report.tcl $(TOP_FUNC_SDC) \
+  $(TOP_BLOCK_LIBS) $(TOP_BLOCK_FAST_LIBS)
+
+cts-$(TOP): place-$(TOP)
+	$(TOP_STAGE) 4_cts \
+	  "$(TOP_DIR)/3_3_detail_place.stamp $(TOP_FLOW)/cts.tcl $(TOP_FLOW)/clock_chains.tcl \
+	   $(TOP_TIMING_INPUTS)" \
+	  "$(TOP_DIR)/4_cts.odb" $(TOP_OPENROAD) $(TOP_FLOW)/cts.tcl
+
+# ROUTING
+route-$(TOP): cts-$(TOP)
+	$(TOP_STAGE) 5_1_global_route \
+	  "$(TOP_DIR)/4_cts.stamp $(TOP_FLOW)/global_route.tcl $(TOP_TIMING_INPUTS)" \
+	  "$(TOP_DIR)/5_1_grt.odb" $(TOP_OPENROAD) $(TOP_FLOW)/global_route.tcl
+	$(TOP_STAGE) 5_2_detail_route \
+	  "$(TOP_DIR)/5_1_global_route.stamp $(TOP_FLOW)/detail_route.tcl $(TOP_TIMING_INPUTS)" \
+	  "$(TOP_DIR)/5_route.odb" $(TOP_OPENROAD) $(TOP_FLOW)/detail_route.tcl
+
+# FINAL LAYOUT
+# The GDS takes each partition's final layout as its cell. The banks and the PHY have
+# none.
+TOP_PARTITION_GDS ?= build/rhc_lane/6_final.gds build/rhc_coarse/6_final.gds
+TOP_CELL_GDS := $(foreach tag,L R SL,$(FLOW_HOME)/platforms/asap7/gds/asap7sc7p5t_28_$(tag)_220121a.gds)
+TOP_STREAM_LEFS := $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef \
+  $(foreach tag,L R SL,$(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_$(tag)_1x_220121a.lef) \
+  $(FLOW_HOME)/platforms/asap7/lef/fakeregfile_128x64.lef $(TOP_BLOCK_LEFS)
+
+final-$(TOP): route-$(TOP)
+	$(TOP_STAGE) 6_1_finish \
+	  "$(TOP_DIR)/5_2_detail_route.stamp $(TOP_FLOW)/finish.tcl" \
+	  "$(TOP_DIR)/6_final.odb $(TOP_DIR)/6_final.def $(TOP_DIR)/6_final.v $(TOP_DIR)/6_final.png" \
+	  $(TOP_OPENROAD) $(TOP_FLOW)/finish.tcl
+	$(TOP_STAGE) 6_2_stream \
+	  "$(TOP_DIR)/6_1_finish.stamp $(TOP_FLOW)/stream.py $(TOP_PARTITION_GDS) $(TOP_BLOCK_LEFS)" \
+	  "$(TOP_DIR)/6_final.gds" \
+	  env STREAM_LEFS="$(TOP_STREAM_LEFS)" STREAM_CELL_GDS="$(TOP_CELL_GDS)" \
+	  STREAM_PARTITION_GDS="$(TOP_PARTITION_GDS)" klayout -zz -r $(TOP_FLOW)/stream.py
+
+# FLAT TIMING
+# Each level's final database is extracted with the platform's rules, and sta reads the
+# three netlists as one hierarchy, once for each mode and corner. The bad case, a
+# shorter core period, must fail.
+FLAT_DIR := $(TOP_DIR)/flat
+FLAT_LANE_DIR ?= build/rhc_lane
+FLAT_COARSE_DIR ?= build/rhc_coarse
+FLAT_STA := sta -no_init -no_splash -threads $(TOP_THREADS) -exit
+FLAT_ENV = env FLAT_REPORT_DIR=$(FLAT_DIR) FLAT_TOP_NETLIST=$(TOP_DIR)/6_final.v \
+  FLAT_LANE_NETLIST=$(FLAT_LANE_DIR)/6_final.v FLAT_COARSE_NETLIST=$(FLAT_COARSE_DIR)/6_final.v \
+  FLAT_TOP_SPEF=$(FLAT_DIR)/kalausi_rhc.spef FLAT_LANE_SPEF=$(FLAT_DIR)/rhc_lane.spef \
+  FLAT_COARSE_SPEF=$(FLAT_DIR)/rhc_coarse.spef
+
+.PHONY: flat-extract phy-interface
+
+flat-extract: final-$(TOP)
+	$(TOP_STAGE) 7_extract_top "$(TOP_DIR)/6_1_finish.stamp $(TOP_FLOW)/extract.tcl" \
+	  "$(FLAT_DIR)/kalausi_rhc.spef" env EXTRACT_ODB=$(TOP_DIR)/6_final.odb \
+	  EXTRACT_SPEF=$(FLAT_DIR)/kalausi_rhc.spef $(TOP_OPENROAD) $(TOP_FLOW)/extract.tcl
+	$(TOP_STAGE) 7_extract_lane "$(FLAT_LANE_DIR)/6_final.odb $(TOP_FLOW)/extract.tcl" \
+	  "$(FLAT_DIR)/rhc_lane.spef" env EXTRACT_ODB=$(FLAT_LANE_DIR)/6_final.odb \
+	  EXTRACT_SPEF=$(FLAT_DIR)/rhc_lane.spef $(TOP_OPENROAD) $(TOP_FLOW)/extract.tcl
+	$(TOP_STAGE) 7_extract_coarse "$(FLAT_COARSE_DIR)/6_final.odb $(TOP_FLOW)/extract.tcl" \
+	  "$(FLAT_DIR)/rhc_coarse.spef" env EXTRACT_ODB=$(FLAT_COARSE_DIR)/6_final.odb \
+	  EXTRACT_SPEF=$(FLAT_DIR)/rhc_coarse.spef $(TOP_OPENROAD) $(TOP_FLOW)/extract.tcl
+
+flat-timing: flat-extract
+	status=0; \
+	for mode in func shift; do for corner in slow fast; do \
+	  $(FLAT_ENV) FLAT_MODE=$$mode FLAT_CORNER=$$corner $(FLAT_STA) scripts/flat_timing.tcl \
+	    > $(FLAT_DIR)/$${mode}_$${corner}.log 2>&1 || status=1; \
+	  grep '^flat ' $(FLAT_DIR)/$${mode}_$${corner}.log || status=1; \
+	done; done; \
+	! $(FLAT_ENV) FLAT_MODE=func FLAT_CORNER=slow $$(cat tests/cases/flat_timing_bad/settings.env) \
+	  $(FLAT_STA) scripts/flat_timing.tcl > $(FLAT_DIR)/bad_case.log 2>&1 || status=1; \
+	grep -q 'flat timing: FAIL in func at the slow corner' $(FLAT_DIR)/bad_case.log || status=1; \
+	exit $$status
+
+# PHY INTERFACE
+PHY_ENV = env PHY_REPORT_DIR=$(FLAT_DIR) PHY_TOP_NETLIST=$(TOP_DIR)/6_final.v \
+  PHY_TOP_SPEF=$(FLAT_DIR)/kalausi_rhc.spef
+
+phy-interface: flat-extract
+	status=0; \
+	$(PHY_ENV) PHY_CORNER=slow PHY_BLOCK_LIBS="$(TOP_BLOCK_LIBS)" \
+	  $(FLAT_STA) scripts/phy_interface.tcl > $(FLAT_DIR)/phy_slow.log 2>&1 || status=1; \
+	$(PHY_ENV) PHY_CORNER=fast PHY_BLOCK_LIBS="$(TOP_BLOCK_FAST_LIBS)" \
+	  $(FLAT_STA) scripts/phy_interface.tcl > $(FLAT_DIR)/phy_fast.log 2>&1 || status=1; \
+	grep -h '^phy interface' $(FLAT_DIR)/phy_slow.log $(FLAT_DIR)/phy_fast.log; \
+	! $(PHY_ENV) PHY_CORNER=slow PHY_BLOCK_LIBS="$(TOP_BLOCK_LIBS)" \
+	  PHY_EXTRA_SDC=tests/cases/phy_interface_bad/wide_hold_margin.sdc \
+	  $(FLAT_STA) scripts/phy_interface.tcl > $(FLAT_DIR)/phy_bad_case.log 2>&1 || status=1; \
+	grep -Eq 'phy interface: slow hold +worst +-[0-9]' $(FLAT_DIR)/phy_bad_case.log || status=1; \
+	exit $$status

@@ -74,6 +74,13 @@ set lockups 0
 for {set chain 0} {$chain < $chain_count} {incr chain} {
   set members [lrange $ordered [expr {$chain * $length}] [expr {($chain + 1) * $length - 1}]]
 
+  # In func, scan_in has its 470 ps budget on clk, and a path from it into another
+  # domain keeps only the 941 ps crossing bound, which the clk tree's latency then
+  # takes up. A chain therefore starts on a clk flop, and runs backwards if needed.
+  if {[lindex $domain_order [lindex $members 0 3]] ne "clk"} {
+    set members [lreverse $members]
+  }
+
   # A chain must not end on the first stage of a synchronizer, whose output would then
   # be a scan output.
   set position [llength $members]
