@@ -58,9 +58,9 @@ unused addresses return 0, and writes to read-only or unused addresses are ignor
 Registers
 ---------
 
-=============  ===========  ====  ==============  ============================================
+=============  ============ ====  ==============  ============================================
 address        name         type  reset           content
-=============  ===========  ====  ==============  ============================================
+=============  ============ ====  ==============  ============================================
 0x000          ID           RO    0x52484301      identification
 0x002          LEVEL_ENERGY RW    0x00000100      [15:0] deposit energy of one gray level
 0x003          COARSE_KERN  RW    0x00081C40      [7:0] WC, [15:8] WE, [23:16] WK
@@ -73,7 +73,7 @@ address        name         type  reset           content
                                                   (the north class uses bin 0 only, so
                                                   0x131-0x13F have no effect)
 0x200-0x23F    TEMP_SCALE   WO    0x8000          [15:0] T[index], address 0x200 + index
-=============  ===========  ====  ==============  ============================================
+=============  ============ ====  ==============  ============================================
 
 Requests that meet
 ~~~~~~~~~~~~~~~~~~
@@ -182,15 +182,15 @@ port                            dir   width  function
 tx_phy
 ~~~~~~
 
-==================  ====  =====  ================================================
-pin                 dir   width  function
-==================  ====  =====  ================================================
-``phy_refclk``      in    1      reference clock
-``pll_lock``        out   1      lane PLL locked, asynchronous
-``word_clk_out``    out   1      word clock, root of ``phy_clk``
-``word_clk``        in    1      word clock returned by the top's tree
-``tx_data``         in    40     one word a ``word_clk``, 55 ps setup, 25 ps hold
-``tx_serial_p``     out   4      serial lanes
-``tx_serial_n``     out   4      serial lanes
-``VDD``, ``VSS``    inout        supply pins on M8
-==================  ====  =====  ================================================
+==================  =====  =====  ================================================
+pin                 dir    width  function
+==================  =====  =====  ================================================
+``phy_refclk``      in     1      reference clock
+``pll_lock``        out    1      lane PLL locked, asynchronous
+``word_clk_out``    out    1      word clock, root of ``phy_clk``
+``word_clk``        in     1      word clock returned by the top's tree
+``tx_data``         in     40     one word a ``word_clk``, 55 ps setup, 25 ps hold
+``tx_serial_p``     out    4      serial lanes
+``tx_serial_n``     out    4      serial lanes
+``VDD``, ``VSS``    inout         supply pins on M8
+==================  =====  =====  ================================================

@@ -305,13 +305,13 @@ offset between the two free-running 1.0625 GHz clocks.
 Clocks and modes
 ----------------
 
-==========  =========================  ==========================================
-clock       source                     period
-==========  =========================  ==========================================
-clk         port ``clk``               941 ps
-phy_clk     pin ``u_phy/word_clk_out``  941 ps nominal, asynchronous to ``clk``
-reg_clk     port ``reg_clk``           10 ns, asynchronous
-==========  =========================  ==========================================
+==========  ============================  ==========================================
+clock       source                        period
+==========  ============================  ==========================================
+clk         port ``clk``                  941 ps
+phy_clk     pin ``u_phy/word_clk_out``    941 ps nominal, asynchronous to ``clk``
+reg_clk     port ``reg_clk``              10 ns, asynchronous
+==========  ============================  ==========================================
 
 The ``phy_clk`` tree returns to ``u_phy/word_clk``, to which ``tx_data[39:0]`` has 55 ps
 setup and 25 ps hold.
@@ -330,14 +330,15 @@ Resets
 All flops use synchronous resets, taken from reset synchronizers (ASAP7's scan flops
 have no asynchronous reset). Each partition registers its ``rst_n`` once more.
 
-=============  ==========  ===========================================================
-reset          minimum     what it clears
-=============  ==========  ===========================================================
-``rst_n``      16 ``clk``  everything on ``clk``, the stamp, step count and tables;
-                           starts the SRAM clear sweeps; requests a reorder reset
-``reg_rst_n``  4 ``reg_clk``  the register port's ``reg_clk`` side only
-pll_lock low   none        requests a reorder reset (loss of lock)
-=============  ==========  ===========================================================
+=============  ==============  ===========================================================
+reset          minimum         what it clears
+=============  ==============  ===========================================================
+``rst_n``      16 ``clk``      everything on ``clk``, including the stamp, step count and
+                               tables, then starts the SRAM clear sweeps and requests a
+                               reorder reset
+``reg_rst_n``  4 ``reg_clk``   the register port's ``reg_clk`` side only
+pll_lock low   none            requests a reorder reset (loss of lock)
+=============  ==============  ===========================================================
 
 Core reset. While ``rst_n`` is low and until both sweeps have ended, ``dose_ready`` is
 low. Each lane then writes zero records to all 128 addresses of its banks (128 cycles,

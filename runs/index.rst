@@ -28,7 +28,7 @@ the stage did not measure it.
      - 45,609
      - -
      - 6,919, 60.4%
-     - :doc:`lane_placement`
+     - ``lane_placement.rst``
    * - lane-place-2
      - rhc_lane
      - placement
@@ -38,7 +38,7 @@ the stage did not measure it.
      - 0
      - -
      - 6,798, 59.6%
-     - :doc:`lane_placement`
+     - ``lane_placement.rst``
    * - coarse-place-1
      - rhc_coarse
      - placement
@@ -48,7 +48,7 @@ the stage did not measure it.
      - 17,411
      - -
      - 4,200, 58.5%
-     - :doc:`scan_stitch_overflow`
+     - ``scan_stitch_overflow.rst``
    * - coarse-place-2
      - rhc_coarse
      - placement
@@ -58,7 +58,7 @@ the stage did not measure it.
      - 0
      - -
      - 4,125, 57.4%
-     - :doc:`scan_stitch_overflow`
+     - ``scan_stitch_overflow.rst``
    * - top-place-1
      - kalausi_rhc
      - placement, stand-in partitions
@@ -68,7 +68,7 @@ the stage did not measure it.
      - -
      - -
      - 1,020, 7.9% of free area
-     - :doc:`top_placement`
+     - ``top_placement.rst``
    * - top-place-2
      - kalausi_rhc
      - placement, early abstracts
@@ -78,4 +78,44 @@ the stage did not measure it.
      - 0
      - -
      - 1,026, 6.0% of free area
-     - :doc:`top_placement`
+     - ``top_placement.rst``
+   * - lane-final
+     - rhc_lane
+     - GDS, sign-off FAIL
+     - -74.7
+     - -2,051
+     - +9.8
+     - 0
+     - 0
+     - 7,663, 65.2%
+     - ``partition_routing.rst``, ``lane_clock_tree.rst``
+   * - coarse-final
+     - rhc_coarse
+     - GDS, SIGNOFF PASS
+     - +12.4
+     - 0
+     - +8.3
+     - 0
+     - 0
+     - 4,710, 62.2%
+     - ``partition_routing.rst``
+   * - top-cts
+     - kalausi_rhc
+     - clock tree
+     - +25.0
+     - 0
+     - +15.0
+     - -
+     - -
+     - -
+     - ``top_clock_tree.rst``
+   * - top-final
+     - kalausi_rhc
+     - assembled GDS, sign-off not run
+     - +33.7
+     - 0
+     - -21.9
+     - 0
+     - 0
+     - 8,711 cells
+     - ``top_route.rst``

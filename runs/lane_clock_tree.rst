@@ -78,7 +78,7 @@ The slack figures are from placement parasitics with the clock wires at the M5
 resistance, after ``repair_timing`` at both corners with a 15 ps hold margin at FF. The
 remaining misses in cts-4 are the output ports ``scan_out[0]`` and ``heat_value[13:9]``
 (up to -23.5 ps against the 659 ps output budget). Global route then exposed the input
-ports, which :doc:`partition_routing` describes.
+ports, which ``partition_routing.rst`` describes.
 The bank access time comes from the typical-only SRAM view, so every figure here is an
 estimate.
 

@@ -3,7 +3,7 @@ Partition routing and first sign-off
 
 Both partitions were taken from their placed databases through the clock tree, global
 and detailed routing, fill and GDS with the stages in ``flow/common``. The clock tree
-of both is described in :doc:`lane_clock_tree`. Global routing on M2 to M6 had no
+of both is described in ``lane_clock_tree.rst``. Global routing on M2 to M6 had no
 overflow in either partition, and the detailed router ended with no markers.
 
 Setup figures are at SS with 5% derates and 28 ps uncertainty, hold at FF with 8 ps.

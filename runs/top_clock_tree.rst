@@ -57,7 +57,7 @@ After global routing they came out 80 ps slower than placement had estimated, an
 lead of 60 ps was gone:
 
 ==============================  ==========================  ==========================
-bank (hold at FF, global route)  60 ps lead, across first   150 ps lead, down first
+bank (FF hold, global route)    60 ps lead, across first    150 ps lead, down first
 ==============================  ==========================  ==========================
 bank 0                          -17.4 ps                    +79.2 ps
 bank 1                          -28.8 ps                    +66.8 ps

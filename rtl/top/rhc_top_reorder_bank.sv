@@ -39,8 +39,9 @@ module rhc_top_reorder_bank (
     end
   end
 
+  // Slot B serves rows 4 to 7, so its high row bit is fixed and the lane's constant output is not read.
   always_ff @(posedge hold_clk) begin
-    hold_addr <= gray_addr[15:8];
+    hold_addr <= {gray_addr[15], 1'b1, gray_addr[13:8]};
     hold_data <= gray_data[63:32];
   end
 
