@@ -136,8 +136,9 @@ Second review
      - high
      - The PHY side holds a sticky lock-lost flag, and both sides reset only from the one
        request in ``clk``, held until ``phy_clk`` answers both levels of the handshake.
-     - ``test=lock_loss`` with short dips and with the PHY clock stopped during a core
-       reset
+     - ``test=lock_loss`` with dips in each cycle of a hand-over and a release and a
+       long loss with the word clock stopped. A core reset while the word clock is
+       stopped is not run yet.
    * - 15
      - The top's IR analysis loaded only the reorder banks and the PHY, not the five
        hardened partitions fed through the mesh.
