@@ -45,7 +45,7 @@ Top-level port budgets
 ----------------------
 
 The chip's port budgets come from the specification's targets. They count from the mean
-clock arrival at the registers, through the ``at_mean_arrival`` helper of the sign-off
+clock arrival at the registers, through the ``at_mean_arrival`` procedure of the sign-off
 installation.
 
 =====================================  =========  ==========  ===========

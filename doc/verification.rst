@@ -1,7 +1,7 @@
 Kalausi-RHC verification
 ========================
 
-The chip is verified at the top level by one self-checking testbench, ``kalausi_rhc_tb``,
+The chip is tested at the top level by one self-checking testbench, ``kalausi_rhc_tb``,
 against expected frames that a reference model computes from the specification. The model
 and the testbench were written from the specification and the interface note, not from the
 RTL.
