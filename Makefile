@@ -7,6 +7,7 @@ SIGNOFF ?= signoff
 include mk/partitions.mk
 include mk/top.mk
 include mk/checks.mk
+include mk/signoff.mk
 
 .PHONY: ci ci-place ci-checks bench early check-floorplan pictures excerpts clean
 

@@ -56,7 +56,8 @@
       "+test=phy_rates",
       "+test=lock_loss",
       "+test=core_reset",
-      "+test=all_resets"
+      "+test=all_resets",
+      "+test=stopped_word_clock"
     ]
   },
   "spec": "doc/specification.rst",

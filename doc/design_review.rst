@@ -56,15 +56,15 @@ First review
      - high
      - Line buffers for rows r-1 and r, in-place write of row r, and heat held in
        per-group accumulators.
-     - ``test=workload`` and ``test=coarse`` run heat through several passes against
-       the model's map and base temperatures
+     - ``test=workload`` runs heat through several passes against the model's map and
+       base temperatures
    * - 6
      - SRAMs and gated registers hold random state after reset, so step 0 reads random
        records.
      - high
      - Clear history and map after every core reset with ``dose_ready`` low, and the
        reset in every clock-gate enable.
-     - ``test=reset_all`` from random contents with a dose in the first allowed cycle,
+     - ``test=all_resets`` from random contents with a dose in the first allowed cycle,
        and the four-state reset simulation
    * - 7
      - A PHY-domain reset alone leaves the core's hand-over toggle set, so a half is
@@ -122,14 +122,14 @@ Second review
      - ``dose_step`` carries ``advance`` (stamp increment) and ``row_advance``. The map
        is a ring: a reused row is cleared, the pass runs from the oldest row, and rows
        beyond the seam read zero.
-     - ``test=coarse`` runs more than 64 row advances and wraps the stamp
+     - ``test=workload`` runs more than 64 row advances and wraps the stamp
    * - 13
      - Heat added to a map word during a pass was overwritten by the pass's write from
        its line buffer.
      - high
      - Heat is merged only at a group end, before the pass, from the group's own
        accumulator, and the row changes only there.
-     - ``test=coarse`` with heat arriving during every pass
+     - ``test=workload`` with heat arriving during every pass
    * - 14
      - A short ``pll_lock`` dip could reset the PHY side alone, and an ``rst_n`` pulse
        while ``word_clk_out`` stopped could reset the core side alone.
@@ -137,8 +137,8 @@ Second review
      - The PHY side holds a sticky lock-lost flag, and both sides reset only from the one
        request in ``clk``, held until ``phy_clk`` answers both levels of the handshake.
      - ``test=lock_loss`` with dips in each cycle of a hand-over and a release and a
-       long loss with the word clock stopped. A core reset while the word clock is
-       stopped is not run yet.
+       long loss with the word clock stopped, and ``test=stopped_word_clock`` with a
+       core reset while the word clock is stopped, in three variants
    * - 15
      - The top's IR analysis loaded only the reorder banks and the PHY, not the five
        hardened partitions fed through the mesh.

@@ -135,40 +135,62 @@ step, word, expected and received value. ``+trace`` prints every header and lock
 Runs
 ----
 
-=============  =========  ====================================================================  =======
-run            scenario   drives and checks                                                     finding
-=============  =========  ====================================================================  =======
-workload       main       All 268 steps back to back at nominal PHY rate (943 ps). Measures      2, 3, 5
-                          cycles per step between the first words of steps 2 and 11 and
-                          prints ``FIGURE flash_cycles``. Covers the saturations, the ring
-                          wrap, heat arriving during every pass, and the power activity.
-stalls         main       Steps 0 to 9 with input gaps of 1 to 4 cycles, each length at each    1, 2, 6
-                          of the 32 phases of a block (the run fails if one is missing). Then
-                          steps 10 to 12 and ``rst_n`` for 16 cycles 200 cycles into step 12,
-                          inside the coarse pass of group 2 while heat of group 3 arrives.
-                          Then steps 0 to 9 again with the tables written anew, so history,
-                          map and base sets must start from zero although they held heat.
-gaps           main       Steps 0 to 9,  stopping after each step's last word for 0 to 6,000    4
-                          cycles (so slot B drains alone), long gaps inside steps, and a
-                          register reset in each ``reg_clk`` cycle of a read and of a write,
-                          each followed by a read in the first cycle after it.
-registers      directed   All 16 steps with reads of every register during traffic (``STEPS``
-                          and ``STAMP`` within the values of the access), writes to read-only,
-                          unused and aliasing addresses (0x140, 0x240), and same-value table
-                          writes.
-phy_rates      main       Steps 0 to 9 with the word clock at 1,600 ps, so steps 2 and 3 wait
-                          for the half of the step two before, then 700 ps, stopped for 1,500
-                          cycles, then 1,013 ps. No step may be dropped.
-lock_loss      plain      ``pll_lock`` dips in each of 10 cycles of a hand-over and 6 of a       7
-                          release, then a long loss with the word clock stopped, during which
-                          ``STATUS`` shows lock low and reorder reset active.
-core_reset     plain      ``rst_n`` at its minimum of 16 cycles in the same hand-over and        6
-                          release cycles. A read issued during the reset must return the reset
-                          ``LEVEL_ENERGY``, and step 0 is offered in the first cycle after it.
-all_resets     plain      Random table writes and random input with register reads, then all    6
-                          three resets together at their minimum lengths, twice. The next
-                          four steps must match the reset tables.
-=============  =========  ====================================================================  =======
+===================  =========  ====================================================================  =======
+run                  scenario   drives and checks                                                     finding
+===================  =========  ====================================================================  =======
+workload             main       All 268 steps back to back at nominal PHY rate (943 ps). Measures      2, 3, 5
+                                cycles per step between the first words of steps 2 and 11 and
+                                prints ``FIGURE flash_cycles``. Covers the saturations, the ring
+                                wrap, heat arriving during every pass, and the power activity.
+stalls               main       Steps 0 to 9 with input gaps of 1 to 4 cycles, each length at each    1, 2, 6
+                                of the 32 phases of a block (the run fails if one is missing). Then
+                                steps 10 to 12 and ``rst_n`` for 16 cycles 200 cycles into step 12,
+                                inside the coarse pass of group 2 while heat of group 3 arrives.
+                                Then steps 0 to 9 again with the tables written anew, so history,
+                                map and base sets must start from zero although they held heat.
+gaps                 main       Steps 0 to 9,  stopping after each step's last word for 0 to 6,000    4
+                                cycles (so slot B drains alone), long gaps inside steps, and a
+                                register reset in each ``reg_clk`` cycle of a read and of a write,
+                                each followed by a read in the first cycle after it.
+registers            directed   All 16 steps with reads of every register during traffic (``STEPS``
+                                and ``STAMP`` within the values of the access), writes to read-only,
+                                unused and aliasing addresses (0x140, 0x240), and same-value table
+                                writes.
+phy_rates            main       Steps 0 to 9 with the word clock at 1,600 ps, so steps 2 and 3 wait
+                                for the half of the step two before, then 700 ps, stopped for 1,500
+                                cycles, then 1,013 ps. No step may be dropped.
+lock_loss            plain      ``pll_lock`` dips in each of 10 cycles of a hand-over and 6 of a       7
+                                release, then a long loss with the word clock stopped, during which
+                                ``STATUS`` shows lock low and reorder reset active.
+core_reset           plain      ``rst_n`` at its minimum of 16 cycles in the same hand-over and        6
+                                release cycles. A read issued during the reset must return the reset
+                                ``LEVEL_ENERGY``, and step 0 is offered in the first cycle after it.
+all_resets           plain      Random table writes and random input with register reads, then all    6
+                                three resets together at their minimum lengths, twice. The next
+                                four steps must match the reset tables.
+stopped_word_clock   plain      Core reset of 16 cycles while the word clock is stopped, three        14
+                                times in mid-traffic. The clock stops in a hand-over and restarts
+                                600 cycles after the reset, stops in a frame for 8,000 cycles
+                                (about 16 flash steps) with the reset 2,000 cycles in, and stops at
+                                a release and restarts inside the reset. Steps 0 to 7 are checked
+                                after every restart.
+===================  =========  ====================================================================  =======
+
+The ``stopped_word_clock`` run stands for a PHY whose PLL stops. ``pll_lock`` falls as the
+word clock stops, or one or four word clocks before it, and rises four word clocks after the
+restart (two when the clock restarts inside the reset). The PHY model restarts the clock with a
+rising edge as soon as its run flag is set, and the run sets the flag at a random point of the
+``clk`` period. Words are offered in every cycle from the start of the reset. Besides the rules
+of every run, it checks that
+
+- ``dose_ready`` stays low after ``rst_n`` rises until the word clock has made at least two
+  edges since the restart, because the PHY side must answer both levels of the handshake,
+- a register read issued during the reset gets no ``reg_ack`` while ``rst_n`` is low and returns
+  the reset ``LEVEL_ENERGY``,
+- with the clock still stopped after the clear sweeps, ``STATUS`` reads 5 (sweeps done, lock low,
+  reorder reset active) and ``DROPPED``, ``STEPS`` and ``STAMP`` read 0,
+- word 0 of step 0 is taken on the first edge with ``dose_ready`` high, and the frames that follow
+  start at step number 0 with nothing counted in ``DROPPED``.
 
 The design review's findings map to the runs as follows:
 
@@ -189,6 +211,9 @@ The design review's findings map to the runs as follows:
   the gray levels.
 - Finding 7 is a PHY-domain reset alone. ``lock_loss`` sweeps the loss of lock over a hand-over
   and a release.
+- Finding 14 is a reset of one side of the hand-over alone, from a short lock dip or from a core
+  reset while the word clock is stopped. ``lock_loss`` covers the dips and ``stopped_word_clock``
+  the core reset.
 
 Mutants and coverage
 --------------------
@@ -260,8 +285,8 @@ Some parts of the specification cannot be reached from the ports, and the runs d
   unit checks only.
 - The heat clamp is never reached, because 64 deposits of at most 15 x 65,535 give at most
   61,439 after the shift.
-- The ring wrap needs 64 groups of four steps, so the workload alone takes about 13 of the 28
-  seconds that all runs take together (the budget is 40 seconds).
+- The ring wrap needs 64 groups of four steps, so the workload alone took 18.6 of the 36.6
+  seconds that all nine runs took together in the last bench run (the budget is 40 seconds).
 - A write that meets a register reset may complete or be lost, so those runs use reads and
   same-value writes only.
 

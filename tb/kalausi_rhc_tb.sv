@@ -15,6 +15,7 @@ module kalausi_rhc_tb;
   localparam int HANDOVER_OFFSETS = 10;
   localparam int DRAIN_SLACK = 40;           // slot B drains its last block for 32 cycles
   localparam int RELEASE_SLACK = 16;         // clk cycles from a frame's last word until its half is free
+  localparam int HANDSHAKE_EDGES = 2;        // word clock edges the PHY side needs to answer both levels
 
   // CLOCKS AND RESETS
   logic clk = 1'b0;
@@ -95,6 +96,9 @@ module kalausi_rhc_tb;
   longint unsigned input_done_cycle [0:MAX_STEPS];
   longint unsigned framed_cycle [0:MAX_STEPS];   // 0 while the step's frame is not complete
   longint unsigned rst_release_cycle = 0;
+  longint unsigned ready_rise_cycle = 0;
+  longint unsigned ready_rise_edges = 0;
+  longint unsigned ready_hold_edges = 0;   // dose_ready stays low until the PHY model has counted this many word clocks
   bit          ready_seen_since_reset = 1'b0;
   bit          driver_abort = 1'b0;
   bit          driver_stop = 1'b0;
@@ -346,8 +350,15 @@ module kalausi_rhc_tb;
       rst_low_edges = 0;
     end
     if (core_checks_on && rst_n && $isunknown(dose_ready)) fail("dose_ready unknown");
+    if (core_checks_on && rst_n && dose_ready === 1'b1 && rhc_phy_link_pkg::word_clock_edges < ready_hold_edges) begin
+      if (!rhc_phy_link_pkg::clock_running) fail("dose_ready high while the word clock is stopped after a core reset");
+      fail($sformatf("dose_ready high after %0d word clocks since the restart, before the reorder handshake can end",
+                     rhc_phy_link_pkg::word_clock_edges + HANDSHAKE_EDGES - ready_hold_edges));
+    end
     if (core_checks_on && rst_n && dose_ready === 1'b1 && !ready_seen_since_reset) begin
       ready_seen_since_reset = 1'b1;
+      ready_rise_cycle = cycle;
+      ready_rise_edges = rhc_phy_link_pkg::word_clock_edges;
       if (cycle - rst_release_cycle < SWEEP_CYCLES)
         fail($sformatf("dose_ready rose %0d cycles after rst_n, before the clear sweeps end", cycle - rst_release_cycle));
       switch_epoch();
@@ -1084,6 +1095,150 @@ module kalausi_rhc_tb;
     end
   endtask
 
+  // A PLL that stops drops pll_lock lead_words word clocks before its last edge. The model finishes the
+  // word clock period in progress, so no rising edge follows the flag.
+  task automatic stop_word_clock(input int lead_words);
+    lock_window_open = 1'b1;
+    abort_window = 1'b1;
+    lock_returned = 1'b0;
+    if (steps_started > drop_limit) drop_limit = steps_started;
+    rhc_phy_link_pkg::lock = 1'b0;
+    #(lead_words * rhc_phy_link_pkg::word_period_ps * 1ps);
+    rhc_phy_link_pkg::clock_running = 1'b0;
+    if (trace) $display("word clock stopped at cycle %0d, %0d steps started", cycle, steps_started);
+  endtask
+
+  // restart phase_ps after a falling edge of clk, and raise pll_lock half a period after lock_words more edges
+  task automatic restart_word_clock(input int phase_ps, input int lock_words);
+    @(negedge clk);
+    #(phase_ps * 1ps);
+    ready_hold_edges = rhc_phy_link_pkg::word_clock_edges + HANDSHAKE_EDGES;
+    rhc_phy_link_pkg::clock_running = 1'b1;
+    if (trace) $display("word clock restarted at cycle %0d, %0d ps after the falling edge", cycle, phase_ps);
+    #((lock_words * rhc_phy_link_pkg::word_period_ps + rhc_phy_link_pkg::word_period_ps / 2) * 1ps);
+    rhc_phy_link_pkg::lock = 1'b1;
+    lock_returned = 1'b1;
+    lock_return_cycle = cycle;
+  endtask
+
+  // Core reset while the word clock is stopped, in three forms: stopped in a hand-over and restarted after
+  // the clear sweeps, stopped in a frame for about 16 flash steps, and stopped at a release and restarted
+  // inside the reset. Words are offered in every cycle from the reset on, so the first cycle with
+  // dose_ready high must take word 0 of step 0.
+  task automatic run_stopped_word_clock();
+    localparam int VARIANTS = 3;
+    int stop_to_reset [VARIANTS] = '{100, 2000, 300};
+    int reset_to_restart [VARIANTS] = '{600, 6000, 0};
+    int lead_words [VARIANTS] = '{0, 4, 1};
+    logic [31:0] value;
+    bit restart;
+    power_up();
+    start_epoch(1'b1);
+    restart = 1'b0;
+    fork
+      for (int round = 0; round <= VARIANTS; round++) begin
+        drive_steps(0, 7);
+        if (round < VARIANTS) begin
+          wait (restart);
+          restart = 1'b0;
+        end
+      end
+      for (int variant = 0; variant < VARIANTS; variant++) begin
+        wait (next_step >= 3);
+        expect_register(12'h005, 32'h0, "DROPPED after a core reset");
+        reg_write_word(12'h002, 32'h0000_0377);
+        shadow_write(12'h002, 32'h0000_0377);
+
+        // stop point
+        case (variant)
+          0: begin
+            wait (steps_started > 5);
+            wait_clk(HANDOVER_FIRST + random_between(0, HANDOVER_OFFSETS - 1) - int'(cycle - start_cycle[5]));
+          end
+          1: begin
+            int seen;
+            seen = headers_seen;
+            wait (headers_seen > seen);
+            wait_until_ps(longint'(last_header_ps) + 200 * longint'(rhc_phy_link_pkg::word_period_ps));
+          end
+          default: begin
+            int seen;
+            seen = headers_seen;
+            wait (headers_seen > seen);
+            wait_until_ps(longint'(last_header_ps)
+                          + longint'(PAYLOAD_WORDS + random_between(-1, 4)) * rhc_phy_link_pkg::word_period_ps);
+          end
+        endcase
+        if (!driver_busy || steps_input_done >= 8) fail($sformatf("word clock stop %0d came after the traffic", variant));
+        stop_word_clock(lead_words[variant]);
+        wait_clk(stop_to_reset[variant]);
+        driver_abort = 1'b1;
+        wait (!driver_busy);
+
+        // offer words of no step through the reset
+        @(negedge clk);
+        dose_valid = 1'b1;
+        dose_data = {next_random(), next_random()};
+        dose_step = 16'(next_random());
+        fork
+          begin
+            core_reset(16);
+            restart = 1'b1;
+          end
+          begin
+            wait (!rst_n);
+            ready_hold_edges = 64'hFFFF_FFFF_FFFF_FFFF;
+          end
+          begin
+            bit done;
+            bit waiting;
+            reg_lock();
+            @(negedge reg_clk);
+            while (rst_n) @(negedge reg_clk);
+            waiting = 1'b1;
+            fork
+              begin
+                reg_transfer(1'b0, 12'h002, '0, value, done);
+                waiting = 1'b0;
+              end
+              while (waiting) begin
+                @(negedge reg_clk);
+                if (reg_ack === 1'b1 && !rst_n) fail("reg_ack high during the core reset");
+              end
+            join
+            if (!done || value !== 32'h0000_0100) fail($sformatf("LEVEL_ENERGY read %08h across a core reset", value));
+            reg_unlock();
+          end
+          if (reset_to_restart[variant] == 0) begin
+            wait (!rst_n);
+            wait_clk(8);
+            restart_word_clock(random_between(0, 940), 2);
+          end
+        join
+
+        // the register port serves while the clk side waits for the word clock
+        if (reset_to_restart[variant] > 0) begin
+          wait_clk(400 - int'(cycle - rst_release_cycle));
+          expect_register(12'h004, 32'h0000_0005, "STATUS with the word clock stopped");
+          expect_register(12'h005, 32'h0, "DROPPED with the word clock stopped");
+          expect_register(12'h006, 32'h0, "STEPS with the word clock stopped");
+          expect_register(12'h007, 32'h0, "STAMP with the word clock stopped");
+          wait_clk(reset_to_restart[variant] - int'(cycle - rst_release_cycle));
+          restart_word_clock(random_between(0, 940), 4);
+        end
+
+        wait (ready_seen_since_reset && steps_started > 0);
+        if (start_cycle[0] != ready_rise_cycle + 1)
+          fail($sformatf("word 0 of step 0 accepted at cycle %0d, dose_ready rose at cycle %0d", start_cycle[0], ready_rise_cycle));
+        $display("stop %0d: dose_ready back %0d cycles after rst_n, %0d word clocks after the restart", variant,
+                 ready_rise_cycle - rst_release_cycle, ready_rise_edges + HANDSHAKE_EDGES - ready_hold_edges);
+      end
+    join
+    wait_frames(20000);
+    check_final_registers(0);
+    if (frames_received != 8) fail($sformatf("%0d frames after the last word clock stop", frames_received));
+  endtask
+
   task automatic wait_until_ps(input longint due_ps);
     longint now_ps;
     now_ps = longint'($realtime / 1ps);
@@ -1110,7 +1265,7 @@ module kalausi_rhc_tb;
     for (int phase = 0; phase < 32; phase++)
       for (int length = 1; length <= 4; length++) stall_coverage[phase][length] = 0;
     case (test_name)
-      "lock_loss", "core_reset", "all_resets": load_scenario("plain");
+      "lock_loss", "core_reset", "all_resets", "stopped_word_clock": load_scenario("plain");
       "registers": load_scenario("directed");
       default: load_scenario("main");
     endcase
@@ -1124,6 +1279,7 @@ module kalausi_rhc_tb;
       "lock_loss": run_lock_loss();
       "core_reset": run_core_reset();
       "all_resets": run_all_resets();
+      "stopped_word_clock": run_stopped_word_clock();
       default: fail({"unknown test ", test_name});
     endcase
     finish_pass();

@@ -15,6 +15,8 @@ module tx_phy (
 
   // WORD CLOCK
   // The period is sampled once a cycle, so a change of rate never gives a negative low phase.
+  // A stopped clock restarts with a rising edge as soon as the run flag is set, so a run chooses
+  // the phase of the restart.
   initial begin
     word_clk_out = 1'b0;
     #(rhc_phy_link_pkg::start_offset_ps * 1ps);
@@ -27,7 +29,7 @@ module tx_phy (
         word_clk_out = 1'b0;
         #((period_ps - high_ps) * 1ps);
       end else begin
-        #(50ps);
+        wait (rhc_phy_link_pkg::clock_running);
       end
     end
   end
