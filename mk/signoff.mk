@@ -1,0 +1,260 @@
+# SIGN-OFF RUN
+# make signoff builds every level to GDS, runs the sign-off command on each and then the
+# project's own checks. Every step runs even when an earlier one failed, with its output
+# in build/signoff/steps, and the run fails at the end unless every step passed.
+SIGNOFF_DIR ?= build/signoff
+SIGNOFF_STEP_DIR := $(SIGNOFF_DIR)/steps
+SIGNOFF_JOBS ?= 4
+SIGNOFF_PARALLEL ?= 2
+
+.PHONY: signoff
+
+# STEPS
+# The lane and coarse flows are independent, so they build side by side. The top reads
+# their routed views, and its sign-off run reads their sign-off reports.
+STEP.build-rhc_lane = $(MAKE) views-rhc_lane
+STEP.build-rhc_coarse = $(MAKE) views-rhc_coarse
+STEP.build-kalausi_rhc = $(MAKE) flat-extract
+STEP.signoff-rhc_lane = $(SIGNOFF) run signoff/rhc_lane.toml -j $(SIGNOFF_JOBS) \
+  --out $(SIGNOFF_DIR)/rhc_lane --record
+STEP.signoff-rhc_coarse = $(SIGNOFF) run signoff/rhc_coarse.toml -j $(SIGNOFF_JOBS) \
+  --out $(SIGNOFF_DIR)/rhc_coarse --record
+STEP.signoff-kalausi_rhc = $(SIGNOFF) run signoff/kalausi_rhc.toml -j $(SIGNOFF_JOBS) \
+  --out $(SIGNOFF_DIR)/kalausi_rhc --record
+STEP.scan-flush-rhc_lane = $(MAKE) scan-flush-rhc_lane
+STEP.scan-flush-rhc_coarse = $(MAKE) scan-flush-rhc_coarse
+STEP.scan-flush-kalausi_rhc = $(MAKE) scan-flush-kalausi_rhc
+STEP.reset-xcheck = $(MAKE) reset-xcheck
+# The top is already built, so flat timing and the PHY interface take its extraction as it
+# stands rather than retry a failed build.
+STEP.flat-timing = $(MAKE) -o flat-extract flat-timing
+STEP.phy-interface = $(MAKE) -o flat-extract phy-interface
+STEP.utilization = $(MAKE) -k utilization
+STEP.slvt-share = $(MAKE) -k slvt-share
+STEP.clock-skew = $(MAKE) -k clock-skew
+STEP.phy-supply-ir = $(MAKE) phy-supply-ir
+STEP.bad-cases = $(MAKE) -k bad-cases
+
+SIGNOFF_STEPS := build-rhc_lane build-rhc_coarse build-kalausi_rhc \
+  signoff-rhc_lane signoff-rhc_coarse signoff-kalausi_rhc \
+  scan-flush-rhc_lane scan-flush-rhc_coarse scan-flush-kalausi_rhc reset-xcheck \
+  flat-timing phy-interface utilization slvt-share clock-skew phy-supply-ir bad-cases
+SIGNOFF_STEP_TARGETS := $(addprefix signoff-step-,$(SIGNOFF_STEPS))
+
+signoff-step-build-kalausi_rhc: signoff-step-build-rhc_lane signoff-step-build-rhc_coarse
+signoff-step-signoff-rhc_lane: signoff-step-build-rhc_lane
+signoff-step-signoff-rhc_coarse: signoff-step-build-rhc_coarse
+signoff-step-signoff-kalausi_rhc: signoff-step-build-kalausi_rhc signoff-step-signoff-rhc_lane \
+  signoff-step-signoff-rhc_coarse
+signoff-step-scan-flush-rhc_lane: signoff-step-build-rhc_lane
+signoff-step-scan-flush-rhc_coarse: signoff-step-build-rhc_coarse
+signoff-step-scan-flush-kalausi_rhc signoff-step-flat-timing signoff-step-phy-interface \
+  signoff-step-utilization signoff-step-slvt-share signoff-step-clock-skew \
+  signoff-step-bad-cases: signoff-step-build-kalausi_rhc
+signoff-step-phy-supply-ir: signoff-step-signoff-kalausi_rhc
+
+# A step records its exit status, its time and its last line. A sign-off run passes only
+# on SIGNOFF PASS, since OPEN also exits with 0.
+.PHONY: $(SIGNOFF_STEP_TARGETS)
+$(SIGNOFF_STEP_TARGETS): signoff-step-%:
+	@echo "$*: running, log in $(SIGNOFF_STEP_DIR)/$*.log"
+	@mkdir -p $(SIGNOFF_STEP_DIR); \
+	start=$$(date +%s); \
+	status=0; \
+	{ $(STEP.$*); } > $(SIGNOFF_STEP_DIR)/$*.log 2>&1 || status=$$?; \
+	last=$$(grep -v -E '^make(\[[0-9]+\])?: |^\s*$$' $(SIGNOFF_STEP_DIR)/$*.log | tail -n 1 | cut -c 1-100); \
+	result=PASS; \
+	if [ $$status -ne 0 ]; then result=FAIL; fi; \
+	case "$$last" in "SIGNOFF PASS") ;; "SIGNOFF "*) result=FAIL ;; esac; \
+	printf '%-4s  %-24s %6d s  %s\n' $$result $* $$(( $$(date +%s) - start )) "$$last" \
+	  > $(SIGNOFF_STEP_DIR)/$*.status; \
+	cat $(SIGNOFF_STEP_DIR)/$*.status
+
+signoff:
+	rm -rf $(SIGNOFF_STEP_DIR)
+	-$(MAKE) -j $(SIGNOFF_PARALLEL) --no-print-directory $(SIGNOFF_STEP_TARGETS)
+	@echo "SIGN-OFF STEPS"
+	@failed=0; \
+	for step in $(SIGNOFF_STEPS); do \
+	  if [ -f $(SIGNOFF_STEP_DIR)/$$step.status ]; then \
+	    cat $(SIGNOFF_STEP_DIR)/$$step.status; \
+	    grep -q '^PASS' $(SIGNOFF_STEP_DIR)/$$step.status || failed=$$((failed + 1)); \
+	  else \
+	    printf '%-4s  %-24s did not run\n' FAIL $$step; \
+	    failed=$$((failed + 1)); \
+	  fi; \
+	done; \
+	echo "$$failed of $(words $(SIGNOFF_STEPS)) steps failed"; \
+	[ $$failed -eq 0 ]
+
+# OWN CHECKS
+# Reports and logs go to CHECK_DIR. Each check reads a level's final database, which
+# must exist, and never starts a flow stage.
+CHECK_DIR ?= build/checks
+CHECK_THREADS ?= 2
+CHECK_OPENROAD := openroad -no_init -no_splash -threads $(CHECK_THREADS) -exit
+CHECK_LEVELS := $(PARTITIONS) $(TOP)
+$(TOP)_DIR = $(TOP_DIR)
+
+.PHONY: utilization slvt-share clock-skew phy-supply-ir bad-cases \
+  utilization-bad slvt-share-bad clock-skew-bad phy-supply-ir-bad \
+  $(addprefix utilization-,$(PARTITIONS)) $(addprefix slvt-share-,$(CHECK_LEVELS)) \
+  $(addprefix clock-skew-,$(CHECK_LEVELS))
+
+# UTILIZATION
+# Each partition's final figure beside the floorplan's starting utilization. It fails only
+# where the database gives no figure.
+define utilization_rule
+utilization-$(1):
+	mkdir -p $$(CHECK_DIR)
+	env LEVEL=$(1) DATABASE=$$($(1)_DIR)/6_final.odb REPORT_DIR=$$(CHECK_DIR) $$($(1)_FLOORPLAN) \
+	  $$(CHECK_OPENROAD) scripts/utilization.tcl > $$(CHECK_DIR)/utilization_$(1).log 2>&1 || \
+	  { grep '^utilization' $$(CHECK_DIR)/utilization_$(1).log || tail -n 5 $$(CHECK_DIR)/utilization_$(1).log; exit 1; }
+	grep '^utilization' $$(CHECK_DIR)/utilization_$(1).log
+endef
+$(foreach level,$(PARTITIONS),$(eval $(call utilization_rule,$(level))))
+
+utilization: $(addprefix utilization-,$(PARTITIONS))
+
+# SLVT SHARE
+SLVT_LIMIT := 28
+
+define slvt_share_rule
+slvt-share-$(1):
+	mkdir -p $$(CHECK_DIR)
+	env LEVEL=$(1) DATABASE=$$($(1)_DIR)/6_final.odb REPORT_DIR=$$(CHECK_DIR) SLVT_LIMIT=$$(SLVT_LIMIT) \
+	  $$(CHECK_OPENROAD) scripts/slvt_share.tcl > $$(CHECK_DIR)/slvt_share_$(1).log 2>&1 || \
+	  { grep '^slvt share' $$(CHECK_DIR)/slvt_share_$(1).log || tail -n 5 $$(CHECK_DIR)/slvt_share_$(1).log; exit 1; }
+	grep '^slvt share' $$(CHECK_DIR)/slvt_share_$(1).log
+endef
+$(foreach level,$(CHECK_LEVELS),$(eval $(call slvt_share_rule,$(level))))
+
+slvt-share: $(addprefix slvt-share-,$(CHECK_LEVELS))
+
+# CLOCK SKEW AND INSERTION DELAY
+# One session for each mode and corner, on the final database with the parasitics that
+# the flow extracted from it. Partitions and macros enter the top through their views.
+KIT_LIB_DIR := $(FLOW_HOME)/platforms/asap7/lib/NLDM
+rhc_lane_SPEF = $(rhc_lane_DIR)/reports/6_final.spef
+rhc_coarse_SPEF = $(rhc_coarse_DIR)/reports/6_final.spef
+kalausi_rhc_SPEF = $(FLAT_DIR)/kalausi_rhc.spef
+rhc_lane_LIBS_slow := $(KIT_LIB_DIR)/fakeregfile_128x64.lib
+rhc_lane_LIBS_fast := $(rhc_lane_LIBS_slow)
+rhc_coarse_LIBS_slow := $(KIT_LIB_DIR)/fakeram_256x64.lib
+rhc_coarse_LIBS_fast := $(rhc_coarse_LIBS_slow)
+kalausi_rhc_LIBS_slow := $(KIT_LIB_DIR)/fakeregfile_128x64.lib $(TOP_BLOCK_LIBS)
+kalausi_rhc_LIBS_fast := $(KIT_LIB_DIR)/fakeregfile_128x64.lib $(TOP_BLOCK_FAST_LIBS)
+
+define clock_skew_rule
+clock-skew-$(1):
+	mkdir -p $$(CHECK_DIR)
+	status=0; \
+	for mode in func shift; do for corner in slow fast; do \
+	  if [ $$$$corner = slow ]; then libs="$$($(1)_LIBS_slow)"; else libs="$$($(1)_LIBS_fast)"; fi; \
+	  log=$$(CHECK_DIR)/clock_skew_$(1)_$$$${mode}_$$$$corner.log; \
+	  env LEVEL=$(1) MODE=$$$$mode CORNER=$$$$corner DATABASE=$$($(1)_DIR)/6_final.odb SPEF=$$($(1)_SPEF) \
+	    CLOCK_LIBS="$$$$libs" REPORT_DIR=$$(CHECK_DIR) FLOW_HOME=$$(FLOW_HOME) \
+	    $$(CHECK_OPENROAD) scripts/clock_skew.tcl > $$$$log 2>&1 || status=1; \
+	  grep '^clock skew' $$$$log || { tail -n 5 $$$$log; status=1; }; \
+	done; done; \
+	exit $$$$status
+endef
+$(foreach level,$(CHECK_LEVELS),$(eval $(call clock_skew_rule,$(level))))
+
+clock-skew: $(addprefix clock-skew-,$(CHECK_LEVELS))
+
+# PHY SUPPLY IR
+# The drop at the PHY's own supply pins, from the voltages that the top's sign-off run
+# solved. That run works at the typical corner (0.70 V), and the specification allows the
+# PHY 2% of the supply.
+PHY_SUPPLY_VOLTS := 0.70
+PHY_IR_LIMIT := 2
+PHY_SUPPLY_IR = python3 scripts/phy_supply_ir.py --lef views/tx_phy.lef --instance u_phy \
+  --supply $(PHY_SUPPLY_VOLTS) --limit $(PHY_IR_LIMIT)
+
+phy-supply-ir:
+	$(PHY_SUPPLY_IR) --ir-dir $(SIGNOFF_DIR)/$(TOP)/ir --report $(CHECK_DIR)/phy_supply_ir.txt
+
+# BAD CASES
+# Each own check once on a damaged input, where it must fail and say why.
+bad-cases: utilization-bad slvt-share-bad clock-skew-bad phy-supply-ir-bad
+
+# A lane database whose core was never defined
+utilization-bad:
+	mkdir -p $(CHECK_DIR)/bad
+	! env LEVEL=rhc_lane DATABASE=$(rhc_lane_DIR)/6_final.odb REPORT_DIR=$(CHECK_DIR)/bad \
+	  $(rhc_lane_FLOORPLAN) DAMAGE=tests/cases/utilization_bad/damage.tcl \
+	  $(CHECK_OPENROAD) scripts/utilization.tcl > $(CHECK_DIR)/bad/utilization.log 2>&1
+	grep '^utilization: FAIL, rhc_lane has no core area' $(CHECK_DIR)/bad/utilization.log
+
+# Every second cell of the coarse partition on SLVT
+slvt-share-bad:
+	mkdir -p $(CHECK_DIR)/bad
+	! env LEVEL=rhc_coarse DATABASE=$(rhc_coarse_DIR)/6_final.odb REPORT_DIR=$(CHECK_DIR)/bad \
+	  SLVT_LIMIT=$(SLVT_LIMIT) DAMAGE=tests/cases/slvt_share_bad/damage.tcl \
+	  $(CHECK_OPENROAD) scripts/slvt_share.tcl > $(CHECK_DIR)/bad/slvt_share.log 2>&1
+	grep -E '^slvt share: rhc_coarse [0-9.]+% .* FAIL$$' $(CHECK_DIR)/bad/slvt_share.log
+
+# The coarse partition's clock port cut from its tree
+clock-skew-bad:
+	mkdir -p $(CHECK_DIR)/bad
+	! env LEVEL=rhc_coarse MODE=func CORNER=slow DATABASE=$(rhc_coarse_DIR)/6_final.odb \
+	  SPEF=$(rhc_coarse_SPEF) CLOCK_LIBS="$(rhc_coarse_LIBS_slow)" REPORT_DIR=$(CHECK_DIR)/bad \
+	  FLOW_HOME=$(FLOW_HOME) DAMAGE=tests/cases/clock_skew_bad/damage.tcl \
+	  $(CHECK_OPENROAD) scripts/clock_skew.tcl > $(CHECK_DIR)/bad/clock_skew.log 2>&1
+	grep '^clock skew: FAIL, clk reaches no register' $(CHECK_DIR)/bad/clock_skew.log
+
+# Solved voltages with 2.65% of drop at the PHY's VDD pin, then a run that wrote no IR output
+phy-supply-ir-bad:
+	mkdir -p $(CHECK_DIR)/bad
+	! $(PHY_SUPPLY_IR) --ir-dir tests/cases/phy_supply_ir_bad --report $(CHECK_DIR)/bad/phy_supply_ir.txt \
+	  > $(CHECK_DIR)/bad/phy_supply_ir.log 2>&1
+	grep -E '^phy supply ir: u_phy/VDD .* 2\.650% .* FAIL$$' $(CHECK_DIR)/bad/phy_supply_ir.log
+	! $(PHY_SUPPLY_IR) --ir-dir $(CHECK_DIR)/bad/no_ir --report $(CHECK_DIR)/bad/phy_supply_ir_missing.txt \
+	  > $(CHECK_DIR)/bad/phy_supply_ir_missing.log 2>&1
+	grep '^phy supply ir: FAIL, no IR output' $(CHECK_DIR)/bad/phy_supply_ir_missing.log
+
+# HAND-OFF VIEWS
+# Each partition hands off its routed layout and the views written from it. The top is the
+# die, so it hands off its layout, netlist, parasitics and constraints but no abstract or
+# timing model, which could not carry the word clock that starts inside the PHY.
+HANDOFF_DIR ?= build/handoff
+
+.PHONY: handoff handoff-files
+handoff: views-rhc_lane views-rhc_coarse flat-extract
+	$(MAKE) --no-print-directory handoff-files
+
+handoff-files:
+	rm -rf $(HANDOFF_DIR)
+	status=0; \
+	hand_off() { \
+	  if [ -f "$$1" ]; then mkdir -p $$(dirname "$$2") && cp "$$1" "$$2"; \
+	  else echo "handoff: $$1 is missing"; status=1; fi; \
+	}; \
+	for level in $(PARTITIONS); do \
+	  built=build/$$level; \
+	  target=$(HANDOFF_DIR)/$$level; \
+	  hand_off $$built/6_final.gds $$target/$$level.gds; \
+	  hand_off $$built/abstract/$$level.lef $$target/$$level.lef; \
+	  hand_off $$built/6_final.v $$target/$$level.v; \
+	  for corner in slow typical fast; do \
+	    hand_off $$built/abstract/$${level}_$$corner.lib $$target/$${level}_$$corner.lib; \
+	    hand_off $$built/abstract/$${level}_$$corner.spef $$target/$${level}_$$corner.spef; \
+	  done; \
+	  for mode in func shift; do \
+	    hand_off constraints/$$level.$$mode.sdc $$target/$$level.$$mode.sdc; \
+	  done; \
+	done; \
+	target=$(HANDOFF_DIR)/$(TOP); \
+	hand_off $(TOP_DIR)/6_final.gds $$target/$(TOP).gds; \
+	hand_off $(TOP_DIR)/6_final.v $$target/$(TOP).v; \
+	hand_off $(FLAT_DIR)/$(TOP).spef $$target/$(TOP).spef; \
+	for mode in func shift; do \
+	  hand_off constraints/$(TOP).$$mode.sdc $$target/$(TOP).$$mode.sdc; \
+	done; \
+	hand_off views/tx_phy.lef $(HANDOFF_DIR)/tx_phy/tx_phy.lef; \
+	for corner in ss tt ff; do \
+	  hand_off views/tx_phy_$$corner.lib $(HANDOFF_DIR)/tx_phy/tx_phy_$$corner.lib; \
+	done; \
+	find $(HANDOFF_DIR) -type f | sort; \
+	exit $$status
