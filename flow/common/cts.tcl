@@ -8,6 +8,17 @@ set_dont_use $::env(DONT_USE_CELLS)
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
+# CLOCK GATES
+# The wrapper instantiates ICGx1 RVT. Each gate becomes an ICGx3 LVT ahead of the tree,
+# so that the gated branches scale across corners like the LVT buffers of the ungated
+# ones, and the gate drives its subtree's first buffer with a sharper edge.
+set gate_master [[ord::get_db] findMaster ICGx3_ASAP7_75t_L]
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq "ICGx1_ASAP7_75t_R"} {
+    $inst swapMaster $gate_master
+  }
+}
+
 # CLOCK WIRES
 # The tree is routed on M4 to M6. The platform estimates every clock wire at 51 ohm/um,
 # against 19 on M5, which would make the builder stack buffers for no reason.

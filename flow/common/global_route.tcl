@@ -31,6 +31,46 @@ detailed_placement
 global_route -end_incremental
 estimate_parasitics -global_routing
 
+# INPUT PORT HOLD BUFFERS
+# The tree stage repairs hold on placement parasitics, which left the input ports with
+# about 30 ps more hold slack at FF than global routes show, and each BUFx2 there costs
+# 40 ps of the port's setup budget at SS. The hold buffers between each input port and
+# its register are taken out, and hold there is repaired again below.
+proc port_hold_buffers {port} {
+  set net [[[ord::get_db_block] findBTerm $port] getNet]
+  set found {}
+  while {$net ne "NULL"} {
+    set loads {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal]} {
+        lappend loads [$iterm getInst]
+      }
+    }
+    if {[llength $loads] != 1 || ![string match BUF* [[[lindex $loads 0] getMaster] getName]]} {
+      break
+    }
+    set buffer [lindex $loads 0]
+    if {[string match hold* [$buffer getName]]} {
+      lappend found [$buffer getName]
+    }
+    set net [[$buffer findITerm Y] getNet]
+  }
+  return $found
+}
+set port_buffers {}
+set block [ord::get_db_block]
+foreach port [$block getBTerms] {
+  if {[$port getIoType] eq "INPUT" && [$port getName] ni {clk test_mode scan_en}} {
+    lappend port_buffers {*}[port_hold_buffers [$port getName]]
+  }
+}
+puts "global route: [llength $port_buffers] hold buffers taken off the input ports"
+# remove_buffers with no names would strip every buffer in the design
+if {[llength $port_buffers]} {
+  remove_buffers {*}$port_buffers
+}
+estimate_parasitics -global_routing
+
 repair_timing -setup -repair_tns 100
 repair_timing -hold -hold_margin 15
 global_route -start_incremental
