@@ -66,9 +66,11 @@ foreach port [$block getBTerms] {
 }
 puts "global route: [llength $port_buffers] hold buffers taken off the input ports"
 # remove_buffers with no names would strip every buffer in the design
+global_route -start_incremental
 if {[llength $port_buffers]} {
   remove_buffers {*}$port_buffers
 }
+global_route -end_incremental
 estimate_parasitics -global_routing
 
 repair_timing -setup -repair_tns 100
