@@ -17,6 +17,9 @@ rhc_lane_FLOORPLAN := CORE_UTILIZATION=56 CORE_ASPECT=0.78 CORE_HEIGHT= CORE_MAR
   PAIR_GAP=20 PORT_COLUMN=12
 rhc_lane_PLACE := PLACE_DENSITY=0.65
 
+# The lane's routed database gets a setup ECO before it is finished.
+rhc_lane_ECO := 1
+
 # COARSE
 rhc_coarse_SOURCE := coarse
 rhc_coarse_MACROS := fakeram_256x64
@@ -126,13 +129,23 @@ route-$(1): cts-$(1)
 	  "$$($(1)_DIR)/5_1_global_route.stamp flow/common/corners.tcl flow/common/route.tcl" \
 	  "$$($(1)_DIR)/5_route.odb" \
 	  $$($(1)_ENV) $(OPENROAD) flow/common/route.tcl
+ifneq ($$($(1)_ECO),)
+	$$(STAGE) $$($(1)_DIR) 5_3_extract \
+	  "$$($(1)_DIR)/5_2_route.stamp $$($(1)_KIT) flow/common/extract.tcl" \
+	  "$$($(1)_DIR)/reports/5_route.spef" \
+	  $$($(1)_ENV) $(OPENROAD) flow/common/extract.tcl
+	$$(STAGE) $$($(1)_DIR) 5_4_eco \
+	  "$$($(1)_DIR)/5_3_extract.stamp $$($(1)_SDC) flow/common/corners.tcl flow/common/eco.tcl" \
+	  "$$($(1)_DIR)/5_eco.odb" \
+	  $$($(1)_ENV) $(OPENROAD) flow/common/eco.tcl
+endif
 
 # FINISHING
 final-$(1): route-$(1)
 	$$(STAGE) $$($(1)_DIR) 6_1_fill \
-	  "$$($(1)_DIR)/5_2_route.stamp $$($(1)_KIT) flow/common/finish.tcl" \
+	  "$$($(1)_DIR)/$$(if $$($(1)_ECO),5_4_eco,5_2_route).stamp $$($(1)_KIT) flow/common/finish.tcl" \
 	  "$$($(1)_DIR)/6_final.odb $$($(1)_DIR)/6_final.def" \
-	  $$($(1)_ENV) $(OPENROAD) flow/common/finish.tcl
+	  $$($(1)_ENV) ROUTED_ODB=$$(if $$($(1)_ECO),5_eco.odb,5_route.odb) $(OPENROAD) flow/common/finish.tcl
 	$$(STAGE) $$($(1)_DIR) 6_2_gds \
 	  "$$($(1)_DIR)/6_1_fill.stamp flow/common/stream.sh" \
 	  "$$($(1)_DIR)/6_final.gds" \

@@ -1,7 +1,7 @@
 set common_dir [file dirname [info script]]
 set build_dir $::env(BUILD_DIR)
 source $common_dir/kit.tcl
-read_db $build_dir/5_route.odb
+read_db $build_dir/$::env(ROUTED_ODB)
 
 # FILL
 # Plain fillers only, in each threshold flavour, since a gap takes the implant of its

@@ -184,7 +184,7 @@ if {[catch {exec yosys -q -p "[join $libraries {; }]; write_verilog -noattr $wor
 # SIMULATION
 if {[catch {exec iverilog -g2012 -DDESIGN=$level -I$work -o $work/flush.vvp \
     $script_dir/scan_flush_tb.sv $work/netlist.v $work/stubs.v $work/cells.v \
-    $script_dir/ICGx1_ASAP7_75t_R.v {*}$sources >& $work/compile.log}]} {
+    $script_dir/ICGx1_ASAP7_75t_R.v $script_dir/ICGx3_ASAP7_75t_L.v {*}$sources >& $work/compile.log}]} {
   puts [exec tail -n 20 $work/compile.log]
   error "scan flush: compilation of $level failed"
 }

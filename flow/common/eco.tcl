@@ -1,0 +1,87 @@
+set common_dir [file dirname [info script]]
+set build_dir $::env(BUILD_DIR)
+source $common_dir/corners.tcl
+read_db $build_dir/5_route.odb
+set ::clock_tree_built 1
+read_sdc $::env(SDC_FILE)
+set_propagated_clock [all_clocks]
+unset_case_analysis [get_ports {test_mode scan_en}]
+source $platform/setRC.tcl
+set_dont_use $::env(DONT_USE_CELLS)
+set_routing_layers -signal M2-M6 -clock M4-M6
+set report_dir $build_dir/reports
+set block [ord::get_db_block]
+
+# PARASITICS
+# One extraction of the routed database, read into both corners. Nets that the repair
+# changes are estimated from placement, since the routed database keeps no complete
+# global routes to estimate from.
+global_route -start_incremental
+estimate_parasitics -placement
+read_spef $report_dir/5_route.spef
+report_corner_slack routed
+
+# SETUP REPAIR
+# The last setup misses after routing are paths through small cells that the global-route
+# repair left, such as the output ports' inverters. Cells are resized on the extracted
+# parasitics, then hold at FF is repaired with no margin, so that the sizing breaks no
+# hold check. Rebuffering is left out, because it needs global routes that the routed
+# database does not keep whole (RSZ-0074). Only new and resized cells may move.
+set before {}
+foreach inst [$block getInsts] {
+  dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getPlacementStatus]]
+}
+repair_timing -setup -repair_tns 100 -skip_pin_swap -skip_buffering -skip_gate_cloning
+repair_timing -hold -hold_margin 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $before $name] && [lindex [dict get $before $name] 0] eq [[$inst getMaster] getName]
+      && [$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+  }
+}
+detailed_placement
+foreach inst [$block getInsts] {
+  if {[dict exists $before [$inst getName]]} {
+    $inst setPlacementStatus [lindex [dict get $before [$inst getName]] 2]
+  }
+}
+check_placement
+
+# TOUCHED NETS
+# Nets on new, resized or moved cells lose their wires, and the router takes them again
+# from the incremental global route.
+set touched {}
+set added 0
+set changed 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $before $name]} {
+    lassign [dict get $before $name] master location
+    if {$master eq [[$inst getMaster] getName] && $location eq [$inst getLocation]} continue
+    incr changed
+  } else {
+    incr added
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && ![$net isSpecial]} {
+      dict set touched [$net getName] $net
+    }
+  }
+}
+dict for {name net} $touched {
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+}
+puts "eco: $added cells added, $changed changed, [dict size $touched] nets to route again"
+global_route -end_incremental -congestion_report_file $report_dir/congestion_eco.rpt
+
+# DETAILED ROUTE
+detailed_route -output_drc $report_dir/eco_drc.rpt -drc_report_iter_step 10 -verbose 1
+set drc_count [exec sh -c "grep -c '^violation type' $report_dir/eco_drc.rpt || true"]
+puts "eco: $drc_count markers in the router's report"
+
+write_db $build_dir/5_eco.odb
