@@ -105,6 +105,68 @@ puts "cts: $created bank clock buffers"
 global_connect
 detailed_placement
 
+# PORT REGISTER SUBTREE
+# The builder delays the ungated registers, most of them port registers, to the gated
+# registers' mean arrival, from which the port budgets count. With the derates, a port
+# register clocked at the mean needs more hold delay at FF than its setup budget at SS
+# leaves room for. Delay buffers are therefore taken off the root of the ungated subtree
+# until its registers clock at least 30 ps ahead of the mean at FF.
+proc subtree_sinks {net} {
+  set found {}
+  if {$net eq "NULL"} {
+    return $found
+  }
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} continue
+    set inst [$iterm getInst]
+    if {[string match BUF* [[$inst getMaster] getName]]} {
+      lappend found {*}[subtree_sinks [[$inst findITerm Y] getNet]]
+    } else {
+      lappend found [string map {\\ {}} "[$inst getName]/[[$iterm getMTerm] getName]"]
+    }
+  }
+  return $found
+}
+
+proc mean_fast_latency {pins} {
+  set latencies [dict get [::clock_arrival::latencies [::clock_arrival::macros]] clk]
+  set all 0.0
+  set count 0
+  set chosen 0.0
+  set chosen_count 0
+  dict for {pin corners} $latencies {
+    set time [dict get $corners fast]
+    set all [expr {$all + $time}]
+    incr count
+    if {[sta::get_full_name $pin] in $pins} {
+      set chosen [expr {$chosen + $time}]
+      incr chosen_count
+    }
+  }
+  return [expr {($chosen / $chosen_count - $all / $count) * 1e12}]
+}
+
+set ungated_root [$block findInst clkbuf_regs_0_clk]
+if {$ungated_root ne "NULL"} {
+  set ungated_sinks [subtree_sinks [[$ungated_root findITerm Y] getNet]]
+  set offset [mean_fast_latency $ungated_sinks]
+  puts [format "cts: %d ungated sinks at %+.1f ps from the mean at FF" [llength $ungated_sinks] $offset]
+  while {$offset > -30.0} {
+    set input_net [[$ungated_root findITerm A] getNet]
+    set driver [[$input_net getFirstOutput] getInst]
+    if {![string match delaybuf_* [$driver getName]] || [llength [$input_net getITerms]] != 2} break
+    set removed [$driver getName]
+    set upstream [[$driver findITerm A] getNet]
+    [$ungated_root findITerm A] disconnect
+    odb::dbInst_destroy $driver
+    odb::dbNet_destroy $input_net
+    [$ungated_root findITerm A] connect $upstream
+    estimate_parasitics -placement
+    set offset [mean_fast_latency $ungated_sinks]
+    puts [format "cts: %s removed, ungated sinks at %+.1f ps" $removed $offset]
+  }
+}
+
 # CONSTRAINTS AFTER THE TREE
 # The port budgets count from the registers' mean arrival, which exists only now.
 # scan_en and test_mode are left free during repair, so that the shift paths between

@@ -22,10 +22,11 @@ estimate_parasitics -global_routing
 report_corner_slack global_route
 
 # REPAIR
-# Wires over 40 um are buffered, with a 10% margin on slew and capacitance. A 64 um
-# net from an OAI22x1 looked clean on its global route and came out at 329 ps of slew
-# (limit 320) once routed.
-repair_design -max_wire_length 40 -slew_margin 10 -cap_margin 10
+# Wires over 40 um are buffered, with a 20% margin on slew and 10% on capacitance. A
+# 64 um net from an OAI22x1 looked clean on its global route and came out at 329 ps of
+# slew (limit 320) once routed, and with a 10% margin a BUFx10 net of 100 loads in the
+# lane came out at 335 ps.
+repair_design -max_wire_length 40 -slew_margin 20 -cap_margin 10
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental
