@@ -17,7 +17,7 @@ include mk/signoff.mk
 ci: bench ci-place early check-floorplan ci-checks
 
 bench:
-	$(SIGNOFF) run signoff/kalausi_rhc.toml --only lock,design,bench,mutants -j 4
+	$(SIGNOFF) run signoff/kalausi_rhc.toml --only lock,design,bench,coverage,mutants -j 4
 
 # The partitions' chains are flushed on their placed databases, and the reset check
 # runs on the RTL, each also once on a damaged input that must fail.

@@ -119,3 +119,43 @@ the stage did not measure it.
      - 0
      - 8,711 cells
      - ``top_route.rst``
+   * - lane-final-2
+     - rhc_lane
+     - GDS, sign-off FAIL
+     - -38.1
+     - -497
+     - +6.9
+     - 0
+     - 0
+     - 7,908, 66.8%
+     - ``partition_port_hold.rst``
+   * - coarse-final-2
+     - rhc_coarse
+     - GDS, SIGNOFF PASS
+     - +19.1
+     - 0
+     - +3.7
+     - 0
+     - 0
+     - 4,705
+     - ``partition_port_hold.rst``
+   * - lane-final-3
+     - rhc_lane
+     - GDS after the sizing ECO, flow's own extraction
+     - -16.9
+     - -39
+     - +6.9
+     - 0
+     - 0
+     - 7,908, 66.8%
+     - ``partition_port_hold.rst``
+   * - top-final-2
+     - kalausi_rhc
+     - assembled GDS, sign-off FAIL
+     - +31.0
+     - 0
+     - -24.9 (shift)
+     - 0
+     - 185
+     - 1,343 um2 own cells
+     - ``top_signoff.rst``

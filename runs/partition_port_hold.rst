@@ -97,3 +97,45 @@ run.
 The flow's own figures for lane-final-2 after extraction are -26.5 ps setup and +6.9 ps
 hold. ``signoff`` reads the port paths about 20 ps worse, because it picks its own
 reference register for the port budgets.
+
+Earlier port registers
+----------------------
+
+``flow/common/cts.tcl`` then took delay buffers off the root of the ungated subtree until
+its registers clocked 30 ps ahead of the mean at FF. Three came off in the lane (to
+-39.5 ps) and three in the coarse partition (to -31.3 ps)::
+
+    cts: 403 ungated sinks at -2.3 ps from the mean at FF
+    cts: delaybuf_48_clk removed, ungated sinks at -17.2 ps
+    cts: delaybuf_47_clk removed, ungated sinks at -28.6 ps
+    cts: delaybuf_46_clk removed, ungated sinks at -39.5 ps
+
+Global route also buffered with a 20% slew margin. The input ports then met setup, and
+the BUFx10 net's slew misses were gone, but both partitions failed ``signoff``'s skew
+limit at the port registers (5% of the period, 47.1 ps), which we had not taken into
+the target:
+
+=====================================  ==============  ==============  ==============
+``signoff run``                        lane-final-2    lane-final-4    coarse-final-3
+=====================================  ==============  ==============  ==============
+setup WNS at SS (ps)                   -38.1           -5.8            met
+output setup WNS at SS (ps)            -4.9            -22.1           met
+port register skew at SS (ps)          met             89.5            56.2
+pins over the slew limit (SS)          30              0               0
+verdict                                FAIL            FAIL            FAIL
+=====================================  ==============  ==============  ==============
+
+The next tree takes off fewer buffers, with the port skew at SS as its bound, and deals
+with the output ports (``heat_value``) through their inverters.
+
+Routed-database ECO
+-------------------
+
+``flow/common/eco.tcl`` extracts the routed lane, swaps cells of the same footprint to
+mend setup and repairs hold, then routes the touched nets. On lane-final-3 it took setup
+from -26.5 to -16.9 ps (flow's extraction). On lane-final-4 its detailed route stopped
+with DRT-1231 at ``u_config.g_scale[52].factor[10]$_DFF_P_/SE``, a pin that the ECO had
+not touched, and a detailed route of the unchanged database stops there too. The Tcl
+error carries only the message code, so the script cannot name the net to clear. The
+stage is kept in the flow and switched off for the lane until that is solved, and
+lane-final-4 is finished from its routed database.
