@@ -68,9 +68,11 @@ set_false_path -hold -from [get_ports {rst_n reg_rst_n}]
 
 # PLL LOCK
 # pll_lock changes at any time and is read only by the two-stage synchronizers in clk and
-# phy_clk. The bound keeps its wire inside one core period. It has no clock, so it has no
-# hold check to remove.
-set_max_delay -ignore_clock_latency 941 -from [get_pins u_phy/pll_lock]
+# phy_clk. The bound keeps its wire inside one core period. The pin has no timing arc in
+# the PHY's views, so its paths start at the pin itself, unclocked and with no hold check
+# to remove. An output pin of a cell is no valid start point for -from (STA-1554), so the
+# bound names it with -through.
+set_max_delay -ignore_clock_latency 941 -through [get_pins u_phy/pll_lock]
 
 # CLOCK CROSSINGS
 # clk, phy_clk and reg_clk are asynchronous. Every path between them ends at a two-stage

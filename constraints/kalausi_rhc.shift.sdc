@@ -32,9 +32,26 @@ set_load 10 $digital_outputs
 # PORT BUDGETS
 source /opt/signoff/sdc.tcl
 set core [at_mean_arrival clk]
-set inputs [delete_from_list $digital_inputs [get_ports {clk reg_clk test_mode scan_en}]]
+set resets [get_ports {rst_n reg_rst_n}]
+set inputs [delete_from_list $digital_inputs [get_ports {clk reg_clk test_mode scan_en rst_n reg_rst_n}]]
 
 set_input_delay {*}$core -max 5000 $inputs
 set_input_delay {*}$core -min 0 $inputs
 set_output_delay {*}$core -max 5000 $digital_outputs
 set_output_delay {*}$core -min 0 $digital_outputs
+
+# RESETS
+# As in func, the raw resets reach only the reset synchronizers and change at any time,
+# here against the shift clock, which clocks every synchronizer in shift mode. They are
+# timed from a zero delay on clk so that the first synchronizer stages are constrained,
+# then bounded to one core period with no hold check. Being bounded on all their paths,
+# they are not held to the shift budget of the other inputs.
+set_input_delay -clock clk 0 $resets
+set_max_delay -ignore_clock_latency 941 -from $resets
+set_false_path -hold -from $resets
+
+# PLL LOCK
+# pll_lock is read by the two-stage synchronizers in the core and PHY domains, which
+# clk clocks in shift mode. It changes at any time, and the bound keeps its wire inside
+# one core period as in func. The pin starts its paths unclocked, with no hold check.
+set_max_delay -ignore_clock_latency 941 -through [get_pins u_phy/pll_lock]

@@ -3,7 +3,7 @@
 # of its inputs (scripts, views, the stamp of the stage before) has changed.
 
 TOP := kalausi_rhc
-TOP_DIR := build/$(TOP)
+TOP_DIR ?= build/$(TOP)
 TOP_FLOW := flow/$(TOP)
 TOP_STAGE := sh flow/common/stage.sh $(TOP_DIR)
 TOP_THREADS ?= 4
@@ -11,6 +11,7 @@ FLOW_HOME ?= /opt/orfs/flow
 
 # VIEWS
 TOP_FUNC_SDC ?= constraints/$(TOP).func.sdc
+TOP_SHIFT_SDC ?= constraints/$(TOP).shift.sdc
 TOP_LANE_LEF ?= build/rhc_lane/abstract/rhc_lane.lef
 TOP_LANE_LIB ?= build/rhc_lane/abstract/rhc_lane_slow.lib
 TOP_COARSE_LEF ?= build/rhc_coarse/abstract/rhc_coarse.lef
@@ -19,8 +20,8 @@ TOP_PHY_LEF ?= views/tx_phy.lef
 TOP_PHY_LIB ?= views/tx_phy_ss.lib
 TOP_BLOCK_LEFS := $(TOP_LANE_LEF) $(TOP_COARSE_LEF) $(TOP_PHY_LEF)
 TOP_BLOCK_LIBS := $(TOP_LANE_LIB) $(TOP_COARSE_LIB) $(TOP_PHY_LIB)
-TOP_BLOCK_FAST_LIBS := build/rhc_lane/abstract/rhc_lane_fast.lib \
-  build/rhc_coarse/abstract/rhc_coarse_fast.lib views/tx_phy_ff.lib
+TOP_BLOCK_FAST_LIBS ?= $(TOP_LANE_LIB:_slow.lib=_fast.lib) $(TOP_COARSE_LIB:_slow.lib=_fast.lib) \
+  views/tx_phy_ff.lib
 
 # The platform sets its own list, so the additions go on the command line. DFFHQx4 has
 # no scan twin.
@@ -31,7 +32,7 @@ PARTITION_RTL ?= $(sort $(wildcard rtl/lane/*.sv rtl/coarse/*.sv))
 TOP_SYNTH_INPUTS := $(sort $(wildcard rtl/common/*.sv)) $(PARTITION_RTL) $(TOP_RTL) \
   $(TOP_FLOW)/config.mk flow/common/synth.mk
 
-export FLOW_HOME TOP_DIR TOP_FUNC_SDC TOP_BLOCK_LEFS TOP_BLOCK_LIBS TOP_BLOCK_FAST_LIBS
+export FLOW_HOME TOP_DIR TOP_FUNC_SDC TOP_SHIFT_SDC TOP_BLOCK_LEFS TOP_BLOCK_LIBS TOP_BLOCK_FAST_LIBS
 export TOP_DONT_USE
 export NUM_CORES := $(TOP_THREADS)
 export QT_QPA_PLATFORM := offscreen
@@ -44,7 +45,7 @@ TOP_YOSYS_NETLIST := $(TOP_DIR)/orfs/results/asap7/$(TOP)/base/1_2_yosys.v
 
 TOP_OPENROAD := openroad -no_init -no_splash -threads $(TOP_THREADS) -exit
 
-.PHONY: synth-$(TOP) floorplan-$(TOP) place-$(TOP) cts-$(TOP) route-$(TOP) final-$(TOP) flat-timing
+.PHONY: synth-$(TOP) floorplan-$(TOP) place-$(TOP) cts-$(TOP) route-$(TOP) eco-$(TOP) final-$(TOP) flat-timing
 
 # SYNTHESIS
 synth-$(TOP):
@@ -84,8 +85,8 @@ place-$(TOP): floorplan-$(TOP)
 	  $(TOP_OPENROAD) $(TOP_FLOW)/detail_place.tcl
 
 # CLOCK TREE
-TOP_TIMING_INPUTS := $(TOP_FLOW)/corners.tcl $(TOP_FLOW)/stage_report.tcl $(TOP_FUNC_SDC) \
-  $(TOP_BLOCK_LIBS) $(TOP_BLOCK_FAST_LIBS)
+TOP_TIMING_INPUTS := $(TOP_FLOW)/corners.tcl $(TOP_FLOW)/stage_report.tcl $(TOP_FLOW)/clock_chains.tcl \
+  $(TOP_FUNC_SDC) $(TOP_BLOCK_LIBS) $(TOP_BLOCK_FAST_LIBS)
 
 cts-$(TOP): place-$(TOP)
 	$(TOP_STAGE) 4_cts \
@@ -102,6 +103,16 @@ route-$(TOP): cts-$(TOP)
 	  "$(TOP_DIR)/5_1_global_route.stamp $(TOP_FLOW)/detail_route.tcl $(TOP_TIMING_INPUTS)" \
 	  "$(TOP_DIR)/5_route.odb" $(TOP_OPENROAD) $(TOP_FLOW)/detail_route.tcl
 
+# HOLD ECO
+# Hold misses left after detailed routing are repaired on the routed database, which
+# stays as it is, so that the stage can run again from it. A shift pass places its
+# buffers first, and the functional pass then repairs, routes and reports.
+eco-$(TOP): route-$(TOP)
+	$(TOP_STAGE) 5_3_eco \
+	  "$(TOP_DIR)/5_2_detail_route.stamp $(TOP_FLOW)/eco.tcl $(TOP_SHIFT_SDC) $(TOP_TIMING_INPUTS)" \
+	  "$(TOP_DIR)/5_3_eco.odb" \
+	  sh -c 'env ECO_MODE=shift $(TOP_OPENROAD) $(TOP_FLOW)/eco.tcl && env ECO_MODE=func $(TOP_OPENROAD) $(TOP_FLOW)/eco.tcl'
+
 # FINAL LAYOUT
 # The GDS takes each partition's final layout as its cell. The banks and the PHY have
 # none.
@@ -111,9 +122,9 @@ TOP_STREAM_LEFS := $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef \
   $(foreach tag,L R SL,$(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_$(tag)_1x_220121a.lef) \
   $(FLOW_HOME)/platforms/asap7/lef/fakeregfile_128x64.lef $(TOP_BLOCK_LEFS)
 
-final-$(TOP): route-$(TOP)
+final-$(TOP): eco-$(TOP)
 	$(TOP_STAGE) 6_1_finish \
-	  "$(TOP_DIR)/5_2_detail_route.stamp $(TOP_FLOW)/finish.tcl" \
+	  "$(TOP_DIR)/5_3_eco.stamp $(TOP_FLOW)/finish.tcl" \
 	  "$(TOP_DIR)/6_final.odb $(TOP_DIR)/6_final.def $(TOP_DIR)/6_final.v $(TOP_DIR)/6_final.png" \
 	  $(TOP_OPENROAD) $(TOP_FLOW)/finish.tcl
 	$(TOP_STAGE) 6_2_stream \
@@ -126,7 +137,7 @@ final-$(TOP): route-$(TOP)
 # Each level's final database is extracted with the platform's rules, and sta reads the
 # three netlists as one hierarchy, once for each mode and corner. The bad case, a
 # shorter core period, must fail.
-FLAT_DIR := $(TOP_DIR)/flat
+FLAT_DIR ?= $(TOP_DIR)/flat
 FLAT_LANE_DIR ?= build/rhc_lane
 FLAT_COARSE_DIR ?= build/rhc_coarse
 FLAT_STA := sta -no_init -no_splash -threads $(TOP_THREADS) -exit

@@ -4,9 +4,22 @@ set platform $::env(FLOW_HOME)/platforms/asap7
 set report_dir $::env(FLAT_REPORT_DIR)
 file mkdir $report_dir
 
+# A test case of the check itself names its reports after itself, so that a damaged
+# input never overwrites the reports of the real run.
+set report_name ${mode}_$corner
+if {[info exists ::env(FLAT_CASE)]} {
+  set report_name $::env(FLAT_CASE)_$report_name
+} elseif {[info exists ::env(FLAT_CLK_PERIOD)]} {
+  puts "flat timing: a changed core period needs FLAT_CASE"
+  exit 1
+}
+
 # LIBERTY
 # The kit's cells, the banks and the PHY. The partitions are linked from their netlists,
-# so their timing views are not read.
+# so their timing views are not read. The kit's clock gates condition their falling arc
+# on the enables, so that a gate held open by its test enable passes no rising edge in
+# OpenSTA and its registers go untimed in shift mode. The sequential views are read
+# from copies without that condition, as sign-off reads them.
 set corner_tag [dict get {slow SS fast FF} $corner]
 set phy_tag [dict get {slow ss fast ff} $corner]
 foreach tag {L R SL} {
@@ -14,6 +27,16 @@ foreach tag {L R SL} {
     foreach file [glob $platform/lib/NLDM/asap7sc7p5t_${group}_${tag}VT_${corner_tag}_nldm_*.lib*] {
       # The 250407 SIMPLE view is a partial reissue of the 211120 one
       if {[string match *250407* $file]} continue
+      if {$group eq "SEQ"} {
+        set text [exec zcat -f $file]
+        if {[regsub -all {(combinational_fall;\s*)when : "\(ENA\) \+ \(!ENA \* SE\)";} $text {\1} text]} {
+          file mkdir $report_dir/liberty
+          set file $report_dir/liberty/[regsub {\.gz$} [file tail $file] {}]
+          set channel [open $file w]
+          puts -nonewline $channel $text
+          close $channel
+        }
+      }
       read_liberty $file
     }
   }
@@ -59,15 +82,34 @@ set hold [sta::time_sta_ui [sta::worst_slack_cmd min]]
 set setup_total [sta::time_sta_ui [sta::total_negative_slack_cmd max]]
 set hold_total [sta::time_sta_ui [sta::total_negative_slack_cmd min]]
 report_checks -path_delay max -group_path_count 10 -format full_clock_expanded -digits 1 \
-  > $report_dir/${mode}_${corner}_setup.txt
+  > $report_dir/${report_name}_setup.txt
 report_checks -path_delay min -group_path_count 10 -format full_clock_expanded -digits 1 \
-  > $report_dir/${mode}_${corner}_hold.txt
+  > $report_dir/${report_name}_hold.txt
 set result [format "flat %-5s %-4s setup worst %8.1f ps total %10.1f ps, hold worst %8.1f ps total %10.1f ps" \
   $mode $corner $setup $setup_total $hold $hold_total]
 puts $result
-set file [open $report_dir/${mode}_${corner}.txt w]
+set file [open $report_dir/$report_name.txt w]
 puts $file $result
 close $file
+
+# UNCLOCKED REGISTERS
+# A register that no clock reaches has no paths to judge, so any such register fails
+# the check.
+set clocked {}
+dict for {clock pins} [::clock_arrival::latencies] {
+  dict for {pin corners} $pins {
+    dict set clocked [get_full_name $pin] 1
+  }
+}
+set unclocked [lsearch -all -inline -not -exact [lmap pin [sta::all_registers -clock_pins] {
+  expr {[dict exists $clocked [get_full_name $pin]] ? "" : [get_full_name $pin]}
+}] {}]
+if {[llength $unclocked] > 0} {
+  puts "flat timing: [llength $unclocked] registers have no clock in $mode, such as [lindex $unclocked 0]"
+  puts "flat timing: FAIL in $mode at the $corner corner"
+  exit 1
+}
+
 if {$setup < 0 || $hold < 0} {
   puts "flat timing: FAIL in $mode at the $corner corner"
   exit 1

@@ -3,6 +3,22 @@ set platform $::env(FLOW_HOME)/platforms/asap7
 source $platform/liberty_suppressions.tcl
 define_corners slow fast
 
+# The kit's clock gates condition their falling arc on the enables, so that a gate held
+# open by its test enable passes no rising edge in OpenSTA and its registers go untimed
+# in shift mode. A copy without that condition is read, as sign-off reads it.
+proc mended_liberty {file folder} {
+  set text [exec zcat -f $file]
+  if {![regsub -all {(combinational_fall;\s*)when : "\(ENA\) \+ \(!ENA \* SE\)";} $text {\1} text]} {
+    return $file
+  }
+  file mkdir $folder
+  set copy $folder/[regsub {\.gz$} [file tail $file] {}]
+  set channel [open $copy w]
+  puts -nonewline $channel $text
+  close $channel
+  return $copy
+}
+
 foreach {corner corner_tag block_libs} [list \
     slow SS $::env(TOP_BLOCK_LIBS) \
     fast FF $::env(TOP_BLOCK_FAST_LIBS)] {
@@ -11,6 +27,9 @@ foreach {corner corner_tag block_libs} [list \
       foreach file [glob $platform/lib/NLDM/asap7sc7p5t_${group}_${tag}VT_${corner_tag}_nldm_*.lib*] {
         # The 250407 SIMPLE view is a partial reissue of the 211120 one
         if {[string match *250407* $file]} continue
+        if {$group eq "SEQ"} {
+          set file [mended_liberty $file $::env(TOP_DIR)/liberty]
+        }
         read_liberty -corner $corner $file
       }
     }

@@ -35,12 +35,32 @@ clock_tree_synthesis -sink_clustering_enable -repair_clock_nets -apply_ndr none 
   -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L} \
   -root_buf BUFx12_ASAP7_75t_L -dont_use_dummy_load
 
+# TEST CLOCK INPUTS
+# In shift mode clk reaches the PHY and register domains through the B1 input of each
+# test clock mux. The builder needs that path to find the trees behind the muxes, since
+# the word clock starts at a black box pin, but it also balances each B1 input to the
+# core registers as a sink of its own, and the tree behind the mux then clocked its
+# domain some 800 ps after the core. Each B1 input is therefore cut from the clk tree
+# here, with the delay buffers that drove it alone, and driven again further down.
+set test_muxes {u_clocking.u_phy_clock_mux.u_mux u_clocking.u_reg_clock_mux.u_mux}
+foreach mux_name $test_muxes {
+  set net [detach_clock_pin $mux_name B1]
+  while {[llength [$net getITerms]] == 1 && [llength [$net getBTerms]] == 0} {
+    set driver [[lindex [$net getITerms] 0] getInst]
+    if {![string match BUF* [[$driver getMaster] getName]]} break
+    set input_net [[$driver findITerm A] getNet]
+    odb::dbInst_destroy $driver
+    odb::dbNet_destroy $net
+    set net $input_net
+  }
+}
+
 # ROOT BUFFERS
 # The builder put the phy_clk register tree's root buffer at the centre of its sinks,
 # which fell on u_coarse, and legalization moved it 90 um north of the partition, away
 # from the mux and the registers (278 um of root wire after global routing). Every
 # buffer that a test clock mux drives is therefore put at the mux.
-foreach mux_name {u_clocking.u_phy_clock_mux.u_mux u_clocking.u_reg_clock_mux.u_mux} {
+foreach mux_name $test_muxes {
   set mux [$block findInst $mux_name]
   foreach iterm [[[$mux findITerm Y] getNet] getITerms] {
     set inst [$iterm getInst]
@@ -51,6 +71,61 @@ foreach mux_name {u_clocking.u_phy_clock_mux.u_mux u_clocking.u_reg_clock_mux.u_
 }
 
 set_propagated_clock [all_clocks]
+
+# BUILDER DELAYS
+# The builder balances each gated tree against the others and the ungated registers
+# with chains of delay buffers (delaybuf_*) ahead of their roots. They are taken out,
+# since the ungated tree, which crosses the die with few registers, came out 60 ps late
+# behind its chain, and the balancing below adds its own delay where it is short.
+set removed 0
+foreach inst [$block getInsts] {
+  if {![string match delaybuf_* [$inst getName]]} continue
+  set input_net [[$inst findITerm A] getNet]
+  set output_net [[$inst findITerm Y] getNet]
+  foreach iterm [$output_net getITerms] {
+    if {[$iterm isInputSignal]} {
+      $iterm disconnect
+      $iterm connect $input_net
+    }
+  }
+  odb::dbInst_destroy $inst
+  odb::dbNet_destroy $output_net
+  incr removed
+}
+puts "clock: $removed delay buffers of the builder removed"
+
+# LEAF PLACES
+# The builder puts each buffer at a branch point of its tree. Legalization moves one
+# that falls on a partition to the nearest row, which left a phy_clk leaf buffer 110 um
+# north of u_coarse and its registers south of it, with 930 ps of clock slew after
+# global routing. A leaf buffer that ends up more than 30 um from the centre of its
+# registers is put at that centre.
+detailed_placement
+puts "clock: [centre_tree_buffers {clk phy_clk reg_clk} 30] leaf buffers moved to their registers"
+detailed_placement
+
+# LOCAL LEAVES
+# The builder gives the few ungated registers of each clock a tree of their own, whose
+# eight leaves each served registers up to 130 um apart. The two synchronizer stages at
+# the end of one such leaf saw 232 ps of clock slew at the fast corner after routing.
+# Registers on a leaf that spans more than 30 um are regrouped in 20 um squares, each
+# with its own buffer.
+set local_buffers [local_leaf_buffers {clk phy_clk reg_clk} 30 20]
+puts "clock: $local_buffers local leaf buffers"
+detailed_placement
+
+# BALANCE
+# Gated and ungated branches came out 130 ps apart at the slow corner, which took some
+# 2,000 hold buffers. Early branches are delayed towards the rest of their clock in
+# steps of one BUFx4 (about 26 ps), twice, since a buffer's delay depends on its load
+# and on where legalization puts it.
+foreach pass {1 2} {
+  foreach clock_name {clk phy_clk reg_clk} {
+    puts "clock: $clock_name balanced with [balance_register_tree $clock_name 26] delay buffers"
+  }
+  detailed_placement
+}
+
 estimate_parasitics -placement
 set clk_latency [register_latency_ps clk]
 set phy_latency [register_latency_ps phy_clk]
@@ -76,6 +151,8 @@ set phy_net [[$phy_root findITerm Y] getNet]
 set phy_source [$phy_root getLocation]
 
 set register_root_loads [$clk_net getITerms]
+set trunk_net $clk_net
+set trunk_xy $clk_source
 set chains {}
 foreach partition $partitions {
   dict set chains $partition [build_clock_chain clk_$partition $clk_net $clk_source \
@@ -90,10 +167,13 @@ foreach pair {0 1} {
 }
 dict set chains phy [build_clock_chain phy_clk_word_clk $phy_net $phy_source \
   [list [[$block findInst u_phy] findITerm word_clk]] 40]
+# Stages that land on a block move to the nearest rows, so the chains are legalized
+# before they are measured.
+detailed_placement
 
 # TARGETS
 # A partition's registers are balanced with the top's when its clock pin is reached
-# its own view's insertion delay ahead of the top's registers. Views written before a
+# the mean insertion delay of its view ahead of the top's registers. Views written before a
 # partition has its tree carry the unbuffered clock net as that delay (836 ps in the
 # lane, 8.4 ns in the coarse partition), so a view over half the period is taken as
 # unbuilt, driven as early as the chain allows and reported.
@@ -156,6 +236,8 @@ if {$shortfall > 8} {
   [$root_buffer findITerm A] connect $clk_net
   [$root_buffer findITerm Y] connect $delayed_net
   set root_chain [list clk_tree_delay $root_buffer 0]
+  set trunk_net $delayed_net
+  set trunk_xy [$root_buffer getLocation]
   set wanted [expr {$clk_latency + $shortfall}]
   while {[register_latency_ps clk] < $wanted - 8 && [lindex $root_chain 2] < 24} {
     pad_clock_chain root_chain
@@ -178,6 +260,45 @@ foreach key [dict keys $chains] {
   } else {
     pad_to_target chain [pin_of $key] phy_clk [expr {$phy_latency - $macro_lead}]
   }
+}
+
+# TEST CLOCK DRIVERS
+# Each mux's B1 input gets a chain from the trunk of the clk register tree, which the
+# core registers share, and the chain is padded until the registers behind the mux are
+# clocked with the core registers in shift mode. Both trees scale alike between the
+# corners, so the slow corner sets the pads and the fast one is reported. The trunk
+# lies above u_coarse and both muxes below it, so each chain runs down the channel
+# between u_coarse and the lanes on the side of its mux. Across u_lane0, a stage was
+# more than 100 rows from a free row and could not be legalized.
+set coarse_box [[$block findInst u_coarse] getBBox]
+set west_channel [expr {([[[$block findInst u_lane0] getBBox] xMax] + [$coarse_box xMin]) / 2}]
+set east_channel [expr {([$coarse_box xMax] + [[[$block findInst u_lane3] getBBox] xMin]) / 2}]
+foreach {mux_name clock_name} {u_clocking.u_phy_clock_mux.u_mux phy_clk u_clocking.u_reg_clock_mux.u_mux reg_clk} {
+  set mux_x [lindex [[$block findInst $mux_name] getLocation] 0]
+  set channel [expr {abs($mux_x - $west_channel) < abs($mux_x - $east_channel) ? $west_channel : $east_channel}]
+  set chain [build_clock_chain ${clock_name}_test $trunk_net $trunk_xy \
+    [list [[$block findInst $mux_name] findITerm B1]] 80 1 0 $channel]
+  detailed_placement
+  estimate_parasitics -placement
+  set offset [shift_offset_ps $mux_name $clock_name]
+  # A chain that is late from the trunk starts further up the delay line instead.
+  set taps [lrange [trunk_taps $trunk_net $clk_net] 1 end]
+  while {[dict get $offset slow] > 12 && [llength $taps] > 0} {
+    set input [[lindex $chain 1] findITerm A]
+    $input disconnect
+    $input connect [lindex $taps 0]
+    set taps [lrange $taps 1 end]
+    estimate_parasitics -placement
+    set offset [shift_offset_ps $mux_name $clock_name]
+  }
+  while {[dict get $offset slow] < -8 && [lindex $chain 2] < 24} {
+    pad_clock_chain chain
+    detailed_placement
+    estimate_parasitics -placement
+    set offset [shift_offset_ps $mux_name $clock_name]
+  }
+  puts [format "clock: %-16s %2d delay buffers, shift mode %s registers %+.1f ps (slow), %+.1f ps (fast) from the core" \
+    [lindex $chain 0] [lindex $chain 2] $clock_name [dict get $offset slow] [dict get $offset fast]]
 }
 detailed_placement
 

@@ -1,5 +1,5 @@
 set build_dir $::env(TOP_DIR)
-read_db $build_dir/5_route.odb
+read_db $build_dir/5_3_eco.odb
 
 # FILL
 # Plain fillers only, since decaps placed after routing can break spacing to the wires.

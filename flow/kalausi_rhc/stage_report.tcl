@@ -42,6 +42,16 @@ foreach pin_name $macro_pins {
   }
 }
 
+# SHIFT MODE
+# How much later than the core registers the registers behind each test clock mux are
+# clocked in shift mode
+source [file dirname [info script]]/clock_chains.tcl
+foreach {mux_name clock_name} {u_clocking.u_phy_clock_mux.u_mux phy_clk u_clocking.u_reg_clock_mux.u_mux reg_clk} {
+  set offset [shift_offset_ps $mux_name $clock_name]
+  puts $summary [format "shift    %-8s registers after the core: slow %+6.1f ps, fast %+6.1f ps" \
+    $clock_name [dict get $offset slow] [dict get $offset fast]]
+}
+
 # CELLS
 set block [ord::get_db_block]
 set cells 0

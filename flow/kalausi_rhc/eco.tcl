@@ -1,0 +1,138 @@
+set build_dir $::env(TOP_DIR)
+set report_dir $build_dir/reports
+file mkdir $report_dir
+set mode $::env(ECO_MODE)
+read_db $build_dir/[dict get {shift 5_route.odb func 5_3_eco_shift.odb} $mode]
+source [file dirname [info script]]/corners.tcl
+set ::clock_tree_built 1
+read_sdc [dict get [list shift $::env(TOP_SHIFT_SDC) func $::env(TOP_FUNC_SDC)] $mode]
+set_propagated_clock [all_clocks]
+set_routing_layers -signal M2-M7 -clock M4-M7
+set block [ord::get_db_block]
+
+# MODE
+# The shift pass runs first, on the routed database, and the functional pass then
+# repairs, routes and reports the whole ECO. scan_en stays free in the functional pass,
+# as in the tree and routing stages, so that the scan links are repaired as well.
+
+# PARASITICS
+# Extraction drops the router's patches from the database in memory, so the routing
+# stage's own SPEF is read, into both corners. The nets of the shift pass are not in it
+# and are taken without wire, which reads their hold short.
+foreach corner {slow fast} {
+  read_spef -corner $corner $report_dir/5_route.spef
+}
+if {$mode eq "func"} {
+  set_case_analysis 0 [get_ports scan_en]
+}
+foreach {corner side} {slow max fast min} {
+  puts [format "eco %s: before, %s %s worst %.1f ps" $mode $corner $side \
+    [sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene $corner] $side]]]
+}
+if {$mode eq "func"} {
+  unset_case_analysis [get_ports scan_en]
+}
+
+# HOLD REPAIR
+# Only the new hold buffers may move. Every other cell is locked while they are
+# legalized and keeps its old status afterwards. In func the margin covers the 7 ps by
+# which the routed hold came out below the repair's estimate, and the few ps by which
+# flat timing reads hold inside the partitions worse than their views. Shift mode runs
+# at 10 ns, so only its hold is repaired, and the paths that it touches are scan links,
+# crossings and port inputs, with most of a core period of functional setup slack. In
+# shift mode the port inputs count from the mean arrival of every register on clk, and
+# in flat timing the partitions' registers pulled that reference about 50 ps before the
+# latest register port flops (reg_addr[7] to u_reg_port.cross_addr[7], -29.4 ps at the
+# slow corner with a margin of 10). The shift pass therefore keeps 40 ps.
+set before {}
+foreach inst [$block getInsts] {
+  dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getPlacementStatus]]
+}
+global_route -start_incremental
+repair_timing -hold -hold_margin [dict get {shift 40 func 15} $mode] -setup_margin 10
+
+# The shift pass cannot see functional setup, and where an input fans out both to a
+# register that needs hold in shift and to a clock gate's enable, its buffers delayed
+# the gate (dose_valid to u_dose.u_data_gate, -3.8 ps). Functional setup is therefore
+# repaired after the hold repair, without removing buffers, so that such a fanout is
+# split rather than the hold buffers taken out.
+if {$mode eq "func"} {
+  repair_timing -setup -setup_margin 10 -skip_buffer_removal
+}
+foreach inst [$block getInsts] {
+  if {[dict exists $before [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+  }
+}
+detailed_placement
+foreach inst [$block getInsts] {
+  if {[dict exists $before [$inst getName]]} {
+    $inst setPlacementStatus [lindex [dict get $before [$inst getName]] 2]
+  }
+}
+
+# TOUCHED NETS
+# Nets on new, resized or moved cells lose their wires, so that the router takes them
+# again from the incremental global route.
+set touched {}
+set added 0
+set changed 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $before $name]} {
+    lassign [dict get $before $name] master location
+    if {$master eq [[$inst getMaster] getName] && $location eq [$inst getLocation]} continue
+    incr changed
+  } else {
+    incr added
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && ![$net isSpecial]} {
+      dict set touched [$net getName] $net
+    }
+  }
+}
+dict for {name net} $touched {
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+}
+puts "eco $mode: $added cells added, $changed changed, [dict size $touched] nets to route again"
+global_route -end_incremental -congestion_report_file $report_dir/5_3_eco_${mode}_congestion.rpt
+check_placement -verbose
+
+if {$mode eq "shift"} {
+  write_db $build_dir/5_3_eco_shift.odb
+  exit
+}
+
+# DETAILED ROUTE
+# The nets of both passes are routed here.
+detailed_route -output_drc $report_dir/5_3_eco_drc.rpt -droute_end_iter 64 -verbose 1
+check_antennas -report_file $report_dir/5_3_eco_antenna.rpt
+global_connect
+
+write_db $build_dir/5_3_eco.odb
+
+set markers 0
+if {[file exists $report_dir/5_3_eco_drc.rpt]} {
+  set file [open $report_dir/5_3_eco_drc.rpt]
+  set markers [regexp -all -line {^\s*violation type} [read $file]]
+  close $file
+}
+puts "eco: $markers markers"
+
+# TIMING AFTER THE ECO
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $::env(FLOW_HOME)/platforms/asap7/rcx_patterns.rules
+write_spef $report_dir/5_3_eco.spef
+foreach corner {slow fast} {
+  read_spef -corner $corner $report_dir/5_3_eco.spef
+}
+set stage 5_3_eco
+source [file dirname [info script]]/stage_report.tcl
+if {$markers > 0} {
+  error "eco: $markers markers left, see $report_dir/5_3_eco_drc.rpt"
+}
