@@ -5,11 +5,5 @@ module ICGx3_ASAP7_75t_L (GCLK, ENA, SE, CLK);
   input SE;
   input CLK;
 
-  reg enable_latched;
-
-  always @*
-    if (!CLK)
-      enable_latched = ENA | SE;
-
-  assign GCLK = CLK & enable_latched;
+  ICGx1_ASAP7_75t_R u_gate (.GCLK(GCLK), .ENA(ENA), .SE(SE), .CLK(CLK));
 endmodule
