@@ -442,5 +442,48 @@ Limits
   (it takes the ``else`` branch), so a control that is known here could still be unknown
   in a gate-level simulation. The reset check covers resets from the start only, and
   the bench covers resets in mid-traffic.
-- No routed database exists yet, so the flush has run only on placed netlists without
-  the clock tree.
+- The flush has run on the routed netlist of ``rhc_coarse`` (coarse-final-3, both chains
+  pass), and in CI on the placed partitions. The top's routed chains have not been
+  flushed since the scan stitch changed.
+
+Sign-off
+--------
+
+Each level is signed off by the ``signoff`` command with its configuration in ``signoff/``.
+We keep no copy, wrapper or test of its checks. ``make signoff`` rebuilds every level to
+GDS, runs the command on each level and then our own checks, which cover what the
+command does not measure. A clean rebuild is ``make clean`` followed by ``make signoff``.
+Every step runs even when an earlier one has failed, and a sign-off run counts as passed
+only when it ends in SIGNOFF PASS, because SIGNOFF OPEN also exits with 0. The run ends
+with one line per step and fails unless every step passed. ``make signoff`` has not yet
+been run whole.
+
+Own checks
+~~~~~~~~~~
+
+- ``make utilization`` (``scripts/utilization.tcl``) takes the standard cell and tap area
+  plus the macro area over the core area of each partition's final database, and reports
+  it beside the floorplan's 56%. The final figure grows with the clock tree, buffering
+  and hold repair, so it has no limit. The check fails only where the database gives no
+  core or no cells.
+- ``make slvt-share`` (``scripts/slvt_share.tcl``) counts cells whose master ends in
+  ``_ASAP7_75t_SL`` over all standard cells at each level, leaving out fill, decap, taps,
+  macros and partitions. It fails above 28%, or on a cell of no known threshold flavour.
+- ``make clock-skew`` (``scripts/clock_skew.tcl``) reads each level's final database with
+  the SPEF that the flow extracted from it, one session for each mode and corner, and
+  reports the insertion delay (minimum, mean and maximum) and the skew of each clock at
+  its register, macro and partition clock pins. It has no limit, and fails when a clock
+  reaches no sink or a sink has no arrival or no parasitics. The kit's clock gates put a
+  condition on their CLK to GCLK fall arc, which makes OpenSTA drop the rise arc once
+  ``test_mode`` holds SE high, so the script reads a run-time copy of the kit's
+  sequential Liberty without that condition, as the sign-off command does.
+- ``make phy-supply-ir`` (``scripts/phy_supply_ir.py``) reads the voltages that the top's
+  sign-off IR run solved at the VDD and VSS pins of ``u_phy`` and takes each drop as a
+  share of 0.70 V, the supply of the corner at which that run works. It fails above 2%,
+  on a pin with no voltage, or when the run wrote no IR output.
+
+Each of them fails on a damaged input kept in ``tests/cases/`` (``make bad-cases``): an
+empty core for the utilization, every second coarse cell swapped to SLVT (53.8%), the
+coarse partition's clock port cut from its tree, and solved voltages with 18.55 mV of
+drop at the PHY's VDD pin, then an empty IR folder.
+
