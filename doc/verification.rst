@@ -442,8 +442,9 @@ Limits
   (it takes the ``else`` branch), so a control that is known here could still be unknown
   in a gate-level simulation. The reset check covers resets from the start only, and
   the bench covers resets in mid-traffic.
-- The flush has run on the routed netlist of ``rhc_coarse`` (coarse-final-3, both chains
-  pass), and in CI on the placed partitions. The top's routed chains have not been
+- The flush has run on the routed netlists of ``rhc_coarse`` (coarse-final-3) and
+  ``rhc_lane`` (lane-final-4), where both chains of each pass, and in CI on the placed
+  partitions. The top's routed chains have not been
   flushed since the scan stitch changed.
 
 Sign-off
