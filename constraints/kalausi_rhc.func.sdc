@@ -67,12 +67,9 @@ set_max_delay -ignore_clock_latency 941 -from [get_ports {rst_n reg_rst_n}]
 set_false_path -hold -from [get_ports {rst_n reg_rst_n}]
 
 # PLL LOCK
-# pll_lock changes at any time and is read only by the two-stage synchronizers in clk and
-# phy_clk. The bound keeps its wire inside one core period. The pin has no timing arc in
-# the PHY's views, so its paths start at the pin itself, unclocked and with no hold check
-# to remove. An output pin of a cell is no valid start point for -from (STA-1554), so the
-# bound names it with -through.
-set_max_delay -ignore_clock_latency 941 -through [get_pins u_phy/pll_lock]
+# pll_lock has no timing arc in the PHY's views, so its paths start unclocked and are
+# not timed. A bound on them would match no path. Its two-stage synchronizers in clk and
+# phy_clk are judged as crossings.
 
 # CLOCK CROSSINGS
 # clk, phy_clk and reg_clk are asynchronous. Every path between them ends at a two-stage

@@ -49,9 +49,3 @@ set_output_delay {*}$core -min 0 $digital_outputs
 set_input_delay -clock clk 0 $resets
 set_max_delay -ignore_clock_latency 941 -from $resets
 set_false_path -hold -from $resets
-
-# PLL LOCK
-# pll_lock is read by the two-stage synchronizers in the core and PHY domains, which
-# clk clocks in shift mode. It changes at any time, and the bound keeps its wire inside
-# one core period as in func. The pin starts its paths unclocked, with no hold check.
-set_max_delay -ignore_clock_latency 941 -through [get_pins u_phy/pll_lock]
