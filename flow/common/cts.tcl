@@ -110,7 +110,10 @@ detailed_placement
 # registers' mean arrival, from which the port budgets count. With the derates, a port
 # register clocked at the mean needs more hold delay at FF than its setup budget at SS
 # leaves room for. Delay buffers are therefore taken off the root of the ungated subtree
-# until its registers clock at least 30 ps ahead of the mean at FF.
+# until its registers clock 30 ps ahead of the mean at FF. Sign-off holds every port
+# register within 47.1 ps of the mean at each corner, and the subtree's own spread counts
+# against that, so a buffer stays where its removal would put a port register more than
+# 38 ps from the mean at either corner. The rest is left for routing.
 proc subtree_sinks {net} {
   set found {}
   if {$net eq "NULL"} {
@@ -128,33 +131,79 @@ proc subtree_sinks {net} {
   return $found
 }
 
-proc mean_fast_latency {pins} {
+proc port_registers {} {
+  set inputs [delete_from_list [all_inputs -no_clocks] [get_ports {test_mode scan_en}]]
+  set names {}
+  foreach pin [concat [get_fanout -from $inputs -endpoints_only -flat] \
+                 [get_fanin -to [all_outputs] -startpoints_only -flat]] {
+    set inst [$pin instance]
+    if {$inst eq "NULL" || $inst eq [sta::top_instance]} continue
+    dict set names [get_full_name $inst] 1
+  }
+  return $names
+}
+
+proc clock_at {pin_name} {
+  return [dict get [::clock_arrival::at_vertex [lindex [[get_pins $pin_name] vertices] 0] rise] clk]
+}
+
+# Offset of the ungated sinks from the mean at FF, and the worst port register's distance
+# from the mean at any corner once the ungated sinks move earlier by shift (per corner).
+proc subtree_offsets {ungated ports shift} {
   set latencies [dict get [::clock_arrival::latencies [::clock_arrival::macros]] clk]
-  set all 0.0
+  set sums {}
   set count 0
   set chosen 0.0
   set chosen_count 0
+  set moved {}
   dict for {pin corners} $latencies {
-    set time [dict get $corners fast]
-    set all [expr {$all + $time}]
+    set name [sta::get_full_name $pin]
+    set is_ungated [expr {$name in $ungated}]
+    dict for {corner time} $corners {
+      if {$is_ungated} {
+        set time [expr {$time - [dict get $shift $corner]}]
+      }
+      dict set moved $pin $corner $time
+      dict set sums $corner [expr {([dict exists $sums $corner] ? [dict get $sums $corner] : 0.0) + $time}]
+    }
     incr count
-    if {[sta::get_full_name $pin] in $pins} {
-      set chosen [expr {$chosen + $time}]
+    if {$is_ungated} {
+      set chosen [expr {$chosen + [dict get $moved $pin fast]}]
       incr chosen_count
     }
   }
-  return [expr {($chosen / $chosen_count - $all / $count) * 1e12}]
+  set worst 0.0
+  dict for {pin corners} $moved {
+    if {![dict exists $ports [file dirname [sta::get_full_name $pin]]]} continue
+    dict for {corner time} $corners {
+      set worst [expr {max($worst, abs($time - [dict get $sums $corner] / $count))}]
+    }
+  }
+  set offset [expr {$chosen / $chosen_count - [dict get $sums fast] / $count}]
+  return [list [expr {$offset * 1e12}] [expr {$worst * 1e12}]]
 }
 
 set ungated_root [$block findInst clkbuf_regs_0_clk]
 if {$ungated_root ne "NULL"} {
   set ungated_sinks [subtree_sinks [[$ungated_root findITerm Y] getNet]]
-  set offset [mean_fast_latency $ungated_sinks]
-  puts [format "cts: %d ungated sinks at %+.1f ps from the mean at FF" [llength $ungated_sinks] $offset]
+  set ports [port_registers]
+  set no_shift {slow 0.0 fast 0.0}
+  lassign [subtree_offsets $ungated_sinks $ports $no_shift] offset worst
+  puts [format "cts: %d ungated sinks at %+.1f ps from the mean at FF, port registers within %.1f ps" \
+    [llength $ungated_sinks] $offset $worst]
   while {$offset > -30.0} {
     set input_net [[$ungated_root findITerm A] getNet]
     set driver [[$input_net getFirstOutput] getInst]
     if {![string match delaybuf_* [$driver getName]] || [llength [$input_net getITerms]] != 2} break
+    set before [clock_at [$driver getName]/A]
+    set after [clock_at [$ungated_root getName]/A]
+    set shift [dict map {corner time} $after {expr {$time - [dict get $before $corner]}}]
+    lassign [subtree_offsets $ungated_sinks $ports $shift] next_offset next_worst
+    if {$next_worst > 38.0} {
+      puts [format "cts: %s kept, its removal would put a port register %.1f ps from the mean" \
+        [$driver getName] $next_worst]
+      break
+    }
     set removed [$driver getName]
     set upstream [[$driver findITerm A] getNet]
     [$ungated_root findITerm A] disconnect
@@ -162,8 +211,9 @@ if {$ungated_root ne "NULL"} {
     odb::dbNet_destroy $input_net
     [$ungated_root findITerm A] connect $upstream
     estimate_parasitics -placement
-    set offset [mean_fast_latency $ungated_sinks]
-    puts [format "cts: %s removed, ungated sinks at %+.1f ps" $removed $offset]
+    lassign [subtree_offsets $ungated_sinks $ports $no_shift] offset worst
+    puts [format "cts: %s removed, ungated sinks at %+.1f ps, port registers within %.1f ps" \
+      $removed $offset $worst]
   }
 }
 
