@@ -18,9 +18,7 @@ rhc_lane_FLOORPLAN := CORE_UTILIZATION=56 CORE_ASPECT=0.78 CORE_HEIGHT= CORE_MAR
 rhc_lane_PLACE := PLACE_DENSITY=0.65
 
 # A level whose ECO is set gets a setup ECO on its routed database before it is finished.
-# The lane's is off: its detailed route stops on DRT-1231 at a pin that the ECO did not
-# touch (runs/partition_port_hold.rst).
-rhc_lane_ECO :=
+rhc_lane_ECO := setup
 
 # COARSE
 rhc_coarse_SOURCE := coarse
