@@ -11,6 +11,16 @@ set_clock_uncertainty -hold 8 [get_clocks clk]
 set_case_analysis 1 [get_ports test_mode]
 set_case_analysis 1 [get_ports scan_en]
 
+# TIED LANE OUTPUTS
+# Each lane drives gray_addr[6] low and gray_addr[14] high from tie cells, since they are
+# the high row bits of slot A's and slot B's half-word addresses. A lane's timing view has
+# no arc for them, so where the lanes are hardened blocks the constants are stated here.
+# In flat timing the tie cells give them.
+if {![get_property [get_cells u_lane0] is_hierarchical]} {
+  set_case_analysis 0 [get_pins {u_lane*/gray_addr[6]}]
+  set_case_analysis 1 [get_pins {u_lane*/gray_addr[14]}]
+}
+
 # ON-CHIP VARIATION
 set_timing_derate -early 0.95 -cell_delay
 set_timing_derate -late 1.05 -cell_delay

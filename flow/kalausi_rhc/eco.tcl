@@ -59,6 +59,15 @@ repair_timing -hold -hold_margin [dict get {shift 40 func 15} $mode] -setup_marg
 if {$mode eq "func"} {
   repair_timing -setup -setup_margin 10 -skip_buffer_removal
 }
+
+# The hold buffers of both passes drive long nets. In top-final-2 they left 76 pins over
+# the 320 ps slew limit, so the functional pass repairs slew last, with test_mode free
+# as at global route.
+if {$mode eq "func"} {
+  unset_case_analysis [get_ports test_mode]
+  repair_design -slew_margin 20 -cap_margin 10
+  set_case_analysis 0 [get_ports test_mode]
+}
 foreach inst [$block getInsts] {
   if {[dict exists $before [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
     $inst setPlacementStatus LOCKED

@@ -24,7 +24,12 @@ global_route -congestion_iterations 50 -verbose \
 unset_case_analysis [get_ports scan_en]
 estimate_parasitics -global_routing
 global_route -start_incremental
-repair_design
+
+# test_mode is freed for the electrical repair alone. While the case analysis held it,
+# its net to the clock gates' test enables was left at 435 ps of slew (limit 320).
+unset_case_analysis [get_ports test_mode]
+repair_design -slew_margin 20 -cap_margin 10
+set_case_analysis 0 [get_ports test_mode]
 repair_timing -setup -setup_margin 10
 detailed_placement
 global_route -end_incremental -congestion_report_file $build_dir/reports/5_1_congestion_repair.rpt

@@ -18,7 +18,17 @@ add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offse
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.544 -pitch 10.8 -offset 2.0
 add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.6 -pitch 21.6 -offset 5.0
-add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 1.6 -pitch 21.6 -offset 5.0
+
+# The PHY draws its 80 mA through the M8 bars across its body, which only the M9 straps
+# above meet. M9 runs at half the M8 pitch, and its pairs are placed so that a VDD and a
+# VSS strap lie on either side of the PHY's centre line.
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set phy_box [[$block findInst u_phy] getBBox]
+set phy_centre [expr {([$phy_box xMin] + [$phy_box xMax]) / 2.0 / $dbu}]
+set core_left [expr {[[$block getCoreArea] xMin] / double($dbu)}]
+set m9_offset [expr {fmod($phy_centre - 1.6 - $core_left, 10.8)}]
+add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 1.6 -pitch 10.8 -offset $m9_offset
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
