@@ -135,9 +135,10 @@ ifneq ($$($(1)_ECO),)
 	  "$$($(1)_DIR)/reports/5_route.spef" \
 	  $$($(1)_ENV) $(OPENROAD) flow/common/extract.tcl
 	$$(STAGE) $$($(1)_DIR) 5_4_eco \
-	  "$$($(1)_DIR)/5_3_extract.stamp $$($(1)_SDC) flow/common/corners.tcl flow/common/eco.tcl" \
+	  "$$($(1)_DIR)/5_3_extract.stamp $$($(1)_SDC) flow/common/corners.tcl flow/common/eco.tcl \
+	   flow/common/eco.sh" \
 	  "$$($(1)_DIR)/5_eco.odb" \
-	  $$($(1)_ENV) $(OPENROAD) flow/common/eco.tcl
+	  sh flow/common/eco.sh $$($(1)_ENV) $(OPENROAD) flow/common/eco.tcl
 endif
 
 # FINISHING

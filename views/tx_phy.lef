@@ -455,18 +455,8 @@ MACRO tx_phy
       RECT 0.000 0.000 140.000 50.000 ;
     LAYER M4 ;
       RECT 0.000 0.000 140.000 50.000 ;
-    # M5 stays open over the serial pins, where the top's ports join them
     LAYER M5 ;
-      RECT 0.000 0.528 140.000 50.000 ;
-      RECT 0.000 0.000 25.860 0.528 ;
-      RECT 25.980 0.000 26.820 0.528 ;
-      RECT 26.940 0.000 59.460 0.528 ;
-      RECT 59.580 0.000 60.420 0.528 ;
-      RECT 60.540 0.000 93.060 0.528 ;
-      RECT 93.180 0.000 94.020 0.528 ;
-      RECT 94.140 0.000 126.660 0.528 ;
-      RECT 126.780 0.000 127.620 0.528 ;
-      RECT 127.740 0.000 140.000 0.528 ;
+      RECT 0.000 0.000 140.000 50.000 ;
     LAYER M6 ;
       RECT 0.000 0.000 140.000 50.000 ;
     LAYER M7 ;

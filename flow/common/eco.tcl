@@ -79,43 +79,34 @@ dict for {name net} $touched {
   }
 }
 puts "eco: $added cells added, $changed changed, [dict size $touched] nets to route again"
+
+# PINS WITHOUT ACCESS
+# On a routed database the router can find no access point at a pin of a net that the
+# ECO did not touch, and stops with DRT-1231; a route of the unchanged database stops
+# there too. flow/common/eco.sh then runs the stage again with those pins listed, and
+# their nets lose their wires as well.
+set clear_pins {}
+if {[info exists ::env(ECO_CLEAR_PINS)]} {
+  set clear_pins [split [string trim $::env(ECO_CLEAR_PINS)]]
+}
+foreach pin_name $clear_pins {
+  set iterm [$block findITerm $pin_name]
+  if {$iterm eq "NULL"} {
+    set iterm [$block findITerm [string map {\\ {}} $pin_name]]
+  }
+  if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+    error "eco: $pin_name, named by the router, is not a connected pin"
+  }
+  set wire [[$iterm getNet] getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+  puts "eco: wires of [[$iterm getNet] getName] destroyed for $pin_name"
+}
 global_route -end_incremental -congestion_report_file $report_dir/congestion_eco.rpt
 
 # DETAILED ROUTE
-# On a routed database the router can find no access point at a pin of a net that the
-# ECO did not touch (DRT-1231), and a route of the unchanged database stops there too.
-# The wires of each net that the router names are destroyed, and the route runs again.
-for {set attempt 1} {1} {incr attempt} {
-  utl::teeStringBegin
-  set failed [catch {
-    detailed_route -output_drc $report_dir/eco_drc.rpt -drc_report_iter_step 10 -verbose 1
-  } message]
-  set log [utl::teeStringEnd]
-  if {!$failed} break
-  set blocked {}
-  foreach {line pin_name} [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $log] {
-    set iterm [$block findITerm $pin_name]
-    if {$iterm eq "NULL"} {
-      set iterm [$block findITerm [string map {\\ {}} $pin_name]]
-    }
-    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
-      error "eco: $pin_name, named by the router, is not a connected pin"
-    }
-    dict set blocked [[$iterm getNet] getName] [$iterm getNet]
-  }
-  if {$attempt == 3 || ![dict size $blocked]} {
-    error "eco: detailed route failed ($message)"
-  }
-  global_route -start_incremental
-  dict for {name net} $blocked {
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-      odb::dbWire_destroy $wire
-    }
-  }
-  global_route -end_incremental
-  puts "eco: route attempt $attempt stopped on DRT-1231, wires of [dict size $blocked] nets destroyed: [dict keys $blocked]"
-}
+detailed_route -output_drc $report_dir/eco_drc.rpt -drc_report_iter_step 10 -verbose 1
 set drc_count [exec sh -c "grep -c '^violation type' $report_dir/eco_drc.rpt || true"]
 puts "eco: $drc_count markers in the router's report"
 

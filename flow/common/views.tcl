@@ -34,105 +34,22 @@ read_spef $view_dir/${design}_$corner.spef
 write_timing_model -library_name ${design}_$corner -cell_name $design $view_dir/${design}_$corner.lib
 
 # ABSTRACT
-# The abstract's obstructions reach the pins at the die edge and would close them to the
-# top's router, while the partition's own wires also run in the band outside the core.
-# Every routing layer is therefore closed over the whole die, except for a strip as deep
-# as the pins along each edge that has pins on that layer. In that strip only the pins
-# and 48 nm either side of them stay open.
-proc open_intervals {low high holes} {
-  set found {}
-  foreach hole [lsort -real -index 0 $holes] {
-    lassign $hole start end
-    if {$start > $low} {
-      lappend found [list $low $start]
-    }
-    set low [expr {max($low, $end)}]
-  }
-  if {$high > $low} {
-    lappend found [list $low $high]
-  }
-  return $found
-}
-
+# The partition's own wires also run in the band between the core and the die edge, so
+# every routing layer is obstructed over the whole die, pins included, as the PHY's view
+# is. A strip left open beside the pins cost the top's router every access point there
+# (DRT-0073).
 if {$corner eq "slow"} {
   write_abstract_lef -bloat_occupied_layers $view_dir/$design.lef
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
   set die [$block getDieArea]
-  set die_box [list [$die xMin] [$die yMin] [$die xMax] [$die yMax]]
-  set clearance [expr {48 * $dbu / 1000}]
-  set tech [[ord::get_db] getTech]
-
-  # pins on each layer and edge, as {start end depth} along the edge
-  set edge_pins {}
-  foreach bterm [$block getBTerms] {
-    if {[$bterm getSigType] in {POWER GROUND}} continue
-    foreach bpin [$bterm getBPins] {
-      foreach box [$bpin getBoxes] {
-        set layer [[$box getTechLayer] getName]
-        lassign $die_box x0 y0 x1 y1
-        if {[$box xMin] == $x0} {
-          dict lappend edge_pins [list $layer west] [list [$box yMin] [$box yMax] [expr {[$box xMax] - $x0}]]
-        } elseif {[$box xMax] == $x1} {
-          dict lappend edge_pins [list $layer east] [list [$box yMin] [$box yMax] [expr {$x1 - [$box xMin]}]]
-        } elseif {[$box yMin] == $y0} {
-          dict lappend edge_pins [list $layer south] [list [$box xMin] [$box xMax] [expr {[$box yMax] - $y0}]]
-        } elseif {[$box yMax] == $y1} {
-          dict lappend edge_pins [list $layer north] [list [$box xMin] [$box xMax] [expr {$y1 - [$box yMin]}]]
-        } else {
-          error "views: pin [$bterm getName] does not touch the die edge"
-        }
-      }
-    }
-  }
-
+  set die_rect [format "RECT %.3f %.3f %.3f %.3f ;" \
+    [expr {[$die xMin] / double($dbu)}] [expr {[$die yMin] / double($dbu)}] \
+    [expr {[$die xMax] / double($dbu)}] [expr {[$die yMax] / double($dbu)}]]
   set obstructions "  OBS\n"
-  foreach layer [$tech getLayers] {
+  foreach layer [[ord::get_db_tech] getLayers] {
     if {[$layer getType] ne "ROUTING" || [$layer getRoutingLevel] > 6} continue
-    set name [$layer getName]
-    lassign $die_box x0 y0 x1 y1
-    set rects {}
-    set inner $die_box
-    dict for {key pins} $edge_pins {
-      lassign $key pin_layer edge
-      if {$pin_layer eq $name} {
-        set depth [tcl::mathfunc::max {*}[lmap pin $pins {lindex $pin 2}]]
-        set holes [lmap pin $pins {
-          list [expr {[lindex $pin 0] - $clearance}] [expr {[lindex $pin 1] + $clearance}]
-        }]
-        switch $edge {
-          west {
-            lset inner 0 [expr {$x0 + $depth}]
-            foreach span [open_intervals $y0 $y1 $holes] {
-              lappend rects [list $x0 [lindex $span 0] [expr {$x0 + $depth}] [lindex $span 1]]
-            }
-          }
-          east {
-            lset inner 2 [expr {$x1 - $depth}]
-            foreach span [open_intervals $y0 $y1 $holes] {
-              lappend rects [list [expr {$x1 - $depth}] [lindex $span 0] $x1 [lindex $span 1]]
-            }
-          }
-          south {
-            lset inner 1 [expr {$y0 + $depth}]
-            foreach span [open_intervals $x0 $x1 $holes] {
-              lappend rects [list [lindex $span 0] $y0 [lindex $span 1] [expr {$y0 + $depth}]]
-            }
-          }
-          north {
-            lset inner 3 [expr {$y1 - $depth}]
-            foreach span [open_intervals $x0 $x1 $holes] {
-              lappend rects [list [lindex $span 0] [expr {$y1 - $depth}] [lindex $span 1] $y1]
-            }
-          }
-        }
-      }
-    }
-    append obstructions "    LAYER $name ;\n"
-    foreach rect [linsert $rects 0 $inner] {
-      append obstructions [format "     RECT %.3f %.3f %.3f %.3f ;\n" \
-        {*}[lmap value $rect {expr {$value / double($dbu)}}]]
-    }
+    append obstructions "    LAYER [$layer getName] ;\n     $die_rect\n"
   }
   append obstructions "  END\nEND $design\n\nEND LIBRARY\n"
 

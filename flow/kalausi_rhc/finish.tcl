@@ -1,25 +1,6 @@
 set build_dir $::env(TOP_DIR)
 read_db $build_dir/5_3_eco.odb
 
-# SERIAL PORTS
-# Each serial port lies exactly on its PHY pin, so the router gives the net no wire and
-# extraction no load. One M5 segment along the pin is the net's wire.
-set block [ord::get_db_block]
-set m5 [[ord::get_db_tech] findLayer M5]
-foreach bterm [$block getBTerms] {
-  if {![string match tx_serial* [$bterm getName]]} continue
-  set box [lindex [[lindex [$bterm getBPins] 0] getBoxes] 0]
-  set x [expr {([$box xMin] + [$box xMax]) / 2}]
-  set half_width [expr {[$box getDX] / 2}]
-  set wire [odb::dbWire_create [$bterm getNet]]
-  set encoder [odb::dbWireEncoder]
-  $encoder begin $wire
-  $encoder newPath $m5 ROUTED
-  $encoder addPoint $x [expr {[$box yMin] + $half_width}]
-  $encoder addPoint $x [expr {[$box yMax] - $half_width}]
-  $encoder end
-}
-
 # FILL
 # Plain fillers only, since decaps placed after routing can break spacing to the wires.
 set fillers {}

@@ -31,7 +31,10 @@ unset_case_analysis [get_ports test_mode]
 repair_design -slew_margin 20 -cap_margin 10
 set_case_analysis 0 [get_ports test_mode]
 repair_timing -setup -setup_margin 10
-detailed_placement
+
+# Buffers on the long test_mode net can land over a partition, more than 27 um from the
+# nearest free row, which is the legalizer's default reach.
+detailed_placement -max_displacement {1500 300}
 global_route -end_incremental -congestion_report_file $build_dir/reports/5_1_congestion_repair.rpt
 check_placement -verbose
 global_connect
