@@ -31,13 +31,6 @@ set core [at_mean_arrival clk]
 set inputs [delete_from_list [all_inputs -no_clocks] [get_ports {test_mode scan_en}]]
 
 set_input_delay {*}$core -max 659 $inputs
-
-# At the top every functional input is driven by a register, in the top or in another
-# partition, and no flop of the library switches its output in under 22.9 ps at FF
-# (21.8 ps with the early derate). The scan inputs can come straight from the top's
-# scan ports and keep a minimum of 0.
-set functional [delete_from_list $inputs [get_ports scan_in*]]
-set_input_delay {*}$core -min 20 $functional
-set_input_delay {*}$core -min 0 [get_ports scan_in*]
+set_input_delay {*}$core -min 0 $inputs
 set_output_delay {*}$core -max 659 [all_outputs]
 set_output_delay {*}$core -min 0 [all_outputs]

@@ -81,11 +81,7 @@ split the 941 ps period as follows:
 - 659 ps (70%) outside, for the top's wire and, where there is one, the top's register
 
 The partition SDCs therefore set 659 ps of input and output delay against the mean
-clock arrival. The minimum output delay is 0. The minimum input delay is 20 ps on every
-functional input, because each is driven at the top by a register, in the top or in the
-other partition, and the fastest flop of the library needs 22.9 ps from clock to output at
-FF (21.8 ps with the early derate). The scan inputs can come straight from the top's
-``scan_in`` ports and keep a minimum of 0. In ``shift`` they set 5 ns, as the top does.
+clock arrival, with a minimum of 0. In ``shift`` they set 5 ns, as the top does.
 
 ==================================  =========  ==========  ===========
 ports                               mode       input max   output max
@@ -116,11 +112,9 @@ derate. This is a hand estimate from the Liberty tables.
   reorder banks above the PHY, is under 200 um.
 
 The top's share also holds the skew between the top's clock tree and the partitions'
-trees. Sign-off holds every port register within 47.1 ps (5% of the period) of the mean.
-With the 20 ps minimum a partition input needs about 20 ps less hold delay at FF, and
-its setup share at SS keeps the 30 ps that those buffers would take. The top must bring
-20 ps of clock-to-output and wire to each partition input. The top's own timing with the
-partitions' views and flat timing both check that.
+trees, which sign-off holds to 30 ps at port registers. The zero minimum delays make
+each partition meet hold at its ports on its own, so the top needs no hold margin from
+the partitions beyond its own clock-to-output and wire.
 
 Timing exceptions
 -----------------

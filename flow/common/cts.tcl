@@ -113,7 +113,8 @@ detailed_placement
 # until its registers clock 30 ps ahead of the mean at FF. Sign-off holds every port
 # register within 47.1 ps of the mean at each corner, and the subtree's own spread counts
 # against that, so a buffer stays where its removal would put a port register more than
-# 38 ps from the mean at either corner. The rest is left for routing.
+# 44 ps from the mean at either corner. On lane-final-4 this estimate, made on placement
+# parasitics, read 98.8 ps where sign-off read 89.5.
 proc subtree_sinks {net} {
   set found {}
   if {$net eq "NULL"} {
@@ -199,7 +200,7 @@ if {$ungated_root ne "NULL"} {
     set after [clock_at [$ungated_root getName]/A]
     set shift [dict map {corner time} $after {expr {$time - [dict get $before $corner]}}]
     lassign [subtree_offsets $ungated_sinks $ports $shift] next_offset next_worst
-    if {$next_worst > 38.0} {
+    if {$next_worst > 44.0} {
       puts [format "cts: %s kept, its removal would put a port register %.1f ps from the mean" \
         [$driver getName] $next_worst]
       break

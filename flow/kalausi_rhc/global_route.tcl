@@ -16,25 +16,30 @@ pin_access
 global_route -congestion_iterations 50 -verbose \
   -congestion_report_file $build_dir/reports/5_1_congestion.rpt
 
-# REPAIR
-# Nets are repaired with global route parasitics, and the nets that legalization moves
-# are routed again incrementally. scan_en stays free, as in placement. Hold was
-# repaired after the tree with a margin. Repeating it here reroutes after every pass,
-# which took over 15 minutes at 850 endpoints, so it is only reported here.
-unset_case_analysis [get_ports scan_en]
+# ELECTRICAL REPAIR
+# Nets are repaired with global route parasitics and a 20% slew margin. test_mode is freed
+# for this repair alone: while the case analysis held it, its net to the clock gates'
+# test enables was left at 435 ps of slew (limit 320). Inside an incremental global route
+# the repair legalizes its own buffers, with a reach of 27 um, and two of them over a
+# partition found no row (DPL-0036). The repair therefore runs first, its buffers are
+# legalized with a longer reach, and the design is routed globally again.
+unset_case_analysis [get_ports {scan_en test_mode}]
 estimate_parasitics -global_routing
-global_route -start_incremental
-
-# test_mode is freed for the electrical repair alone. While the case analysis held it,
-# its net to the clock gates' test enables was left at 435 ps of slew (limit 320).
-unset_case_analysis [get_ports test_mode]
 repair_design -slew_margin 20 -cap_margin 10
 set_case_analysis 0 [get_ports test_mode]
-repair_timing -setup -setup_margin 10
-
-# Buffers on the long test_mode net can land over a partition, more than 27 um from the
-# nearest free row, which is the legalizer's default reach.
 detailed_placement -max_displacement {1500 300}
+global_route -congestion_iterations 50 -verbose \
+  -congestion_report_file $build_dir/reports/5_1_congestion_repaired.rpt
+
+# SETUP REPAIR
+# The nets that legalization moves are routed again incrementally. scan_en stays free,
+# as in placement. Hold was repaired after the tree with a margin. Repeating it here
+# reroutes after every pass, which took over 15 minutes at 850 endpoints, so it is only
+# reported here.
+estimate_parasitics -global_routing
+global_route -start_incremental
+repair_timing -setup -setup_margin 10
+detailed_placement
 global_route -end_incremental -congestion_report_file $build_dir/reports/5_1_congestion_repair.rpt
 check_placement -verbose
 global_connect
