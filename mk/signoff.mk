@@ -33,12 +33,13 @@ STEP.utilization = $(MAKE) -k utilization
 STEP.slvt-share = $(MAKE) -k slvt-share
 STEP.clock-skew = $(MAKE) -k clock-skew
 STEP.phy-supply-ir = $(MAKE) phy-supply-ir
+STEP.serial-ports = $(MAKE) serial-ports
 STEP.bad-cases = $(MAKE) -k bad-cases
 
 SIGNOFF_STEPS := build-rhc_lane build-rhc_coarse build-kalausi_rhc \
   signoff-rhc_lane signoff-rhc_coarse signoff-kalausi_rhc \
   scan-flush-rhc_lane scan-flush-rhc_coarse scan-flush-kalausi_rhc reset-xcheck \
-  flat-timing phy-interface utilization slvt-share clock-skew phy-supply-ir bad-cases
+  flat-timing phy-interface utilization slvt-share clock-skew phy-supply-ir serial-ports bad-cases
 SIGNOFF_STEP_TARGETS := $(addprefix signoff-step-,$(SIGNOFF_STEPS))
 
 signoff-step-build-kalausi_rhc: signoff-step-build-rhc_lane signoff-step-build-rhc_coarse
@@ -50,7 +51,7 @@ signoff-step-scan-flush-rhc_lane: signoff-step-build-rhc_lane
 signoff-step-scan-flush-rhc_coarse: signoff-step-build-rhc_coarse
 signoff-step-scan-flush-kalausi_rhc signoff-step-flat-timing signoff-step-phy-interface \
   signoff-step-utilization signoff-step-slvt-share signoff-step-clock-skew \
-  signoff-step-bad-cases: signoff-step-build-kalausi_rhc
+  signoff-step-serial-ports signoff-step-bad-cases: signoff-step-build-kalausi_rhc
 signoff-step-phy-supply-ir: signoff-step-signoff-kalausi_rhc
 
 # A step records its exit status, its time and its last line. A sign-off run passes only
@@ -96,7 +97,7 @@ CHECK_OPENROAD := openroad -no_init -no_splash -threads $(CHECK_THREADS) -exit
 CHECK_LEVELS := $(PARTITIONS) $(TOP)
 $(TOP)_DIR = $(TOP_DIR)
 
-.PHONY: utilization slvt-share clock-skew phy-supply-ir bad-cases \
+.PHONY: utilization slvt-share clock-skew phy-supply-ir serial-ports bad-cases serial-ports-bad \
   utilization-bad slvt-share-bad clock-skew-bad phy-supply-ir-bad \
   $(addprefix utilization-,$(PARTITIONS)) $(addprefix slvt-share-,$(CHECK_LEVELS)) \
   $(addprefix clock-skew-,$(CHECK_LEVELS))
@@ -175,9 +176,22 @@ PHY_SUPPLY_IR = python3 scripts/phy_supply_ir.py --lef views/tx_phy.lef --instan
 phy-supply-ir:
 	$(PHY_SUPPLY_IR) --ir-dir $(SIGNOFF_DIR)/$(TOP)/ir --report $(CHECK_DIR)/phy_supply_ir.txt
 
+# SERIAL PORTS
+# The serial ports join the PHY's pins by abutment and carry no wire, which sign-off's
+# parasitics check counts as unrouted. This check stands in for it: each port's shape
+# must lie on its PHY pin, on a net of those two pins alone.
+SERIAL_PORTS = $(CHECK_OPENROAD) scripts/serial_ports.tcl
+
+serial-ports:
+	mkdir -p $(CHECK_DIR)
+	env DATABASE=$(TOP_DIR)/6_final.odb REPORT_DIR=$(CHECK_DIR) \
+	  $(SERIAL_PORTS) > $(CHECK_DIR)/serial_ports.log 2>&1 || \
+	  { grep '^serial ports' $(CHECK_DIR)/serial_ports.log || tail -n 5 $(CHECK_DIR)/serial_ports.log; exit 1; }
+	grep '^serial ports' $(CHECK_DIR)/serial_ports.log
+
 # BAD CASES
 # Each own check once on a damaged input, where it must fail and say why.
-bad-cases: utilization-bad slvt-share-bad clock-skew-bad phy-supply-ir-bad
+bad-cases: utilization-bad slvt-share-bad clock-skew-bad phy-supply-ir-bad serial-ports-bad
 
 # A lane database whose core was never defined
 utilization-bad:
@@ -213,6 +227,13 @@ phy-supply-ir-bad:
 	! $(PHY_SUPPLY_IR) --ir-dir $(CHECK_DIR)/bad/no_ir --report $(CHECK_DIR)/bad/phy_supply_ir_missing.txt \
 	  > $(CHECK_DIR)/bad/phy_supply_ir_missing.log 2>&1
 	grep '^phy supply ir: FAIL, no IR output' $(CHECK_DIR)/bad/phy_supply_ir_missing.log
+
+# One serial port moved 2 um along the die edge, off its PHY pin
+serial-ports-bad:
+	mkdir -p $(CHECK_DIR)/bad
+	! env DATABASE=$(TOP_DIR)/6_final.odb REPORT_DIR=$(CHECK_DIR)/bad \
+	  DAMAGE=tests/cases/serial_ports_bad/damage.tcl $(SERIAL_PORTS) > $(CHECK_DIR)/bad/serial_ports.log 2>&1
+	grep -F 'serial ports: tx_serial_p[2] FAIL, the port' $(CHECK_DIR)/bad/serial_ports.log
 
 # HAND-OFF VIEWS
 # Each partition hands off its routed layout and the views written from it. The top is the

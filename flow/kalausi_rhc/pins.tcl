@@ -13,14 +13,14 @@ proc box_of {name} {
 
 # SERIAL SIDE
 # The serial ports sit on the die edge exactly over the PHY's own pins, so that they
-# join without a wire.
+# join without a wire. place_pin takes the centre of the pin.
 set phy [$block findInst u_phy]
 foreach iterm [$phy getITerms] {
   set name [[$iterm getMTerm] getName]
   if {![string match tx_serial* $name]} continue
   set box [$iterm getBBox]
   place_pin -pin_name $name -layer M5 \
-    -location [list [um [expr {([$box xMin] + [$box xMax]) / 2}]] 0] \
+    -location [list [um [expr {([$box xMin] + [$box xMax]) / 2}]] [um [expr {([$box yMin] + [$box yMax]) / 2}]]] \
     -pin_size [list [um [$box dx]] [um [$box dy]]]
 }
 
