@@ -66,12 +66,13 @@ foreach port [$block getBTerms] {
   }
 }
 puts "global route: [llength $port_buffers] hold buffers taken off the input ports"
-# remove_buffers with no names would strip every buffer in the design
-global_route -start_incremental
+# remove_buffers with no names would strip every buffer in the design. Inside an
+# incremental route the removal left heat_value[4] of the coarse partition in
+# disconnected pieces (GRT-0267), so the design is routed globally again instead.
 if {[llength $port_buffers]} {
   remove_buffers {*}$port_buffers
 }
-global_route -end_incremental
+global_route -congestion_iterations 50 -congestion_report_file $report_dir/congestion_trim.rpt
 estimate_parasitics -global_routing
 
 repair_timing -setup -repair_tns 100

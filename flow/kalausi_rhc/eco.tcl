@@ -62,8 +62,7 @@ if {$mode eq "func"} {
 
 # The hold buffers of both passes drive long nets. In top-final-2 they left 76 pins over
 # the 320 ps slew limit, so the functional pass repairs slew last, with test_mode free
-# as at global route. Inside the incremental route the repair legalizes its own buffers
-# with a short reach, so it inserts none along long wires, which can cross a partition.
+# as at global route, and with no buffers along long wires, which can cross a partition.
 if {$mode eq "func"} {
   unset_case_analysis [get_ports test_mode]
   repair_design -max_wire_length 1000 -slew_margin 20 -cap_margin 10

@@ -19,13 +19,13 @@ global_route -congestion_iterations 50 -verbose \
 # ELECTRICAL REPAIR
 # Nets are repaired with global route parasitics and a 20% slew margin. test_mode is freed
 # for this repair alone: while the case analysis held it, its net to the clock gates'
-# test enables was left at 435 ps of slew (limit 320). Inside an incremental global route
-# the repair legalizes its own buffers, with a reach of 27 um, and two of them over a
-# partition found no row (DPL-0036). The repair therefore runs first, its buffers are
-# legalized with a longer reach, and the design is routed globally again.
+# test enables was left at 435 ps of slew (limit 320). The repair legalizes its own
+# buffers with a reach of 27 um, and two long-wire buffers over a partition found no row
+# there (DPL-0036), so it inserts none along long wires. Its buffers are then legalized
+# again with a longer reach, and the design is routed globally again.
 unset_case_analysis [get_ports {scan_en test_mode}]
 estimate_parasitics -global_routing
-repair_design -slew_margin 20 -cap_margin 10
+repair_design -max_wire_length 1000 -slew_margin 20 -cap_margin 10
 set_case_analysis 0 [get_ports test_mode]
 detailed_placement -max_displacement {1500 300}
 global_route -congestion_iterations 50 -verbose \
