@@ -31,13 +31,16 @@ detailed_placement
 set_case_analysis 0 [get_ports test_mode]
 repair_timing -setup -setup_margin 50
 unset_case_analysis [get_ports test_mode]
-repair_design -slew_margin 10 -cap_margin 10
+repair_design -slew_margin 20 -cap_margin 10
 
 # LEGALIZATION
 # The last legalization moves a few repaired drivers again, so their nets get one more
-# repair and an incremental legalization.
+# repair and an incremental legalization. The slew margin is 20%, because with 10% the
+# test_mode net to the clock gates' test enables read 435 ps (limit 320) on global routes.
+# test_mode is free only here, since a repair at global route buffers it along wires
+# that cross the partitions, where the repair's own legalization finds no row.
 detailed_placement
-repair_design -slew_margin 10 -cap_margin 10
+repair_design -slew_margin 20 -cap_margin 10
 detailed_placement -incremental
 optimize_mirroring
 check_placement -verbose
