@@ -72,7 +72,7 @@ foreach inst [$block getInsts] {
     $inst setPlacementStatus LOCKED
   }
 }
-detailed_placement
+detailed_placement -max_displacement {1500 300}
 foreach inst [$block getInsts] {
   if {[dict exists $before [$inst getName]]} {
     $inst setPlacementStatus [lindex [dict get $before [$inst getName]] 2]
