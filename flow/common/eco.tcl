@@ -25,14 +25,15 @@ report_corner_slack routed
 # The last setup misses after routing are paths through small cells that the global-route
 # repair left, such as the output ports' inverters. Cells are swapped for others of the
 # same footprint on the extracted parasitics, then hold at FF is repaired with no margin,
-# so that the swaps break no hold check. Rebuffering needs global routes that the routed
-# database does not keep whole (RSZ-0074), and a wider cell once cost a neighbouring flop
-# its pin access in the router (DRT-1231), so neither is done. Only new cells may move.
+# so that the swaps break no hold check. Rebuffering and buffer removal need global routes
+# that the routed database does not keep whole (RSZ-0074), and a wider cell once cost a
+# neighbouring flop its pin access in the router (DRT-1231), so none is done. Only new
+# cells may move.
 set before {}
 foreach inst [$block getInsts] {
   dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getPlacementStatus]]
 }
-repair_timing -setup -repair_tns 100 -skip_pin_swap -skip_buffering -skip_gate_cloning \
+repair_timing -setup -repair_tns 100 -skip_pin_swap -skip_buffering -skip_gate_cloning -skip_buffer_removal \
   -match_cell_footprint
 repair_timing -hold -hold_margin 0
 foreach inst [$block getInsts] {

@@ -59,14 +59,6 @@ repair_timing -hold -hold_margin [dict get {shift 40 func 15} $mode] -setup_marg
 if {$mode eq "func"} {
   repair_timing -setup -setup_margin 10 -skip_buffer_removal
 }
-
-# The hold buffers of both passes drive long nets. In top-final-2 they left 76 pins over
-# the 320 ps slew limit, so the functional pass repairs slew last. The repair legalizes
-# its own buffers with a reach of 27 um, and where one over a partition finds no row
-# there (DPL-0036) the legalization below, with its longer reach, places it.
-if {$mode eq "func" && [catch {repair_design -max_wire_length 1000 -slew_margin 20 -cap_margin 10} message]} {
-  puts "eco func: slew repair stopped in its legalization ($message)"
-}
 foreach inst [$block getInsts] {
   if {[dict exists $before [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
     $inst setPlacementStatus LOCKED

@@ -17,7 +17,7 @@ global_route -congestion_iterations 50 -verbose \
   -congestion_report_file $build_dir/reports/5_1_congestion.rpt
 
 # REPAIR
-# Nets are repaired with global route parasitics, and the nets that legalization moves
+# Setup is repaired with global route parasitics, and the nets that legalization moves
 # are routed again incrementally. scan_en stays free, as in placement. Hold was
 # repaired after the tree with a margin. Repeating it here reroutes after every pass,
 # which took over 15 minutes at 850 endpoints, so it is only reported here.
@@ -25,17 +25,9 @@ unset_case_analysis [get_ports scan_en]
 estimate_parasitics -global_routing
 global_route -start_incremental
 
-# repair_design legalizes its own buffers with a reach of 27 um, and a long-wire buffer
-# over a partition can find no row there (DPL-0036, top_test on lane-final-4's views).
-# Such a buffer is placed by a legalization with a longer reach, and the repair runs once
-# more.
-if {[catch {repair_design} message]} {
-  puts "global route: repair stopped in its legalization ($message)"
-  detailed_placement -max_displacement {1500 300}
-  if {[catch {repair_design} message]} {
-    puts "global route: second repair stopped in its legalization ($message)"
-  }
-}
+# Slew and capacitance are repaired at placement only. Here repair_design buffered nets
+# that run along the die's north margin above lane 0, where no row lies within the 27 um
+# reach of its own legalization (DPL-0036, top_test on lane-final-4's views).
 repair_timing -setup -setup_margin 10
 detailed_placement -max_displacement {1500 300}
 global_route -end_incremental -congestion_report_file $build_dir/reports/5_1_congestion_repair.rpt
