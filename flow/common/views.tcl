@@ -34,28 +34,53 @@ read_spef $view_dir/${design}_$corner.spef
 write_timing_model -library_name ${design}_$corner -cell_name $design $view_dir/${design}_$corner.lib
 
 # ABSTRACT
-# The partition's own wires also run in the band between the core and the die edge, so
-# every routing layer is obstructed over the whole die, pins included, as the PHY's view
-# is. A strip left open beside the pins cost the top's router every access point there
-# (DRT-0073).
+# The abstract is written with the exact shapes as obstructions. Inside the core they
+# are merged into one rectangle a layer. In the band between the core and the die edge,
+# where the partition's own wires reach its pins, each shape stays as it is, so that the
+# top's router keeps off them but may still use the rest of the band. Obstructing the
+# whole band left the top's channels congested (GRT-0116, top_test), and leaving it open
+# gave the top 11 LVS shorts and 185 DRC markers against those wires (top-final-2).
 if {$corner eq "slow"} {
-  write_abstract_lef -bloat_occupied_layers $view_dir/$design.lef
+  write_abstract_lef $view_dir/$design.lef
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
-  set die [$block getDieArea]
-  set die_rect [format "RECT %.3f %.3f %.3f %.3f ;" \
-    [expr {[$die xMin] / double($dbu)}] [expr {[$die yMin] / double($dbu)}] \
-    [expr {[$die xMax] / double($dbu)}] [expr {[$die yMax] / double($dbu)}]]
-  set obstructions "  OBS\n"
-  foreach layer [[ord::get_db_tech] getLayers] {
-    if {[$layer getType] ne "ROUTING" || [$layer getRoutingLevel] > 6} continue
-    append obstructions "    LAYER [$layer getName] ;\n     $die_rect\n"
-  }
-  append obstructions "  END\nEND $design\n\nEND LIBRARY\n"
+  set core [$block getCoreArea]
+  set core_box [lmap value [list [$core xMin] [$core yMin] [$core xMax] [$core yMax]] {
+    expr {$value / double($dbu)}
+  }]
+  lassign $core_box core_x0 core_y0 core_x1 core_y1
 
   set file [open $view_dir/$design.lef]
   set text [read $file]
   close $file
+  set start [string first "  OBS" $text]
+
+  # shapes of each routing layer that leave the core
+  set band {}
+  set layer ""
+  foreach line [split [string range $text $start end] \n] {
+    if {[regexp {^\s*LAYER (\S+)} $line -> layer]} continue
+    if {![regexp {^\s*RECT\s+(\S+)\s+(\S+)\s+(\S+)\s+(\S+)} $line -> x0 y0 x1 y1]} continue
+    set tech_layer [[ord::get_db_tech] findLayer $layer]
+    if {$tech_layer eq "NULL" || [$tech_layer getType] ne "ROUTING"} continue
+    if {$x0 >= $core_x0 && $y0 >= $core_y0 && $x1 <= $core_x1 && $y1 <= $core_y1} continue
+    dict lappend band $layer [list $x0 $y0 $x1 $y1]
+  }
+
+  set obstructions "  OBS\n"
+  foreach tech_layer [[ord::get_db_tech] getLayers] {
+    if {[$tech_layer getType] ne "ROUTING" || [$tech_layer getRoutingLevel] > 6} continue
+    set name [$tech_layer getName]
+    append obstructions "    LAYER $name ;\n"
+    append obstructions [format "     RECT %.3f %.3f %.3f %.3f ;\n" {*}$core_box]
+    if {[dict exists $band $name]} {
+      foreach rect [dict get $band $name] {
+        append obstructions [format "     RECT %.3f %.3f %.3f %.3f ;\n" {*}$rect]
+      }
+    }
+  }
+  append obstructions "  END\nEND $design\n\nEND LIBRARY\n"
+
   # The top mirrors the east lanes, which LEF allows only with a symmetry statement.
   regsub {CLASS BLOCK ;} $text "CLASS BLOCK ;\n  SYMMETRY X Y ;" text
   set start [string first "  OBS" $text]
