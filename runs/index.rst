@@ -159,3 +159,43 @@ the stage did not measure it.
      - 185
      - 1,343 um2 own cells
      - ``top_signoff.rst``
+   * - lane-final-4
+     - rhc_lane
+     - GDS, sign-off FAIL
+     - -5.8
+     - -
+     - +1.9
+     - 0
+     - 0
+     - 58,622 cells, 66.7%
+     - ``partition_port_hold.rst``
+   * - coarse-final-3
+     - rhc_coarse
+     - GDS, sign-off FAIL (port skew 56.2 ps)
+     - met
+     - 0
+     - met
+     - 0
+     - 0
+     - 29,164 cells, 62.1%
+     - ``partition_port_hold.rst``
+   * - lane-final-5
+     - rhc_lane
+     - GDS after the routed setup ECO, sign-off FAIL
+     - -16.9
+     - -142
+     - +1.8
+     - 0
+     - 0
+     - 7,901, 66.7%
+     - ``port_skew_and_edges.rst``
+   * - coarse-final-4
+     - rhc_coarse
+     - GDS, SIGNOFF PASS
+     - +10.7
+     - 0
+     - +7.1
+     - 0
+     - 0
+     - 29,198 cells, 62.1%
+     - ``port_skew_and_edges.rst``

@@ -43,13 +43,15 @@ if {$mode eq "func"} {
 # shift mode the port inputs count from the mean arrival of every register on clk, and
 # in flat timing the partitions' registers pulled that reference about 50 ps before the
 # latest register port flops (reg_addr[7] to u_reg_port.cross_addr[7], -29.4 ps at the
-# slow corner with a margin of 10). The shift pass therefore keeps 40 ps.
+# slow corner with a margin of 10). A margin of 40 ps in the shift pass asked for hold
+# buffers on 2,561 endpoints, most of them scan links, and stopped at the buffer limit
+# (RSZ-0060, top-final-3), so the shift pass keeps 20 ps.
 set before {}
 foreach inst [$block getInsts] {
   dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getPlacementStatus]]
 }
 global_route -start_incremental
-repair_timing -hold -hold_margin [dict get {shift 40 func 15} $mode] -setup_margin 10
+repair_timing -hold -hold_margin [dict get {shift 20 func 15} $mode] -setup_margin 10
 
 # The shift pass cannot see functional setup, and where an input fans out both to a
 # register that needs hold in shift and to a clock gate's enable, its buffers delayed
