@@ -482,9 +482,15 @@ Own checks
   sign-off IR run solved at the VDD and VSS pins of ``u_phy`` and takes each drop as a
   share of 0.70 V, the supply of the corner at which that run works. It fails above 2%,
   on a pin with no voltage, or when the run wrote no IR output.
+- ``make serial-ports`` (``scripts/serial_ports.tcl``) stands in for the command's
+  parasitics check on the eight ``tx_serial`` nets. Each port lies on its PHY pin at the
+  die edge and joins it by abutment, so the net has no wire, and the command counts it as
+  unrouted. The script fails unless every serial port's shape lies within its PHY pin on
+  the same layer, on a net of those two pins alone.
 
 Each of them fails on a damaged input kept in ``tests/cases/`` (``make bad-cases``): an
 empty core for the utilization, every second coarse cell swapped to SLVT (53.8%), the
-coarse partition's clock port cut from its tree, and solved voltages with 18.55 mV of
-drop at the PHY's VDD pin, then an empty IR folder.
+coarse partition's clock port cut from its tree, solved voltages with 18.55 mV of drop
+at the PHY's VDD pin, then an empty IR folder, and ``tx_serial_p[2]`` moved 2 um along
+the die edge.
 
