@@ -12,11 +12,11 @@ set_case_analysis 1 [get_ports test_mode]
 set_case_analysis 1 [get_ports scan_en]
 
 # TIED LANE OUTPUTS
-# Each lane drives gray_addr[6] low and gray_addr[14] high from tie cells, since they are
-# the high row bits of slot A's and slot B's half-word addresses. A lane's timing view has
-# no arc for them, so where the lanes are hardened blocks the constants are stated here.
-# In flat timing the tie cells give them.
+# A lane's timing view has no arc for its tied outputs, so where the lanes are hardened
+# blocks their constants are stated here. In flat timing the tie cells give them.
 if {![get_property [get_cells u_lane0] is_hierarchical]} {
+  # gray_addr[6] and gray_addr[14] are the high row bits of slot A's and slot B's
+  # half-word addresses, tied low and high inside each lane
   set_case_analysis 0 [get_pins {u_lane*/gray_addr[6]}]
   set_case_analysis 1 [get_pins {u_lane*/gray_addr[14]}]
 }
