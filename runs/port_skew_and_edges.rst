@@ -97,8 +97,44 @@ The ports now take the PHY pin's shape exactly. The nets still carry no wire, so
 sign-off's parasitics check counts them as unrouted, and ``make serial-ports`` stands in
 for it.
 
-Results
--------
+Partition results
+-----------------
 
-See the end of this record for the sign-off runs of lane-final-5, coarse-final-4 and
-top-final-3.
+``signoff run`` of each partition (``build/signoff/rhc_lane``, ``build/signoff/rhc_coarse``):
+
+=====================================  ==============  ==============  ==============  ==============
+``signoff run``                        lane-final-4    lane-final-5    coarse-final-3  coarse-final-4
+=====================================  ==============  ==============  ==============  ==============
+delay buffers off the ungated root     3               1               3               1
+port register skew at SS (ps)          89.5            46.9            56.2            19.5
+setup WNS at SS (ps)                   -5.8            -16.9           met             +10.7
+output setup WNS at SS (ps)            -22.1           met             met             met
+hold WNS at FF (ps)                    +1.9            +1.8            met             +7.1
+pins over the slew limit (SS)          0               22              0               0
+static IR, worst rail                  0.89%           0.94%           -               0.37%
+verdict                                FAIL            FAIL            FAIL            PASS
+=====================================  ==============  ==============  ==============  ==============
+
+coarse-final-4 gives SIGNOFF PASS and is recorded in ``runs/signoff.csv``. The lane's
+port registers keep to the limit by 0.1 ps (``u_banks.cfg_ready`` at 295.6 ps against a
+mean of 342.6 ps at SS). Its worst setup path is now an input port again::
+
+    Startpoint: dose_drain (input port clocked by clk)
+    Endpoint: dose_drain_q$_SDFF_PN0_
+      0.6590    1.0251 ^ input external delay
+      0.0280    1.0582 ^ input11103/Y (BUFx2_ASAP7_75t_SL)
+     ... three wire buffers
+                1.1946   data arrival time
+                -0.0169  slack (VIOLATED)
+
+The port register is clocked about 45 ps before the reference register at SS, and it
+lies far enough from its pin that the net needs three wire buffers. 18 endpoints miss, by
+142.4 ps in all. The flow's own extraction read -12.9 ps after the ECO, on the internal
+path ``u_slot_b.base_t4`` to ``temperature_t5``, whose launching register sits under a
+clock gate whose subtree is one buffer level deeper than the capturing one's. The 22
+slew pins are new in lane-final-5. The ECO (47 cells resized) ran after the last slew
+repair, and no slew repair follows it.
+
+Not done in this round: a placement that keeps the input port registers beside their
+pins, balancing the gated subtrees of the T4 and T5 stages against each other, and a
+slew repair in the ECO stage.

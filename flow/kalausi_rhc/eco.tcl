@@ -61,8 +61,12 @@ repair_timing -hold -hold_margin [dict get {shift 20 func 15} $mode] -setup_marg
 if {$mode eq "func"} {
   repair_timing -setup -setup_margin 10 -skip_buffer_removal
 }
+# A resized cell stays free to move, since it can overlap its neighbour (output2525 on
+# input2462 in top-final-3).
 foreach inst [$block getInsts] {
-  if {[dict exists $before [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
+  set name [$inst getName]
+  if {[dict exists $before $name] && [$inst getPlacementStatus] eq "PLACED"
+      && [lindex [dict get $before $name] 0] eq [[$inst getMaster] getName]} {
     $inst setPlacementStatus LOCKED
   }
 }
