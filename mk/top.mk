@@ -109,9 +109,10 @@ route-$(TOP): cts-$(TOP)
 # buffers first, and the functional pass then repairs, routes and reports.
 eco-$(TOP): route-$(TOP)
 	$(TOP_STAGE) 5_3_eco \
-	  "$(TOP_DIR)/5_2_detail_route.stamp $(TOP_FLOW)/eco.tcl $(TOP_SHIFT_SDC) $(TOP_TIMING_INPUTS)" \
+	  "$(TOP_DIR)/5_2_detail_route.stamp $(TOP_FLOW)/eco.tcl flow/common/eco.sh $(TOP_SHIFT_SDC) \
+	   $(TOP_TIMING_INPUTS)" \
 	  "$(TOP_DIR)/5_3_eco.odb" \
-	  sh -c 'env ECO_MODE=shift $(TOP_OPENROAD) $(TOP_FLOW)/eco.tcl && env ECO_MODE=func $(TOP_OPENROAD) $(TOP_FLOW)/eco.tcl'
+	  sh -c 'env ECO_MODE=shift $(TOP_OPENROAD) $(TOP_FLOW)/eco.tcl && sh flow/common/eco.sh env ECO_MODE=func $(TOP_OPENROAD) $(TOP_FLOW)/eco.tcl'
 
 # FINAL LAYOUT
 # The GDS takes each partition's final layout as its cell. The banks and the PHY have

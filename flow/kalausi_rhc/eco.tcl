@@ -106,6 +106,25 @@ dict for {name net} $touched {
   }
 }
 puts "eco $mode: $added cells added, $changed changed, [dict size $touched] nets to route again"
+# The router can stop with DRT-1231 at a pin that the ECO did not touch. flow/common/eco.sh
+# then runs the functional pass again with those pins listed, and their nets lose their
+# wires as well.
+if {$mode eq "func" && [info exists ::env(ECO_CLEAR_PINS)]} {
+  foreach pin_name [split [string trim $::env(ECO_CLEAR_PINS)]] {
+    set iterm [$block findITerm $pin_name]
+    if {$iterm eq "NULL"} {
+      set iterm [$block findITerm [string map {\\ {}} $pin_name]]
+    }
+    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+      error "eco: $pin_name, named by the router, is not a connected pin"
+    }
+    set wire [[$iterm getNet] getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+    puts "eco func: wires of [[$iterm getNet] getName] destroyed for $pin_name"
+  }
+}
 global_route -end_incremental -congestion_report_file $report_dir/5_3_eco_${mode}_congestion.rpt
 check_placement -verbose
 
