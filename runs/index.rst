@@ -199,3 +199,13 @@ the stage did not measure it.
      - 0
      - 29,198 cells, 62.1%
      - ``port_skew_and_edges.rst``
+   * - top-final-3
+     - kalausi_rhc
+     - assembled GDS on lane-final-5 and coarse-final-4, sign-off FAIL
+     - -15.4
+     - -15
+     - +9.0
+     - 0
+     - 0
+     - 1,360 um2 own cells
+     - ``port_skew_and_edges.rst``

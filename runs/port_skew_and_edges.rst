@@ -138,3 +138,50 @@ repair, and no slew repair follows it.
 Not done in this round: a placement that keeps the input port registers beside their
 pins, balancing the gated subtrees of the T4 and T5 stages against each other, and a
 slew repair in the ECO stage.
+
+Top result
+----------
+
+top-final-3 is the top rebuilt from its floorplan on the lane-final-5 and coarse-final-4
+views, with the top's scripts of this round. ``signoff run`` (``build/signoff/kalausi_rhc``)
+gives SIGNOFF FAIL, with 19 checks passed:
+
+=====================================  ==============  ==============
+``signoff run``, kalausi_rhc           top-final-2     top-final-3
+=====================================  ==============  ==============
+DRC markers                            185             0
+LVS shorts                             11              0
+hold, shift mode, SS (ps)              -24.9           met
+setup WNS at SS (ps)                   +31.0           -15.4
+pins over the slew limit (SS)          76              95
+port register skew at SS (ps)          met             75.6
+static IR, worst rail                  2.40% (PHY)     5.07% (lane 1)
+PHY supply pins (VDD, VSS)             0.73%, 2.40%    0.74%, 0.86%
+=====================================  ==============  ==============
+
+The band obstructions removed every DRC marker and LVS short, and the M9 straps beside
+the PHY's centre brought its VSS pins from 2.40% to 0.86%. The shift-mode hold pass with a
+20 ps margin met hold in both modes.
+
+What fails now, by cause:
+
+- Slew (95 pins, worst 811.7 ps at the register file's read gate enable) and one
+  capacitance pin: with ``repair_design`` gone from global route and the ECO, nothing
+  repairs the nets after placement. The worst pins are in the register port's logic and
+  the PHY reset synchronizer.
+- Setup -15.4 ps from ``scan_in[0]`` to ``u_reorder_control.dropped[6]/SI`` in func, a
+  port budget path.
+- Port register skew 75.6 ps at ``u_registers.level_energy[6]`` (1 of 93).
+- Static IR: each lane is loaded with its own run's 85.1 mW at one point of the top's
+  grid, which reads 4.67% on VDD at lane 0 and 5.07% on VSS at lane 1. The top's grid
+  over the lanes is unchanged from top-final-2, where the lanes drew their first-pass
+  power.
+- The ``gray_addr`` crossing entry matched nothing once the SDC stated the constants. It
+  was removed from ``signoff/kalausi_rhc.toml`` after this run, and no run has checked
+  that since.
+
+The project's own checks on top-final-3: flat timing func SS setup -12.9 ps inside each
+lane (the lane's own T5 path), hold met in both modes (+2.4 ps at FF), shift clean; PHY
+interface SS +612.4 / +109.4 ps and FF +725.1 / +44.9 ps (setup / hold); PHY supply pins
+0.74% and 0.86%; scan flush of all chains passes, chain 0 included; serial ports 8 of 8;
+SLVT 2.2%.

@@ -101,12 +101,6 @@ scheme = "qualified"
 from = ["u_reorder_control.half_step*", "u_reorder_control.handover_half"]
 reason = "step numbers and the handed half, held from the hand-over toggle until the release, read in phy_clk after the synchronized toggle"
 
-[[crossing]]
-scheme = "static"
-from = ["u_lane*.gray_addr"]
-to = ["g_reorder[*].u_bank.write_addr", "u_reorder_control.last_seen"]
-reason = "gray_addr[6] and gray_addr[14] are tied inside each lane (the high row bit of slot A and of slot B), so the lane's timing view gives them no clock"
-
 # SCAN
 [[inserted]]
 hold = { scan_en = 0 }
