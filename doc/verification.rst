@@ -347,32 +347,22 @@ top bits      partition   depth
 11:10         u_lane3     5
 ============  ==========  =====
 
-Results on the placed databases of the current build:
+Results on the routed databases lane-final-5, coarse-final-4 and top-final-3
+(``make scan-flush-LEVEL``):
 
-============  ======  ============  ===========  ==============  ========  ======
-level         chain   length        inverting    bits compared   run       result
-============  ======  ============  ===========  ==============  ========  ======
-rhc_lane      0, 1    3365, 3365    yes, yes     3465, 3465      125 s     pass
-rhc_coarse    0, 1    2805, 2806    yes, no      2907, 2906      78 s      pass
-kalausi_rhc   0       873           yes          973             24 s      fail
-kalausi_rhc   1       873           yes          973                       pass
-kalausi_rhc   2-11    1 to 5        no           1841 to 1845              pass
-============  ======  ============  ===========  ==============  ========  ======
+============  ======  ============  ===========  ==============  ======
+level         chain   length        inverting    bits compared   result
+============  ======  ============  ===========  ==============  ======
+kalausi_rhc   0, 1    871, 871      yes, yes     971, 971        pass
+kalausi_rhc   2-11    1 to 5        no           1837 to 1841    pass
+============  ======  ============  ===========  ==============  ======
 
-The top's chain 0 fails because the written netlist drives ``scan_out[0]`` from both the
-chain and a tie cell::
-
-    chain 0 FAIL: length 873, inverting 1, 0 of 973 bits wrong, 531 unknown
-    chain 0 carries scan_in[0] after 873 edges, inverting 1, where known
-
-The RTL ties ``scan_out[1:0]`` low. Before the stitch, that tie and the tie of lane 0's
-``edge_from_west`` inputs are one net, named ``scan_out[0]`` after the port. The top's scan
-stitch moves the port to the last flop but keeps the tie net, which still feeds the
-lane, under its old name. ``write_verilog`` then writes that net as bit 0 of the port
-bus, so the bit has two drivers and reads X wherever the chain shifts a 1. The database
-itself is connected correctly, and with the tie net renamed before the netlist is
-written all twelve chains pass. The fix belongs in the top's scan stitch (rename the tie net),
-because a hand-off netlist written the same way would carry the same short.
+The partitions' chains were flushed on lane-final-4 and coarse-final-3 and on the placed
+databases that CI builds, and pass. An earlier top netlist failed chain 0, because the RTL's
+tie of ``scan_out[1:0]`` shared one net, named after ``scan_out[0]``, with the tie of lane
+0's ``edge_from_west`` inputs, and ``write_verilog`` wrote that net as bit 0 of the port
+bus. The top's scan stitch now renames the tie net, or removes it with its tie cell, and
+chain 0 passes on top-final-3.
 
 Reset check
 ~~~~~~~~~~~
