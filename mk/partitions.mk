@@ -1,6 +1,11 @@
 FLOW_HOME ?= /opt/orfs/flow
 PARTITIONS := rhc_lane rhc_coarse
-PARTITION_CORES ?= 4
+
+# THREADS
+# Each partition keeps the thread count of its recorded runs, since a run repeats exactly
+# only at a fixed count. PARTITION_CORES sets both.
+rhc_lane_CORES ?= $(or $(PARTITION_CORES),8)
+rhc_coarse_CORES ?= $(or $(PARTITION_CORES),4)
 
 # The platform's list, which make's command line must repeat, with DFFHQx4 added
 # because it has no scan equivalent. After the scan swap the layout stages may size
@@ -41,7 +46,7 @@ $(1)_KIT := flow/common/kit.tcl
 # The thread count is exported rather than written into the commands, so that it never
 # changes a stage's stamp.
 synth-$(1) floorplan-$(1) place-$(1) abstract-$(1) cts-$(1) route-$(1) final-$(1) views-$(1): \
-  export NUM_CORES = $(PARTITION_CORES)
+  export NUM_CORES = $($(1)_CORES)
 
 # SYNTHESIS
 # ORFS keeps its own work under build/<level>/orfs. Its results are cleared in a make

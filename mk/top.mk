@@ -6,7 +6,7 @@ TOP := kalausi_rhc
 TOP_DIR ?= build/$(TOP)
 TOP_FLOW := flow/$(TOP)
 TOP_STAGE := sh flow/common/stage.sh $(TOP_DIR)
-TOP_THREADS ?= 4
+TOP_THREADS ?= 8
 FLOW_HOME ?= /opt/orfs/flow
 
 # VIEWS
