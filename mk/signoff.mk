@@ -66,7 +66,7 @@ $(SIGNOFF_STEP_TARGETS): signoff-step-%:
 	last=$$(grep -v -E '^make(\[[0-9]+\])?: |^\s*$$' $(SIGNOFF_STEP_DIR)/$*.log | tail -n 1 | cut -c 1-100); \
 	result=PASS; \
 	if [ $$status -ne 0 ]; then result=FAIL; fi; \
-	case "$$last" in "SIGNOFF PASS") ;; "SIGNOFF "*) result=FAIL ;; esac; \
+	case "$$last" in "SIGNOFF PASS"*) ;; "SIGNOFF "*) result=FAIL ;; esac; \
 	printf '%-4s  %-24s %6d s  %s\n' $$result $* $$(( $$(date +%s) - start )) "$$last" \
 	  > $(SIGNOFF_STEP_DIR)/$*.status; \
 	cat $(SIGNOFF_STEP_DIR)/$*.status
