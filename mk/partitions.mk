@@ -4,7 +4,7 @@ PARTITIONS := rhc_lane rhc_coarse
 # THREADS
 # Each partition keeps the thread count of its recorded runs, since a run repeats exactly
 # only at a fixed count. PARTITION_CORES sets both.
-rhc_lane_CORES ?= $(or $(PARTITION_CORES),8)
+rhc_lane_CORES ?= $(or $(PARTITION_CORES),4)
 rhc_coarse_CORES ?= $(or $(PARTITION_CORES),4)
 
 # The platform's list, which make's command line must repeat, with DFFHQx4 added
@@ -20,7 +20,8 @@ rhc_lane_SOURCE := lane
 rhc_lane_MACROS := fakeregfile_128x64
 rhc_lane_FLOORPLAN := CORE_UTILIZATION=56 CORE_ASPECT=0.78 CORE_HEIGHT= CORE_MARGIN=1.08 \
   PAIR_GAP=20 PORT_COLUMN=12
-rhc_lane_PLACE := PLACE_DENSITY=0.65
+rhc_lane_PLACE := PLACE_DENSITY=0.65 PORT_REGISTERS_AT_PINS=1
+rhc_lane_REPAIR := REPAIR_SLEW_MARGIN=15
 
 # A level whose ECO is set gets a setup ECO on its routed database before it is finished.
 rhc_lane_ECO := setup
@@ -32,7 +33,7 @@ rhc_coarse_FLOORPLAN := CORE_UTILIZATION=56 CORE_ASPECT= CORE_HEIGHT=84.24 CORE_
 rhc_coarse_PLACE := PLACE_DENSITY=0.55
 
 define partition_rules
-$(1)_DIR := build/$(1)
+$(1)_DIR ?= build/$(1)
 $(1)_RTL = $$(sort $$(wildcard rtl/common/*.sv rtl/$$($(1)_SOURCE)/*.sv))
 $(1)_SDC := constraints/$(1).func.sdc
 $(1)_ENV = env FLOW_HOME=$(FLOW_HOME) BUILD_DIR=$$($(1)_DIR) \
@@ -84,7 +85,8 @@ floorplan-$(1): synth-$(1)
 # PLACEMENT
 place-$(1): floorplan-$(1)
 	$$(STAGE) $$($(1)_DIR) 3_1_global_place \
-	  "$$($(1)_DIR)/2_3_pdn.stamp $$($(1)_SDC) $$($(1)_KIT) flow/common/global_place.tcl" \
+	  "$$($(1)_DIR)/2_3_pdn.stamp $$($(1)_SDC) $$($(1)_KIT) flow/common/global_place.tcl \
+	   flow/common/port_registers.tcl" \
 	  "$$($(1)_DIR)/3_1_global_place.odb" \
 	  $$($(1)_ENV) $$($(1)_PLACE) $(OPENROAD) flow/common/global_place.tcl
 	$$(STAGE) $$($(1)_DIR) 3_2_scan \
@@ -94,7 +96,7 @@ place-$(1): floorplan-$(1)
 	$$(STAGE) $$($(1)_DIR) 3_3_repair \
 	  "$$($(1)_DIR)/3_2_scan.stamp $$($(1)_SDC) $$($(1)_KIT) flow/common/repair.tcl" \
 	  "$$($(1)_DIR)/3_place.odb" \
-	  $$($(1)_ENV) $(OPENROAD) flow/common/repair.tcl
+	  $$($(1)_ENV) $$($(1)_REPAIR) $(OPENROAD) flow/common/repair.tcl
 	$$(STAGE) $$($(1)_DIR) 3_4_report \
 	  "$$($(1)_DIR)/3_3_repair.stamp $$($(1)_SDC) $$($(1)_KIT) flow/common/report.tcl" \
 	  "$$($(1)_DIR)/reports/summary.txt $$($(1)_DIR)/3_place.png" \
@@ -141,7 +143,7 @@ ifneq ($$($(1)_ECO),)
 	  $$($(1)_ENV) $(OPENROAD) flow/common/extract.tcl
 	$$(STAGE) $$($(1)_DIR) 5_4_eco \
 	  "$$($(1)_DIR)/5_3_extract.stamp $$($(1)_SDC) flow/common/corners.tcl flow/common/eco.tcl \
-	   flow/common/eco.sh" \
+	   flow/common/size_drivers.tcl flow/common/eco.sh" \
 	  "$$($(1)_DIR)/5_eco.odb" \
 	  sh flow/common/eco.sh $$($(1)_ENV) $(OPENROAD) flow/common/eco.tcl
 endif

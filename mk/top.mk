@@ -109,8 +109,8 @@ route-$(TOP): cts-$(TOP)
 # buffers first, and the functional pass then repairs, routes and reports.
 eco-$(TOP): route-$(TOP)
 	$(TOP_STAGE) 5_3_eco \
-	  "$(TOP_DIR)/5_2_detail_route.stamp $(TOP_FLOW)/eco.tcl flow/common/eco.sh $(TOP_SHIFT_SDC) \
-	   $(TOP_TIMING_INPUTS)" \
+	  "$(TOP_DIR)/5_2_detail_route.stamp $(TOP_FLOW)/eco.tcl flow/common/eco.sh \
+	   flow/common/size_drivers.tcl $(TOP_SHIFT_SDC) $(TOP_TIMING_INPUTS)" \
 	  "$(TOP_DIR)/5_3_eco.odb" \
 	  sh -c 'env ECO_MODE=shift $(TOP_OPENROAD) $(TOP_FLOW)/eco.tcl && sh flow/common/eco.sh env ECO_MODE=func $(TOP_OPENROAD) $(TOP_FLOW)/eco.tcl'
 

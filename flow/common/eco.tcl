@@ -29,12 +29,29 @@ report_corner_slack routed
 # that the routed database does not keep whole (RSZ-0074), and a wider cell once cost a
 # neighbouring flop its pin access in the router (DRT-1231), so none is done. Only new
 # cells may move.
+# The input ports' hold buffers leave the port paths within 10 ps of the limit, where the
+# flow's extraction read setup 8 ps better than sign-off (lane-final-6), so setup is
+# repaired to a 10 ps margin. Drivers over the slew limit at either corner are sized up
+# first (net10948 with 108 loads, 334.5 ps after lane-final-5's reroute), and so are clock
+# buffers whose sinks exceed 72 ps at SS, which stands for sign-off's 60 ps at the typical
+# corner (u_issue.read_enable[7] read 83.7 ps at SS and 62.9 ps at TT in lane-final-6).
 set before {}
 foreach inst [$block getInsts] {
   dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getPlacementStatus]]
 }
-repair_timing -setup -repair_tns 100 -skip_pin_swap -skip_buffering -skip_gate_cloning -skip_buffer_removal \
-  -match_cell_footprint
+source $common_dir/size_drivers.tcl
+size_clock_drivers 72 $::env(DONT_USE_CELLS) 2
+# The library's 320 ps limit is tightened by 5% here, since sign-off read five pins 1 ps
+# over it at FF where this session's extraction read them just under it (lane-final-6).
+set_max_transition 304 [current_design]
+size_drivers $::env(DONT_USE_CELLS) {slow fast} 4
+
+# Cells swapped outside the resizer leave its parasitics inconsistent (EST-0104), so they
+# are set up again as above.
+estimate_parasitics -placement
+read_spef $report_dir/5_route.spef
+repair_timing -setup -setup_margin 10 -repair_tns 100 -skip_pin_swap -skip_buffering -skip_gate_cloning \
+  -skip_buffer_removal -match_cell_footprint
 repair_timing -hold -hold_margin 0
 foreach inst [$block getInsts] {
   set name [$inst getName]

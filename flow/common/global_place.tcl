@@ -11,4 +11,8 @@ set_routing_layers -signal M2-M6 -clock M4-M6
 # The ports are placed already, so the placer keeps them.
 global_placement -timing_driven -routability_driven -density $::env(PLACE_DENSITY)
 
+if {[info exists ::env(PORT_REGISTERS_AT_PINS)]} {
+  source $common_dir/port_registers.tcl
+}
+
 write_db $build_dir/3_1_global_place.odb

@@ -13,7 +13,14 @@ set_dont_use $::env(DONT_USE_CELLS)
 unset_case_analysis [get_ports {test_mode scan_en}]
 estimate_parasitics -placement
 buffer_ports
-repair_design
+
+# The routed ECO reroutes nets near the slew limit, and in the lane a net of 108 loads came
+# out 15 ps over it, so a level can ask for a margin here.
+set repair_args {}
+if {[info exists ::env(REPAIR_SLEW_MARGIN)]} {
+  lappend repair_args -slew_margin $::env(REPAIR_SLEW_MARGIN)
+}
+repair_design {*}$repair_args
 detailed_placement
 read_sdc $::env(SDC_FILE)
 

@@ -53,75 +53,10 @@ foreach inst [$block getInsts] {
 global_route -start_incremental
 
 # SLEW BY SIZING
-# repair_design on the routed top buffers nets that cross the partitions, where the
-# legalizer finds no row (DPL-0036). A net over the slew or capacitance limit at the slow
-# corner therefore gets a stronger driver of the same function and threshold voltage, one
-# drive step a round, and the hold and setup repairs below see the new drivers.
-proc stronger_master {master} {
-  if {![regexp {^(.+)x(\d+(?:p\d+)?)(f?)_(ASAP7_75t_\w+)$} [$master getName] -> function drive - flavor]} {
-    return ""
-  }
-  set current [string map {p .} $drive]
-  set best ""
-  set best_drive 0
-  foreach library [[ord::get_db] getLibs] {
-    foreach candidate [$library getMasters] {
-      set name [$candidate getName]
-      if {![regexp "^${function}x(\\d+(?:p\\d+)?)f?_${flavor}\$" $name -> candidate_drive]} {
-        continue
-      }
-      set strength [string map {p .} $candidate_drive]
-      set dont_use 0
-      foreach pattern $::env(TOP_DONT_USE) {
-        if {[string match $pattern $name]} {
-          set dont_use 1
-        }
-      }
-      if {!$dont_use && $strength > $current && ($best eq "" || $strength < $best_drive)} {
-        set best $candidate
-        set best_drive $strength
-      }
-    }
-  }
-  return $best
-}
-
+# Sizing before the hold and setup repairs lets them see the new drivers.
 if {$mode eq "func"} {
-  set resized 0
-  for {set round 1} {$round <= 4} {incr round} {
-    sta::with_output_to_variable report {
-      report_check_types -max_slew -max_capacitance -violators -corner slow
-    }
-    set drivers {}
-    foreach line [split $report "\n"] {
-      if {![regexp {^(\S+)/(\S+)\s+\S+\s+\S+\s+-\S+ \(VIOLATED\)} $line -> inst_name pin_name]} {
-        continue
-      }
-      set inst [$block findInst [string map {[ \\[ ] \\]} $inst_name]]
-      if {$inst eq "NULL"} {
-        error "eco: no instance $inst_name from the slew report"
-      }
-      set net [[$inst findITerm $pin_name] getNet]
-      foreach iterm [$net getITerms] {
-        if {[$iterm isOutputSignal] && ![[[$iterm getInst] getMaster] isBlock]} {
-          dict set drivers [[$iterm getInst] getName] [$iterm getInst]
-        }
-      }
-    }
-    set swapped 0
-    dict for {name driver} $drivers {
-      set master [stronger_master [$driver getMaster]]
-      if {$master ne ""} {
-        $driver swapMaster $master
-        incr swapped
-      }
-    }
-    puts "eco func: sizing round $round, [dict size $drivers] drivers over a limit, $swapped resized"
-    incr resized $swapped
-    if {$swapped == 0} {
-      break
-    }
-  }
+  source [file dirname [info script]]/../common/size_drivers.tcl
+  size_drivers $::env(TOP_DONT_USE) slow 4
 }
 
 repair_timing -hold -hold_margin [dict get {shift 20 func 15} $mode] -setup_margin 10
