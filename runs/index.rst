@@ -209,3 +209,73 @@ the stage did not measure it.
      - 0
      - 1,360 um2 own cells
      - ``port_skew_and_edges.rst``
+   * - whole-1 (lane)
+     - rhc_lane
+     - ``make signoff`` at 9396533 from a clean clone, sign-off FAIL, equal to lane-final-5
+     - -16.9
+     - -142
+     - +1.8
+     - 0
+     - 0
+     - 7,901, 66.7%
+     - ``port_registers_and_sizing.rst``
+   * - whole-1 (coarse)
+     - rhc_coarse
+     - ``make signoff`` at 9396533, SIGNOFF PASS, equal to coarse-final-4
+     - +10.7
+     - 0
+     - +7.1
+     - 0
+     - 0
+     - 4,700 um2
+     - ``port_registers_and_sizing.rst``
+   * - whole-1 (top)
+     - kalausi_rhc
+     - ``make signoff`` at 9396533, sign-off FAIL, equal to top-final-3
+     - -15.4
+     - -15
+     - +9.0
+     - 0
+     - 0
+     - 1,359 um2 own cells
+     - ``port_registers_and_sizing.rst``
+   * - lane-final-6
+     - rhc_lane
+     - GDS with input port registers at their pins, sign-off FAIL (layout checks only)
+     - -7.8
+     - -36
+     - +6.6
+     - 0
+     - 0
+     - 7,880, 66.6%
+     - ``port_registers_and_sizing.rst``
+   * - lane-final-7
+     - rhc_lane
+     - GDS after the ECO with sizing and a 10 ps setup margin, SIGNOFF PASS
+     - +1.1
+     - 0
+     - +5.5
+     - 0
+     - 0
+     - 7,881, 66.6%
+     - ``port_registers_and_sizing.rst``
+   * - top-final-4
+     - kalausi_rhc
+     - assembled GDS on lane-final-6 with the sizing ECO, sign-off FAIL (no drc)
+     - +20.3
+     - 0
+     - +4.2
+     - 0
+     - -
+     - 1,432 um2 own cells
+     - ``port_registers_and_sizing.rst``
+   * - top-final-5
+     - kalausi_rhc
+     - assembled GDS on lane-final-7 and coarse-final-4, sign-off FAIL (no drc)
+     - +21.7
+     - 0
+     - +6.6
+     - 0
+     - -
+     - 1,440 um2 own cells
+     - ``port_registers_and_sizing.rst``

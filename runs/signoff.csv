@@ -1,4 +1,18 @@
 name,figure,value
+kalausi_rhc,bench_flash_cycles,512
+kalausi_rhc,cell_area_um2,1359.48
+kalausi_rhc,core_area_um2,104846
+kalausi_rhc,die_area_um2,107817
+kalausi_rhc,excepted_endpoints,370
+kalausi_rhc,exceptions,20
+kalausi_rhc,hold_slack_ns,0.008955
+kalausi_rhc,max_delays_ns,0.941
+kalausi_rhc,period_ns,0.941
+kalausi_rhc,power_mw,469.183
+kalausi_rhc,setup_slack_ns,-0.01535
+kalausi_rhc,synth_cells,5464
+kalausi_rhc,timed_endpoints,10164
+kalausi_rhc,wire_length_um,276990
 rhc_coarse,bench_flash_cycles,512
 rhc_coarse,cell_area_um2,4699.64
 rhc_coarse,core_area_um2,12145.7
@@ -12,3 +26,16 @@ rhc_coarse,setup_slack_ns,0.010656
 rhc_coarse,synth_cells,24105
 rhc_coarse,timed_endpoints,23354
 rhc_coarse,wire_length_um,196925
+rhc_lane,bench_flash_cycles,512
+rhc_lane,cell_area_um2,7880.74
+rhc_lane,core_area_um2,15335
+rhc_lane,die_area_um2,15878.8
+rhc_lane,excepted_endpoints,0
+rhc_lane,exceptions,4
+rhc_lane,hold_slack_ns,0.005491
+rhc_lane,period_ns,0.941
+rhc_lane,power_mw,84.9799
+rhc_lane,setup_slack_ns,0.001082
+rhc_lane,synth_cells,46372
+rhc_lane,timed_endpoints,28898
+rhc_lane,wire_length_um,308190
