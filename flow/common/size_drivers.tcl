@@ -32,6 +32,18 @@ proc stronger_master {master dont_use} {
   return $best
 }
 
+proc swap_stronger {drivers dont_use} {
+  set swapped 0
+  dict for {name driver} $drivers {
+    set master [stronger_master [$driver getMaster] $dont_use]
+    if {$master ne ""} {
+      $driver swapMaster $master
+      incr swapped
+    }
+  }
+  return $swapped
+}
+
 proc size_drivers {dont_use corners rounds} {
   set block [ord::get_db_block]
   set resized 0
@@ -57,14 +69,7 @@ proc size_drivers {dont_use corners rounds} {
         }
       }
     }
-    set swapped 0
-    dict for {name driver} $drivers {
-      set master [stronger_master [$driver getMaster] $dont_use]
-      if {$master ne ""} {
-        $driver swapMaster $master
-        incr swapped
-      }
-    }
+    set swapped [swap_stronger $drivers $dont_use]
     puts "sizing round $round: [dict size $drivers] drivers over a limit, $swapped resized"
     incr resized $swapped
     if {$swapped == 0} {
@@ -100,14 +105,7 @@ proc size_clock_drivers {limit dont_use rounds} {
         }
       }
     }
-    set swapped 0
-    dict for {name driver} $drivers {
-      set master [stronger_master [$driver getMaster] $dont_use]
-      if {$master ne ""} {
-        $driver swapMaster $master
-        incr swapped
-      }
-    }
+    set swapped [swap_stronger $drivers $dont_use]
     puts "clock sizing round $round: [dict size $drivers] clock drivers over $limit ps, $swapped resized"
     incr resized $swapped
     if {$swapped == 0} {
