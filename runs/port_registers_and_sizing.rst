@@ -37,7 +37,7 @@ every lane (the lane's own T5 path), as on top-final-3.
    * - Level
      - Verdict
      - Setup SS
-     - Hold FF
+     - Hold, worst
      - Port skew
      - IR
    * - rhc_lane
