@@ -53,3 +53,7 @@ output_ns = [0.0, 4.0]
 [[goal]]
 figure = "bench_flash_cycles"
 max = 512
+
+[[goal]]
+figure = "die_area_um2"
+max = 107818

@@ -4,7 +4,7 @@ set corner $::env(VIEW_CORNER)
 source $common_dir/kit.tcl
 read_db $build_dir/3_place.odb
 set design [[ord::get_db_block] getName]
-set view_dir $build_dir/abstract
+set view_dir $build_dir/placed
 file mkdir $view_dir
 
 # The timing model counts an input's driving cell into every arc it writes, so the
