@@ -26,7 +26,8 @@ First review
      - Each slot keeps its T10 records, tagged by row and column, until the SRAM can
        return them, and T2 selects by address.
      - bench run ``test=stalls`` (gaps of 1 to 4 cycles at every phase of a block),
-       checked against the model
+       checked against the model, and ``make latency``, which times every north term
+       of the workload from the producer's history read (at most 14 cycles)
    * - 2
      - A slot leaves a row after 8 columns, so self and west records of columns 8j-1 and
        8j are lost, and column 0 is never read. Edge columns dropped their neighbours in
@@ -146,7 +147,10 @@ Second review
      - Each partition's M6 pins carry that partition's own signed-off power in the top's
        run, which is the default for a hardened block, and a partition without a run
        leaves the top open.
-     - the top's sign-off IR run (not run yet)
+     - the top's sign-off IR run, which loads each partition at the centres of its pin
+       shapes (a fault of the check, listed as pending), and ``make top-ir``, which
+       spreads each partition's load over its M6 straps (VDD 1.58%, VSS 1.76% on
+       top-final-5)
 
 Changes after the reviews
 -------------------------
