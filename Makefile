@@ -8,13 +8,22 @@ include mk/partitions.mk
 include mk/top.mk
 include mk/checks.mk
 include mk/signoff.mk
+include mk/top_ir.mk
+include mk/latency.mk
+include mk/handoff.mk
 
-.PHONY: ci ci-place ci-checks bench early check-floorplan pictures excerpts clean
+.PHONY: ci ci-layout ci-place ci-checks bench early check-floorplan pictures excerpts clean
 
 # CI
-# Function, then the lane to global placement with its early sign-off, then the
-# early runs of the other levels and the floorplan and scan targets.
-ci: bench ci-place early check-floorplan ci-checks
+# The bench, the loop latency check and the reset check read only the RTL, so they run
+# beside the layout work: the partitions to placement, then the early sign-off runs, the
+# floorplan and scan targets and the scan flushes, which read the placed databases. Each
+# job's output is printed whole when it ends.
+ci:
+	$(MAKE) -j 3 --output-sync=target bench ci-layout rtl-checks
+
+ci-layout: ci-place
+	$(MAKE) -j 3 --output-sync=target early check-floorplan ci-checks
 
 bench:
 	$(SIGNOFF) run signoff/kalausi_rhc.toml --only lock,design,bench,coverage,mutants -j 4
@@ -23,7 +32,10 @@ bench:
 # runs on the RTL, each also once on a damaged input that must fail.
 ci-checks:
 	$(MAKE) -j2 scan-flush-rhc_lane scan-flush-rhc_coarse
-	$(MAKE) reset-xcheck reset-xcheck-bad
+
+.PHONY: rtl-checks
+rtl-checks:
+	$(MAKE) reset-xcheck reset-xcheck-bad latency latency-bad
 
 FLOW_ERRORS := \[ERROR |not found|no valid objects|unconstrained endpoint|Unconnected|PSM-00(38|39|69)
 

@@ -25,6 +25,7 @@ STEP.scan-flush-rhc_lane = $(MAKE) scan-flush-rhc_lane
 STEP.scan-flush-rhc_coarse = $(MAKE) scan-flush-rhc_coarse
 STEP.scan-flush-kalausi_rhc = $(MAKE) scan-flush-kalausi_rhc
 STEP.reset-xcheck = $(MAKE) reset-xcheck
+STEP.latency = $(MAKE) latency
 # The top is already built, so flat timing and the PHY interface take its extraction as it
 # stands rather than retry a failed build.
 STEP.flat-timing = $(MAKE) -o flat-extract flat-timing
@@ -34,12 +35,15 @@ STEP.slvt-share = $(MAKE) -k slvt-share
 STEP.clock-skew = $(MAKE) -k clock-skew
 STEP.phy-supply-ir = $(MAKE) phy-supply-ir
 STEP.serial-ports = $(MAKE) serial-ports
+# The top's IR under spread partition loads reads the recorded sign-off power of every level.
+STEP.top-ir = $(MAKE) top-ir
 STEP.bad-cases = $(MAKE) -k bad-cases
 
 SIGNOFF_STEPS := build-rhc_lane build-rhc_coarse build-kalausi_rhc \
   signoff-rhc_lane signoff-rhc_coarse signoff-kalausi_rhc \
-  scan-flush-rhc_lane scan-flush-rhc_coarse scan-flush-kalausi_rhc reset-xcheck \
-  flat-timing phy-interface utilization slvt-share clock-skew phy-supply-ir serial-ports bad-cases
+  scan-flush-rhc_lane scan-flush-rhc_coarse scan-flush-kalausi_rhc reset-xcheck latency \
+  flat-timing phy-interface utilization slvt-share clock-skew phy-supply-ir serial-ports top-ir \
+  bad-cases
 SIGNOFF_STEP_TARGETS := $(addprefix signoff-step-,$(SIGNOFF_STEPS))
 
 signoff-step-build-kalausi_rhc: signoff-step-build-rhc_lane signoff-step-build-rhc_coarse
@@ -52,7 +56,7 @@ signoff-step-scan-flush-rhc_coarse: signoff-step-build-rhc_coarse
 signoff-step-scan-flush-kalausi_rhc signoff-step-flat-timing signoff-step-phy-interface \
   signoff-step-utilization signoff-step-slvt-share signoff-step-clock-skew \
   signoff-step-serial-ports signoff-step-bad-cases: signoff-step-build-kalausi_rhc
-signoff-step-phy-supply-ir: signoff-step-signoff-kalausi_rhc
+signoff-step-phy-supply-ir signoff-step-top-ir: signoff-step-signoff-kalausi_rhc
 
 # A step records its exit status, its time and its last line. A sign-off run passes only
 # on SIGNOFF PASS, since OPEN also exits with 0.
@@ -191,7 +195,7 @@ serial-ports:
 
 # BAD CASES
 # Each own check once on a damaged input, where it must fail and say why.
-bad-cases: utilization-bad slvt-share-bad clock-skew-bad phy-supply-ir-bad serial-ports-bad
+bad-cases: utilization-bad slvt-share-bad clock-skew-bad phy-supply-ir-bad serial-ports-bad top-ir-bad latency-bad handoff-bad
 
 # A lane database whose core was never defined
 utilization-bad:
@@ -234,48 +238,3 @@ serial-ports-bad:
 	! env DATABASE=$(TOP_DIR)/6_final.odb REPORT_DIR=$(CHECK_DIR)/bad \
 	  DAMAGE=tests/cases/serial_ports_bad/damage.tcl $(SERIAL_PORTS) > $(CHECK_DIR)/bad/serial_ports.log 2>&1
 	grep -F 'serial ports: tx_serial_p[2] FAIL, the port' $(CHECK_DIR)/bad/serial_ports.log
-
-# HAND-OFF VIEWS
-# Each partition hands off its routed layout and the views written from it. The top is the
-# die, so it hands off its layout, netlist, parasitics and constraints but no abstract or
-# timing model, which could not carry the word clock that starts inside the PHY.
-HANDOFF_DIR ?= build/handoff
-
-.PHONY: handoff handoff-files
-handoff: views-rhc_lane views-rhc_coarse flat-extract
-	$(MAKE) --no-print-directory handoff-files
-
-handoff-files:
-	rm -rf $(HANDOFF_DIR)
-	status=0; \
-	hand_off() { \
-	  if [ -f "$$1" ]; then mkdir -p $$(dirname "$$2") && cp "$$1" "$$2"; \
-	  else echo "handoff: $$1 is missing"; status=1; fi; \
-	}; \
-	for level in $(PARTITIONS); do \
-	  built=build/$$level; \
-	  target=$(HANDOFF_DIR)/$$level; \
-	  hand_off $$built/6_final.gds $$target/$$level.gds; \
-	  hand_off $$built/abstract/$$level.lef $$target/$$level.lef; \
-	  hand_off $$built/6_final.v $$target/$$level.v; \
-	  for corner in slow typical fast; do \
-	    hand_off $$built/abstract/$${level}_$$corner.lib $$target/$${level}_$$corner.lib; \
-	    hand_off $$built/abstract/$${level}_$$corner.spef $$target/$${level}_$$corner.spef; \
-	  done; \
-	  for mode in func shift; do \
-	    hand_off constraints/$$level.$$mode.sdc $$target/$$level.$$mode.sdc; \
-	  done; \
-	done; \
-	target=$(HANDOFF_DIR)/$(TOP); \
-	hand_off $(TOP_DIR)/6_final.gds $$target/$(TOP).gds; \
-	hand_off $(TOP_DIR)/6_final.v $$target/$(TOP).v; \
-	hand_off $(FLAT_DIR)/$(TOP).spef $$target/$(TOP).spef; \
-	for mode in func shift; do \
-	  hand_off constraints/$(TOP).$$mode.sdc $$target/$(TOP).$$mode.sdc; \
-	done; \
-	hand_off views/tx_phy.lef $(HANDOFF_DIR)/tx_phy/tx_phy.lef; \
-	for corner in ss tt ff; do \
-	  hand_off views/tx_phy_$$corner.lib $(HANDOFF_DIR)/tx_phy/tx_phy_$$corner.lib; \
-	done; \
-	find $(HANDOFF_DIR) -type f | sort; \
-	exit $$status
