@@ -112,22 +112,26 @@ derate. This is a hand estimate from the Liberty tables.
   reorder banks above the PHY, is under 200 um.
 
 The top's share also holds the skew between the top's clock tree and the partitions'
-trees, which sign-off holds to 30 ps at port registers. The zero minimum delays make
-each partition meet hold at its ports on its own, so the top needs no hold margin from
-the partitions beyond its own clock-to-output and wire.
+trees. Sign-off holds every register on a port path within 47.1 ps (5% of the period) of
+the mean clock arrival at each corner. The zero minimum delays make each partition meet
+hold at its ports on its own, so the top needs no hold margin from the partitions beyond
+its own clock-to-output and wire.
 
 Timing exceptions
 -----------------
 
 The partitions have no exception beyond the case analysis of their mode. At the top,
-every exception is in ``kalausi_rhc.func.sdc`` and repeats its reason in a comment.
+both SDCs hold exceptions, each with its reason in a comment above it.
 
 - ``phy_clk`` is created on ``u_phy/word_clk_out``. The lane PLL lies inside the black
   box, so the clock starts at the PHY's output pin and is propagated through the test
   clock mux and the top's tree. The tree returns it to ``u_phy/word_clk``, where the
   PHY's Liberty checks ``tx_data`` (55 ps setup, 25 ps hold), so the PHY interface
   needs no constraint of its own.
-- Case analysis sets the mode (see Clocks and modes).
+- Case analysis sets the mode (see Clocks and modes). Where the lanes are hardened
+  blocks, it also states the constant ``gray_addr[6]`` (0) and ``gray_addr[14]`` (1) of
+  every lane, which the lane's timing view has no arc for. The lane's sign-off lists
+  both as constant outputs.
 - Clock crossings. ``clk``, ``phy_clk`` and ``reg_clk`` are asynchronous. Each
   direction that has paths (``clk`` and ``phy_clk`` both ways, ``clk`` and ``reg_clk``
   both ways) gets ``set_max_delay -ignore_clock_latency 941`` and
@@ -136,17 +140,74 @@ every exception is in ``kalausi_rhc.func.sdc`` and repeats its reason in a comme
   fields, the read data, and the step numbers that go with the reorder hand-over
   toggle. Both synchronizer stages take at least one period of the capturing clock, so
   one core period bounds the skew of held data against its qualifier. No crossing uses
-  clock groups, so none is left unbounded.
+  clock groups, so none is left unbounded. Sign-off's crossings check holds each
+  crossing to the scheme listed for it in the top's sign-off configuration.
 - ``rst_n`` and ``reg_rst_n`` reach only reset synchronizers, in ``clk`` and
   ``phy_clk`` for ``rst_n`` and in the register domain for ``reg_rst_n``. They get a
   zero input delay on their own clock, which keeps the first synchronizer stages
-  constrained, then the same 941 ps bound with no hold check.
-- ``u_phy/pll_lock`` has no timing arc in the PHY's Liberty, so it starts unclocked.
-  It gets the 941 ps bound from its pin. An unclocked start has no hold check, so no
-  false path is needed.
+  constrained, then the same 941 ps bound with no hold check. The path from ``rst_n``
+  to the ``phy_clk`` synchronizer is a crossing. The others stay inside one clock and
+  are listed below.
+- ``u_phy/pll_lock`` has no timing arc in the PHY's Liberty, so its paths start
+  unclocked and are not timed. A bound on them would match no path. Its two-stage
+  synchronizers in ``clk`` and ``phy_clk`` are judged as crossings.
 
 The 941 ps bound is also the longest ``set_max_delay`` that the locked limits allow.
-There is no multicycle path, and no false path inside one clock.
+There is no multicycle path.
+
+Exceptions inside one clock
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The only exceptions whose paths start and end in one clock are those on the raw resets.
+Each covers the path from a reset port to the first stage of a reset synchronizer
+(``u_clocking.u_core_reset_sync``, ``u_phy_reset_sync`` and ``u_reg_reset_sync``). No
+formal proof of any of them exists in the project. The table gives what does check them,
+and what does not.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 8 22 25 25
+
+   * - exception
+     - mode
+     - paths
+     - why it holds
+     - proof or assertion
+   * - ``set_max_delay -ignore_clock_latency 941`` and ``set_false_path -hold`` from
+       ``rst_n``
+     - func
+     - ``rst_n`` to the first stage of the core reset synchronizer, ``clk`` to ``clk``
+     - ``rst_n`` changes at any time. A setup or hold miss at the first stage only makes
+       it metastable, which the second stage absorbs, and moves the core reset by one
+       cycle, which the 16-cycle minimum covers.
+     - No proof. Sign-off's crossings check holds the netlist to the reset scheme listed
+       for ``rst_n``. The testbench asserts that ``dose_ready`` is low once ``rst_n`` has
+       been low for more than five cycles ("dose_ready is not low during rst_n"), two
+       more than the RTL takes. Its resets change on the falling edge of ``clk``, so no
+       run applies ``rst_n`` near a rising edge.
+   * - ``set_max_delay -ignore_clock_latency 941`` and ``set_false_path -hold`` from
+       ``reg_rst_n``
+     - func
+     - ``reg_rst_n`` to the first stage of the register reset synchronizer, ``reg_clk``
+       to ``reg_clk``
+     - As for ``rst_n``, with a 4-cycle minimum. The bound is tighter than the 10 ns
+       period.
+     - No proof. The crossings check holds the reset scheme listed for ``reg_rst_n``.
+       The testbench asserts that ``reg_ack`` is low once ``reg_rst_n`` has been low for
+       more than three ``reg_clk`` cycles ("reg_ack is not low during reg_rst_n"), and
+       the ``gaps`` run resets the port in each cycle of a read and a write. Its resets
+       also change on the falling edge.
+   * - ``set_max_delay -ignore_clock_latency 941`` and ``set_false_path -hold`` from
+       ``rst_n`` and ``reg_rst_n``
+     - shift
+     - both resets to the first stages of all three reset synchronizers, which the test
+       clock muxes put on ``clk``
+     - Every flop takes its scan input while ``scan_en`` is 1, so no first stage
+       captures a reset in this mode. The bound is tighter than the 10 ns period.
+     - No proof or assertion. ``make scan-flush-kalausi_rhc`` shifts every top chain with
+       both resets left open, and every chain passed in whole-1 (top-final-3), so no
+       reset value reached a chain. The crossings check lists the resets in ``func``
+       only.
 
 Transmit PHY views
 ------------------

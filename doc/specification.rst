@@ -340,25 +340,29 @@ reset          minimum         what it clears
 pll_lock low   none            requests a reorder reset (loss of lock)
 =============  ==============  ===========================================================
 
-Core reset. While ``rst_n`` is low and until both sweeps have ended, ``dose_ready`` is
-low. Each lane then writes zero records to all 128 addresses of its banks (128 cycles,
+Core reset. ``dose_ready`` falls at the third ``clk`` edge after ``rst_n`` falls, once
+the reset has passed its synchronizer, and stays low until both sweeps have ended. A
+word taken in the two cycles before is lost with the rest of the state. Each lane then writes zero records to all 128 addresses of its banks (128 cycles,
 ``cfg_ready`` rises 129 cycles after the partition's reset ends) and the coarse
 partition clears its 256 addresses (256 cycles). Configuration writes are ignored while
 a partition is in reset. A register request
 waits, unanswered, until the core reset ends, and is then served.
 
-Register reset. ``reg_ack`` is low and requests are ignored while ``reg_rst_n`` is low. A
+Register reset. From the third ``reg_clk`` edge after ``reg_rst_n`` falls, ``reg_ack`` is
+low and requests are ignored until the reset ends. A
 write that had already crossed into ``clk`` completes, otherwise it is lost. After the
 reset the port accepts no request until the ``clk`` side has ended any transfer in
 progress.
 
 Reorder reset. A core reset, or a loss of lock seen by ``phy_clk``, sets one reset
-request in ``clk``. Both sides of the reorder buffer are reset from this request only.
+request in ``clk``, which resets both sides of the reorder buffer together. The PHY
+domain also takes ``rst_n`` through its own reset synchronizer on ``phy_clk``, so a core
+reset clears the framer directly as well.
 The PHY side holds a sticky lock-lost flag until the request answers it, so a short
 dip in ``pll_lock`` is never missed, and the ``clk`` side holds its reset until the PHY
 side has answered both levels of a four-phase handshake. ``dose_ready`` is low during
 it. If ``word_clk_out`` stops, the ``clk`` side waits. A step whose frame was not sent
-whole because of a reorder reset is dropped and counted in ``DROPPED_STEPS``, and the
+whole because of a reorder reset is dropped and counted in ``DROPPED``, and the
 next frame carries the next step number. History and heat are still written for a
 dropped step. A core reset restarts step numbers, so it counts nothing.
 

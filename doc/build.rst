@@ -1,0 +1,244 @@
+Build notes
+===========
+
+Kalausi-RHC is built by make from its own checkout and the installed tools. The two
+partitions, ``rhc_lane`` and ``rhc_coarse``, run OpenROAD-flow-scripts through synthesis
+and then our own OpenROAD stages to GDS and their routed views. The top, ``kalausi_rhc``,
+reads those views, runs its own stages to GDS and streams the partitions' layouts into
+its own. The installed ``signoff`` command is the sign-off of every level, and a set of
+short scripts of our own covers the targets that it does not measure.
+
+Stages
+------
+
+Each stage of the flow is a make target for its level (for example ``make
+final-rhc_lane``). A target runs the stages before it, and every stage runs through
+``flow/common/stage.sh``. That script hashes the content of the stage's inputs, the
+stamps of the stages before it and its command line, and reruns the stage only when the
+hash has changed or an output is missing. The file dates play no part. Each stage writes
+its log to ``logs/<stage>.log`` in its level's build folder.
+
+===================  ==========================================  ==========================================
+target               partitions                                  top
+===================  ==========================================  ==========================================
+``synth-``           ORFS synthesis with the project's           Yosys through ORFS, then the block views
+                     don't-use list                              read into a database
+``floorplan-``       core, scan swap, macros, pins, power grid   die from the partitions' abstracts, pins,
+                                                                 power grid, scan swap
+``place-``           global placement, scan stitch, repair,      global placement, scan stitch, detailed
+                     report                                      placement
+``abstract-``        placed views in ``placed/``                 none
+``cts-``             clock tree                                  clock tree
+``route-``           global and detailed routing, and for the    global and detailed routing
+                     lane an extraction and a setup ECO
+``eco-``             none                                        hold ECO in ``shift``, then ``func``
+``final-``           fill, GDS, final report                     finish, netlist and the GDS with both
+                                                                 partitions' layouts
+``views-``           routed views in ``abstract/``, one          none
+                     session for each corner
+``flat-extract``     none                                        extraction of all three final databases
+===================  ==========================================  ==========================================
+
+The top's synthesis reads the partitions' routed views, so they must exist before the
+top is built past synthesis. CI builds the partitions to placement only, and its top
+synthesis reads the placed views instead (``TOP_LANE_LEF`` and the other ``TOP_`` view
+variables). A level's build folder is set by ``rhc_lane_DIR``, ``rhc_coarse_DIR`` and
+``TOP_DIR``.
+
+Build folders
+-------------
+
+``build/`` may be a link to a cache folder. ``make clean`` empties it.
+
+===============================  ============================================================
+folder                           content
+===============================  ============================================================
+``build/<level>``                each stage's database and stamp, the final ``6_final.odb``,
+                                 ``.def``, ``.v`` and ``.gds``, ``scan_chains.txt`` and the
+                                 layout pictures
+``build/<level>/logs``           one log for each stage
+``build/<level>/reports``        the flow's own reports
+``build/<level>/orfs``           ORFS's work folder for synthesis
+``build/<partition>/placed``     LEF and Liberty (slow, typical, fast) of the placed database,
+                                 read only by CI's top synthesis
+``build/<partition>/abstract``   LEF, Liberty and SPEF (slow, typical, fast) of the routed
+                                 database, and the SDC copy that wrote them
+``build/kalausi_rhc/flat``       the three levels' extractions, and the flat timing and PHY
+                                 interface reports
+``build/checks``                 reports and logs of our own checks, with the bad cases in
+                                 ``bad/``
+``build/dft``                    scan flush and reset check runs
+``build/signoff``                each level's sign-off output and the step logs of
+                                 ``make signoff`` in ``steps/``
+``build/handoff``                the hand-off set
+===============================  ============================================================
+
+Continuous integration
+----------------------
+
+``make ci`` is the test command, and CI runs it from a clean clone in about 25 minutes.
+It runs three jobs side by side:
+
+- the bench, coverage and mutants through ``signoff run --only
+  lock,design,bench,coverage,mutants``,
+- the four-state reset check, and once more on a damaged copy of the RTL where it must
+  fail,
+- the layout work. Both partitions are built to placement with their placed views, and
+  their logs must hold no flow error (an ``[ERROR`` line, an unmatched object, an
+  unconstrained endpoint, an unconnected pin or a power grid connectivity fault). Then the top is
+  synthesized, ``signoff run --early`` runs on every level, ``scripts/check_floorplan.tcl``
+  holds the placed partitions to the floorplan and scan targets (and must fail once on a
+  damaged lane), and the partitions' scan chains are flushed.
+
+Sign-off run
+------------
+
+``make signoff`` rebuilds every level to GDS, runs ``signoff run`` on each with
+``--record`` and then runs our own checks. ``runs/signoff.csv`` then holds each level's
+figures from that run, passed or not. Stages whose inputs have not changed are not
+redone, so a clean rebuild is ``make clean`` followed by ``make signoff``. It takes hours
+and runs outside CI.
+
+The run is a list of steps. The two partitions build side by side, the top follows,
+and each check waits only for the builds that it reads. Every step runs even when an
+earlier one failed. Its output goes to ``build/signoff/steps/<step>.log`` and its result
+line to ``<step>.status``. The run ends with one line for each step and fails unless every
+step passed. A sign-off step counts as passed only on SIGNOFF PASS, because SIGNOFF OPEN
+also exits with 0.
+
+=============================  =========================================================
+step                           what it runs
+=============================  =========================================================
+``build-<level>``              the partitions' ``views-`` targets and the top's
+                               ``flat-extract``
+``signoff-<level>``            ``signoff run`` on the level's configuration
+``scan-flush-<level>``         a shift simulation through every scan chain of the level
+``reset-xcheck``               the four-state reset simulation
+``flat-timing``                timing across both levels, in both modes at SS and FF
+``phy-interface``              setup and hold at the PHY's ``tx_data`` pins at SS and FF
+``utilization``                each partition's final utilization against its floorplan
+                               figure, failing only where the database gives no figure
+``slvt-share``                 SLVT cells over all standard cells at each level
+``clock-skew``                 skew and insertion delay of each clock at each level, in
+                               both modes at SS and FF, with the extracted parasitics
+``phy-supply-ir``              the static drop at the PHY's M8 supply pins, read from the
+                               top's sign-off IR output
+``serial-ports``               each ``tx_serial`` port's shape on its PHY pin
+``top-ir``                     the top's static IR with spread partition loads
+``bad-cases``                  six of these checks on damaged inputs from ``tests/cases``
+=============================  =========================================================
+
+Each step is also a make target of its own. ``utilization``, ``slvt-share`` and
+``clock-skew`` have a target for each level as well (for example ``make
+clock-skew-rhc_lane``), and their reports go to ``build/checks``.
+
+Own checks
+----------
+
+Each of our checks fails when it cannot run, and each has a damaged input in
+``tests/cases`` on which it must fail.
+
+=====================  ====================================================  ==========================
+check                  damaged input                                         bad-case target
+=====================  ====================================================  ==========================
+``check-floorplan``    a turned bank, a cell against it, a port off the      inside the target
+                       die edge
+``scan-flush-LEVEL``   the top with one chain link bypassed and two          ``scan-flush-bad``
+                       partitions' scan outputs swapped
+``reset-xcheck``       the lane's ``cfg_ready`` left out of its reset        ``reset-xcheck-bad``
+``flat-timing``        a shorter core period                                 inside the target
+``phy-interface``      a 900 ps hold margin on the word clock                inside the target
+``utilization``        a lane database without a core                        ``utilization-bad``
+``slvt-share``         every second coarse cell on SLVT                      ``slvt-share-bad``
+``clock-skew``         the coarse clock port cut from its tree               ``clock-skew-bad``
+``phy-supply-ir``      2.65% drop at the PHY's VDD pin, and no IR output     ``phy-supply-ir-bad``
+``serial-ports``       one serial port moved off its PHY pin                 ``serial-ports-bad``
+``top-ir``             the M8 to M9 vias over ``u_lane0`` removed, and the   ``top-ir-bad``
+                       partitions loaded at their pin centres
+``latency``            one more register before the requantizer              ``latency-bad``
+``handoff-files``      the lane taken from a folder without a build, and a   ``handoff-bad``
+                       lane SDC without output delays
+=====================  ====================================================  ==========================
+
+``bad-cases`` runs the six bad-case targets from ``utilization-bad`` to ``top-ir-bad``.
+
+Top IR
+~~~~~~
+
+``make top-ir`` solves the top's static drop on each rail. It reads the top's own special
+wires, the partitions' M6 supply straps from their routed abstracts and the blocks' pins,
+with ideal sources on the top's M9 pin shapes. Each partition's current enters its M6
+straps where the top's M7 straps cross them. The check stands in for the IR check of sign-off, which puts a partition's
+current at the centre of each of its pin shapes. The limit is the top's 2% share of the
+typical supply (0.70 V).
+
+The partitions and the top's total take the power recorded by their last sign-off run in
+``runs/signoff.csv``. Each 128x64 bank draws 3 mW and the PHY 56 mW, and the top's own
+cells draw the total less the blocks. In ``make signoff`` the step waits for the top's
+sign-off run. The report goes to ``build/checks/top_ir.txt``.
+
+Loop latency
+~~~~~~~~~~~~
+
+``make latency`` runs the bench's sustained workload with a checker bound into every lane
+slot. The checker times each deposit from its history read to the five-term sum of the
+beamlet south of it, and the target passes when the bench passes and the worst time is
+at most 14 cycles. The sign-off bench may not reach inside the design, so this target
+builds its own copy of the bench with Verilator in ``build/latency``. It is defined in
+``mk/latency.mk``.
+
+Hand-off set
+------------
+
+``make handoff`` builds the routed views of both partitions and the top's extraction,
+then runs ``make handoff-files``, which copies the set into ``build/handoff``. The
+set's own ``README.rst`` is written from ``mk/handoff_readme.rst``. It names the commit,
+the build folders and every file, and it marks the figures that rest on the SRAM views
+as estimates.
+
+==================  ======================================================================
+folder              files
+==================  ======================================================================
+``kalausi_rhc``     assembled GDS with both partitions, final netlist, SPEF for each
+                    corner, SDC for each mode
+``rhc_lane``        GDS, abstract LEF, Liberty (slow, typical, fast), final netlist, SPEF
+                    for each corner, SDC for each mode, port budgets
+``rhc_coarse``      as ``rhc_lane``
+``tx_phy``          LEF, Liberty (ss, tt, ff) and the simulation model from ``tb/``
+``rtl``             all of ``rtl/``
+``models``          the two SRAM simulation models that the testbench uses
+==================  ======================================================================
+
+- ASAP7 has one set of extraction rules, so the top's one flat extraction is handed off
+  under each corner's name.
+- The partitions' views come from ``abstract/``. The placed views in ``placed/`` are never
+  handed off.
+- A view older than its level's final database was written by an earlier run and fails
+  the target, as does any missing file. Each is named.
+- ``scripts/port_budgets.tcl`` writes each partition's port budgets from its two SDCs and
+  the pins of its LEF. It lists each port group's delays in both modes and fails on a
+  signal port without a delay or on an SDC command that it does not read.
+
+``HANDOFF_TOP_DIR``, ``HANDOFF_LANE_DIR`` and ``HANDOFF_COARSE_DIR`` take the set from
+other build folders, and ``HANDOFF_DIR`` puts it elsewhere. For example::
+
+    make handoff-files HANDOFF_TOP_DIR=build/top5 HANDOFF_LANE_DIR=build/lane_exp5 \
+      HANDOFF_COARSE_DIR=build/rhc_coarse
+
+Threads
+-------
+
+A run repeats exactly only at a fixed thread count, so the counts are those of the
+recorded runs.
+
+======================  =======  ===================================================
+variable                default  sets
+======================  =======  ===================================================
+``PARTITION_CORES``     4        the threads of each partition's stages
+``TOP_THREADS``         8        the threads of the top's stages and flat timing
+``SIGNOFF_JOBS``        4        the cores of each ``signoff run``
+``SIGNOFF_PARALLEL``    2        the steps of ``make signoff`` that run at once
+``CHECK_THREADS``       2        the threads of each of our OpenROAD checks
+======================  =======  ===================================================
+
+``top-ir`` runs on one thread and ``latency`` compiles on four.

@@ -1,0 +1,296 @@
+Integration notes
+=================
+
+Kalausi-RHC is handed to chip integration as one die, ``kalausi_rhc``. It holds four
+hardened ``rhc_lane`` partitions, one hardened ``rhc_coarse`` partition, four reorder
+banks and the transmit PHY ``tx_phy`` as a black box. The PHY sits on the die's south
+edge, the dose input enters on the north edge and the register port on the west edge.
+The partitions are hard blocks whose port budgets were set from the top's floorplan.
+
+The top is not signed off. Its last run, top-final-5 on lane-final-7 and coarse-final-4,
+passes setup, hold, port register skew and the levels check. It fails the clock-pin slew
+at five registers and 43 data pins over the slew limit. Its static IR at the lanes and
+the parasitics of the abutted serial nets stand open as faults of the check. Both
+partitions give SIGNOFF PASS (lane-final-7 and coarse-final-4). Run names are those of
+the run table.
+
+The history, reorder and map SRAMs have only abstract views with one typical timing
+corner, used at all three corners with a 10% derate. Figures below that rest on them
+are marked as estimates.
+
+Outline and pins
+----------------
+
+The die is 455.328 by 236.790 um (aspect 1.92), with the core 2.16 um inside each
+edge. ``flow/kalausi_rhc/floorplan.tcl`` derives it from the partitions' abstracts, and
+``flow/kalausi_rhc/pins.tcl`` places the pins by region. The positions below are those
+of top-final-5.
+
+================  ===========  =========================  =========================
+instance          orientation  lower left (um)            upper right (um)
+================  ===========  =========================  =========================
+``u_lane0``       R0           (2.160, 123.120)           (144.558, 234.630)
+``u_lane1``       R0           (2.160, 2.160)             (144.558, 113.670)
+``u_lane2``       MY           (310.716, 2.160)           (453.114, 113.670)
+``u_lane3``       MY           (310.716, 123.120)         (453.114, 234.630)
+``u_coarse``      R0           (154.512, 101.790)         (300.852, 188.190)
+``u_phy``         R0           (157.644, 0.000)           (297.644, 50.000)
+reorder banks     MY R0 MY R0  from (180.954, 58.080)     to (274.438, 91.680)
+================  ===========  =========================  =========================
+
+The channel between lanes 0 and 1 is 9.45 um, and the channels beside ``u_coarse`` are
+9.95 um (west) and 9.86 um (east).
+
+=====================================  ======  ===============================================
+ports                                  edge    where
+=====================================  ======  ===============================================
+``clk``, ``rst_n``, ``dose_*``,        north   above the centre column, on M5
+``test_mode``, ``scan_en``,
+``scan_in[3:0]``, ``scan_out[3:0]``
+``scan_*[5:4]``, ``scan_*[11:10]``     north   12 um at each end of the centre column, next
+                                               to lanes 0 and 3
+``reg_*`` (81 ports)                   west    in the channel between lanes 0 and 1 (y from
+                                               114.6 to 122.3 um in top-final-5), inputs on
+                                               M4 and outputs on M6
+``tx_serial_p``, ``tx_serial_n``       south   on the PHY's own serial pins, on M5
+``phy_refclk``, ``scan_*[7:6]``        south   between lane 1 and the PHY
+``scan_*[9:8]``                        south   between the PHY and lane 2
+``VDD``, ``VSS``                       top     the M9 mesh straps
+=====================================  ======  ===============================================
+
+Each serial port is drawn over its PHY pin at the die edge and joins it by abutment,
+so the eight serial nets have no wire. Sign-off's parasitics check counts them
+as unrouted, and ``make serial-ports`` stands in for it (eight of eight in whole-1).
+
+Transmit PHY
+------------
+
+``u_phy`` is abutted at the centre of the south edge with its serial side on the die
+edge. Its centre lies 0.020 um west of the die's centre line, so that its parallel pins
+fall on M5 tracks. The link team's figures give the rest:
+
+- A placement halo of 8 um on its west, east and north sides, taken up to the next row
+  boundary. Rows that reach into it are removed.
+- No signal routing over its body on M1 to M7. The LEF obstructs the whole body on
+  those layers, and the top adds a routing obstruction that stops 0.68 um short of the
+  north and south edges so that the pins keep their access.
+- Supply pins on M8, four VDD and four VSS bars across the body, 1.6 um wide on a 12 um
+  pitch. The top's M9 straps land on them. The PHY draws 80 mA static (56 mW at 0.70 V).
+- ``tx_data[39:0]`` needs 55 ps setup and 25 ps hold to the rising ``word_clk``.
+
+The parallel pins (``phy_refclk``, ``pll_lock``, ``tx_data``, ``word_clk_out``,
+``word_clk``) are on M5 along the PHY's north edge. ``make phy-interface`` times
+``tx_data`` against ``word_clk`` on the flat netlist with extracted parasitics. In
+whole-1 (top-final-3) it read the following. It has not been run on top-final-5.
+
+==========  ===========  ==========
+corner      setup slack  hold slack
+==========  ===========  ==========
+SS          +612.4 ps    +109.4 ps
+FF          +725.1 ps    +44.9 ps
+==========  ===========  ==========
+
+These paths run from the framer's output registers straight to the PHY's pins and pass
+no SRAM, so they do not rest on the SRAM views.
+
+Power and IR drop
+-----------------
+
+The partitions use M1 to M6, with their supply pins on the M6 straps of their own
+grids. The top routes signals on M1 to M7 and builds its mesh on M8 (1.6 um on a
+21.6 um pitch) and M9 (1.6 um on a 10.8 um pitch). The M9 straps are the die's supply
+pins, and a VDD and a VSS strap stand on either side of the PHY's centre line. M7 straps
+carry the mesh down to the partitions' M6 pins.
+
+The static drop of a rail adds up over the levels, so the specification's 3% per rail
+is shared out. The level shares are locked in the limits files, and ``make phy-supply-ir``
+holds the PHY's supply pins to the specification's 2%.
+
+=============================  =======  =====================================  ==============
+level                          share    measured                               run
+=============================  =======  =====================================  ==============
+``kalausi_rhc`` (own grid)     2%       4.67% VDD, 5.07% VSS at the lanes      whole-1
+``rhc_lane``                   1%       0.83%                                  lane-final-7
+``rhc_coarse``                 1%       0.37%                                  whole-1
+PHY supply pins (in the top)   2%       0.74% VDD, 0.86% VSS                   whole-1
+=============================  =======  =====================================  ==============
+
+The top's figure at the lanes stands open as a fault of the check. It loads each
+partition at one node on each of its supply pin shapes, all on the block's centre line,
+where the partition's cells draw that current over the whole block. We have no own
+figure of the top's drop under a spread load yet.
+
+For IR, each 128x64 bank draws 3 mW, each 256x64 bank 4 mW and the PHY 56 mW, all from
+the limits. The views carry no power. Each partition copy takes the total power of its
+own level's sign-off run: 85.0 mW for each lane (lane-final-7, measured on ``u_lane0``
+in the top bench's workload) and 33.7 mW for the coarse partition (whole-1).
+
+Partition port budgets
+----------------------
+
+Every partition port is registered inside the partition. At the top a port either meets
+a top register or runs straight to another partition's port register, so a port path is
+a register-to-register path in ``clk`` that crosses one level boundary. The budgets count
+from the mean clock arrival at the partition's registers, and sign-off holds each
+register on a port path within 47.1 ps (5% of the period) of that mean.
+
+In ``func`` the 941 ps period is split into 28 ps of setup uncertainty, 254 ps (27%) kept
+inside the partition and 659 ps (70%) left to the top. In ``shift`` each side gets half
+the 10 ns period. The delays are set in each partition's SDC for its mode, and the
+partition's sign-off configuration holds them.
+
+==============  ======  ==============  ===============  ===========  ============
+partition       mode    input max/min   output max/min   kept inside  left to top
+==============  ======  ==============  ===============  ===========  ============
+``rhc_lane``    func    659 / 0 ps      659 / 0 ps       254 ps       659 ps
+``rhc_lane``    shift   5 / 0 ns        5 / 0 ns         5 ns         5 ns
+``rhc_coarse``  func    659 / 0 ps      659 / 0 ps       254 ps       659 ps
+``rhc_coarse``  shift   5 / 0 ns        5 / 0 ns         5 ns         5 ns
+==============  ======  ==============  ===============  ===========  ============
+
+The budgets cover all ports but ``clk``, ``test_mode`` and ``scan_en``. Each input is
+driven by a ``BUFx4_ASAP7_75t_R`` and each output loads 10 fF. The derivation of the
+shares is in the constraints notes.
+
+===============  ===============  ===============  =====================
+level            port skew        setup / hold     run
+===============  ===============  ===============  =====================
+``rhc_lane``     33.7 ps          +1.1 / +5.5 ps   lane-final-7
+``rhc_coarse``   19.5 ps          +10.7 / +7.1 ps  whole-1
+``kalausi_rhc``  37.8 ps          +21.7 / +6.6 ps  top-final-5
+===============  ===============  ===============  =====================
+
+Setup is at SS and hold the worst of both modes and all corners. The setup and hold
+figures rest on the SRAM views and are estimates.
+
+The top's own ports are timed from the specification's budgets in ``func``: 470 ps in and
+out for ``dose_valid``, ``dose_data``, ``dose_step`` and ``dose_ready``, 4 ns in and out
+of ``reg_clk`` for the register port, and 470 ps for the scan ports. In ``shift`` each
+digital port gets 5 ns. ``phy_refclk`` and the serial ports are analog and carry no
+digital timing.
+
+Flat timing across both levels (``make flat-timing``) read -12.9 ps of setup at SS in
+``func`` inside each lane, on the lane's own T5 path, with hold met in both modes and
+``shift`` clean. That was whole-1, on lane-final-5 and top-final-3, and the figure is an
+estimate. Flat timing has not been run on lane-final-7 and top-final-5.
+
+Clocks
+------
+
+=====  ===========  =============================  ==============================  ======
+mode   clock        source                         reaches                         period
+=====  ===========  =============================  ==============================  ======
+func   ``clk``      port ``clk``                   core, both partitions           941 ps
+func   ``phy_clk``  pin ``u_phy/word_clk_out``     framer, bank reads,             941 ps
+                                                   ``u_phy/word_clk``
+func   ``reg_clk``  port ``reg_clk``               register port                   10 ns
+shift  ``clk``      port ``clk``                   all flops                       10 ns
+=====  ===========  =============================  ==============================  ======
+
+``phy_clk`` is nominally 1.0625 GHz from the PHY's lane PLL and asynchronous to
+``clk``, and ``reg_clk`` is asynchronous to both. Each passes a test clock mux in
+``u_clocking`` (``u_phy_clock_mux`` and ``u_reg_clock_mux``), which selects ``clk`` when
+``test_mode`` is 1. The top's ``phy_clk`` tree returns the word clock to
+``u_phy/word_clk``. The partitions have the one clock ``clk`` in both modes.
+
+Resets
+------
+
+All flops have synchronous resets taken from two-stage reset synchronizers, and each
+partition registers its ``rst_n`` once more. The minimum lengths are the
+specification's.
+
+================  ==============  =====================================================
+reset             minimum         synchronized into
+================  ==============  =====================================================
+``rst_n``         16 ``clk``      ``clk`` (core and partitions) and ``phy_clk`` (framer)
+``reg_rst_n``     4 ``reg_clk``   the register port's ``reg_clk`` side
+``pll_lock`` low  none            read by two-stage synchronizers in ``clk`` and
+                                  ``phy_clk``, it starts a reorder reset
+================  ==============  =====================================================
+
+After ``rst_n`` rises, the lanes clear their banks (128 cycles) and the coarse
+partition its map (256 cycles), and ``dose_ready`` stays low until both sweeps and the
+reorder handshake have ended. The handshake needs a running word clock. What each reset
+clears is in the specification (Resets), and what is seen at the ports during each one
+is in the interface note.
+
+Scan
+----
+
+All flops are ``SDFH`` scan flops with ``SE`` on ``scan_en``, and each clock gate has
+its test enable on ``test_mode``. The chains shift at 100 MHz with ``test_mode`` and
+``scan_en`` at 1. The top has twelve chains.
+
+===========  ============  ===============  ===============  ===========
+chains       owner         flops per chain  lock-up latches  counted in
+===========  ============  ===============  ===============  ===========
+``[1:0]``    top level     871, 871         2 in each        top-final-5
+``[3:2]``    ``u_coarse``  2,805, 2,806     none             whole-1
+``[5:4]``    ``u_lane0``   3,365, 3,365     none             whole-1
+``[7:6]``    ``u_lane1``   3,365, 3,365     none             whole-1
+``[9:8]``    ``u_lane2``   3,365, 3,365     none             whole-1
+``[11:10]``  ``u_lane3``   3,365, 3,365     none             whole-1
+===========  ============  ===============  ===============  ===========
+
+The counts are read from the chain report, ``scan_chains.txt``, that the stitch writes in
+each level's build folder. The lane's count is that of whole-1's lane build (lane-final-5).
+lane-final-7 was stitched again from the same netlist, and its report was not read here.
+
+- ``flow/common/scan_stitch.tcl`` stitches each partition after global placement. It
+  splits the flops at their median height into two chains and walks each half in bands,
+  keeping each synchronizer's first stage right ahead of its second stage.
+- ``flow/kalausi_rhc/scan_stitch.tcl`` stitches the top. Both chains start and end on
+  ``clk`` flops, which split evenly between them. Chain 0 carries the ``reg_clk`` flops
+  in its middle and chain 1 the ``phy_clk`` flops. A negative-level latch
+  (``DLLx1_ASAP7_75t_L``) stands at each change of domain, so each chain holds two.
+- ``SDFH`` has only ``QN``, so each flop inverts and a bit leaves ``scan_out`` inverted
+  once per flop of its chain. The latches add no cycle.
+
+``make scan-flush-kalausi_rhc`` passed all chains of the top in whole-1 (top-final-3),
+and the partitions' chains were flushed on lane-final-4 and coarse-final-3.
+
+What the views leave out
+------------------------
+
+- The word clock starts inside the PHY. ``phy_clk`` is created on ``u_phy/word_clk_out``,
+  so the PLL's own delay from ``phy_refclk``, its jitter and its phase against ``clk`` are
+  in no view. The PHY's Liberty has an arc from ``phy_refclk`` to ``word_clk_out`` only to
+  give the clock root a drive strength. For the same reason the top is handed off
+  without an abstract or a timing model of its own.
+- ``pll_lock`` has no timing arc, so its paths start unclocked and are not timed. Its
+  synchronizers are judged as crossings.
+- The SRAM views have one typical timing corner. ``fakeregfile_128x64`` and
+  ``fakeram_256x64`` take a 10% derate each way in all SDCs, and the setup and hold
+  figures of a level that holds them are estimates.
+- The partitions' Liberty models are written from the routed databases, one for each
+  corner, with the clock propagated. They leave out the inputs' driving cell, which the
+  top's own drivers replace. Flat timing on the three netlists is the reference.
+- No view carries power. The top's IR takes the macros' power from the limits and each
+  partition's from its own sign-off run.
+- The edge records between lanes have no handshake. They rely on all four lanes issuing
+  each position in the same cycle, which the top's single register stage gives and which
+  no timing view shows.
+
+Hand-off set
+------------
+
+``make handoff`` builds the routed views of both partitions and the top's extraction,
+then copies the files below into ``build/handoff``, and fails on any missing file. It
+takes the partitions' routed views from ``build/<level>/abstract/``. The placed views in
+``build/<level>/placed/``, which CI's top synthesis reads, are not handed off. No run of
+``make handoff`` is recorded yet.
+
+=================  ======================================================================
+folder             files
+=================  ======================================================================
+``rhc_lane``       GDS, abstract LEF, Liberty (slow, typical, fast), final netlist, SPEF
+                   for each corner, SDC (``func``, ``shift``) with the port budgets
+``rhc_coarse``     as ``rhc_lane``
+``kalausi_rhc``    assembled GDS with both partitions, final netlist, SPEF, SDC (``func``,
+                   ``shift``)
+``tx_phy``         LEF, Liberty (ss, tt, ff)
+=================  ======================================================================
+
+ASAP7 has one set of extraction rules, so the top's single SPEF serves all corners. The
+RTL is handed over from ``rtl/`` with its testbench in ``tb/``.
