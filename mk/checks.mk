@@ -13,8 +13,8 @@ dft-checks: $(addprefix scan-flush-,$(DFT_LEVELS)) reset-xcheck
 # names another.
 define scan_flush_rule
 scan-flush-$(1):
-	env LEVEL=$(1) DATABASE=$$(or $$(SCAN_DATABASE),$$(firstword $$(wildcard build/$(1)/6_final.odb) build/$(1)/3_place.odb)) \
-	  CHAINS=build/$(1)/scan_chains.txt WORK=$(DFT_DIR)/$(1) FLOW_HOME=$(FLOW_HOME) \
+	env LEVEL=$(1) DATABASE=$$(or $$(SCAN_DATABASE),$$(firstword $$(wildcard $$($(1)_DIR)/6_final.odb) $$($(1)_DIR)/3_place.odb)) \
+	  CHAINS=$$($(1)_DIR)/scan_chains.txt WORK=$(DFT_DIR)/$(1) FLOW_HOME=$(FLOW_HOME) \
 	  $(DFT_OPENROAD) scripts/scan_flush/scan_flush.tcl
 endef
 $(foreach level,$(DFT_LEVELS),$(eval $(call scan_flush_rule,$(level))))

@@ -24,8 +24,10 @@ TOP_BLOCK_FAST_LIBS ?= $(TOP_LANE_LIB:_slow.lib=_fast.lib) $(TOP_COARSE_LIB:_slo
   views/tx_phy_ff.lib
 
 # The platform sets its own list, so the additions go on the command line. DFFHQx4 has
-# no scan twin.
+# no scan twin. After the scan swap the layout stages may size the scan flops, whose
+# outputs drive the register port's long nets.
 TOP_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*
+TOP_LAYOUT_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4_ASAP7*
 
 TOP_RTL ?= $(sort $(wildcard rtl/top/*.sv))
 PARTITION_RTL ?= $(sort $(wildcard rtl/lane/*.sv rtl/coarse/*.sv))
@@ -33,7 +35,7 @@ TOP_SYNTH_INPUTS := $(sort $(wildcard rtl/common/*.sv)) $(PARTITION_RTL) $(TOP_R
   $(TOP_FLOW)/config.mk flow/common/synth.mk
 
 export FLOW_HOME TOP_DIR TOP_FUNC_SDC TOP_SHIFT_SDC TOP_BLOCK_LEFS TOP_BLOCK_LIBS TOP_BLOCK_FAST_LIBS
-export TOP_DONT_USE
+export TOP_DONT_USE TOP_LAYOUT_DONT_USE
 export NUM_CORES := $(TOP_THREADS)
 export QT_QPA_PLATFORM := offscreen
 

@@ -48,4 +48,4 @@ set_layer_rc -layer M9 -resistance 8.9e-3
 # The platform's clock wire estimate is 51 ohm/um, but the trees run on M5 (19)
 set_wire_rc -clock -layer M5
 
-set_dont_use $::env(TOP_DONT_USE)
+set_dont_use $::env(TOP_LAYOUT_DONT_USE)

@@ -12,6 +12,89 @@ read_sdc $::env(TOP_FUNC_SDC)
 unset_case_analysis [get_ports {test_mode scan_en}]
 estimate_parasitics -placement
 
+# CLOCK GATE CLONES
+# The placer spreads a gate's registers wherever their data pulls them, and the read data
+# registers of u_registers ended up in three groups up to 230 um apart. The tree builder
+# then ran one gated net from the north of the centre column to the west channel through
+# two long-wire buffers (138.4 ps of clock slew at TT, top-final-5). Registers of one gate
+# are therefore grouped by place, within 40 um of the group's first register, and each
+# group away from the gate gets a clone of the gate at its centre. The builder then
+# balances every clone's short tree from the clock root.
+set block [ord::get_db_block]
+set group_reach [expr {40 * [$block getDbUnitsPerMicron]}]
+set clones 0
+foreach gate [$block getInsts] {
+  if {![string match ICG* [[$gate getMaster] getName]]} continue
+  set gated_net [[$gate findITerm GCLK] getNet]
+  if {$gated_net eq "NULL"} continue
+
+  set groups {}
+  set sinks {}
+  foreach iterm [$gated_net getITerms] {
+    if {[$iterm isInputSignal] && ![[[$iterm getInst] getMaster] isBlock]} {
+      lassign [[$iterm getInst] getLocation] x y
+      lappend sinks [list $x $y $iterm]
+    }
+  }
+  foreach sink [lsort -integer -index 1 [lsort -integer -index 0 $sinks]] {
+    lassign $sink x y iterm
+    set placed 0
+    for {set index 0} {$index < [llength $groups]} {incr index} {
+      lassign [lindex $groups $index] first_x first_y members
+      if {abs($x - $first_x) <= $group_reach && abs($y - $first_y) <= $group_reach} {
+        lset groups $index 2 [concat $members [list $sink]]
+        set placed 1
+        break
+      }
+    }
+    if {!$placed} {
+      lappend groups [list $x $y [list $sink]]
+    }
+  }
+  if {[llength $groups] < 2} continue
+
+  # The group nearest the gate keeps it.
+  lassign [$gate getLocation] gate_x gate_y
+  set nearest 0
+  set nearest_distance inf
+  for {set index 0} {$index < [llength $groups]} {incr index} {
+    lassign [lindex $groups $index] first_x first_y
+    set distance [expr {abs($first_x - $gate_x) + abs($first_y - $gate_y)}]
+    if {$distance < $nearest_distance} {
+      set nearest $index
+      set nearest_distance $distance
+    }
+  }
+  set number 0
+  for {set index 0} {$index < [llength $groups]} {incr index} {
+    if {$index == $nearest} continue
+    incr number
+    set members [lindex $groups $index 2]
+    set clone [odb::dbInst_create $block [$gate getMaster] [$gate getName]_group$number]
+    set clone_net [odb::dbNet_create $block [$gated_net getName]_group$number]
+    $clone_net setSigType [$gated_net getSigType]
+    foreach pin {CLK ENA SE} {
+      [$clone findITerm $pin] connect [[$gate findITerm $pin] getNet]
+    }
+    [$clone findITerm GCLK] connect $clone_net
+    set sum_x 0
+    set sum_y 0
+    foreach sink $members {
+      lassign $sink x y iterm
+      $iterm disconnect
+      $iterm connect $clone_net
+      incr sum_x $x
+      incr sum_y $y
+    }
+    $clone setLocation [expr {$sum_x / [llength $members]}] [expr {$sum_y / [llength $members]}]
+    $clone setPlacementStatus PLACED
+    incr clones
+  }
+}
+puts "clock gates: $clones clones for groups of registers away from their gate"
+global_connect
+estimate_parasitics -placement
+
 # PORT BUFFERS
 # The PHY's serial and reference clock nets run straight from the die edge to its pins.
 set_dont_touch [get_nets {tx_serial_p* tx_serial_n* phy_refclk}]
@@ -21,6 +104,13 @@ buffer_ports -inputs -outputs -buffer_cell BUFx4_ASAP7_75t_L
 # Repair buffers on the long nets land over the partitions or inside the PHY's halo,
 # and legalization moves them to the nearest rows, up to 60 um away. The nets are
 # therefore repaired again after legalization and the setup repair.
+# The top's long nets cross the partitions on M7 alone and detour around the PHY, and
+# after routing they carried 1.4 to 1.8 times the platform's estimate of resistance and
+# capacitance for their bounding box (rst_n to the PHY reset synchronizer, 8.3 kOhm and
+# 43.5 fF over 177 um, 478.6 ps of slew at SS in top-final-6). The repair here therefore
+# estimates the wires 1.5 times the platform's figures.
+set_wire_rc -signal -resistance 4.85E-02 -capacitance 2.60E-01
+estimate_parasitics -placement
 repair_design
 detailed_placement
 

@@ -53,21 +53,29 @@ foreach inst [$block getInsts] {
 global_route -start_incremental
 
 # SLEW BY SIZING
-# Sizing before the hold and setup repairs lets them see the new drivers.
+# Sizing before the hold and setup repairs lets them see the new drivers. Each round
+# steps a driver up by one size, and four rounds took the edge pipelines' input buffers
+# only from BUFx2 to BUFx6f (343 ps at SS in top-final-5). Twelve rounds reach the
+# strongest buffer from the weakest. The library's 320 ps limit is tightened by 10% for
+# the rerouted nets.
 if {$mode eq "func"} {
   source [file dirname [info script]]/../common/size_drivers.tcl
-  size_drivers $::env(TOP_DONT_USE) slow 4
+  set_max_transition 288 [current_design]
+  size_drivers $::env(TOP_LAYOUT_DONT_USE) {slow fast} 12
 }
 
-repair_timing -hold -hold_margin [dict get {shift 20 func 15} $mode] -setup_margin 10
+repair_timing -hold -hold_margin [dict get {shift 20 func 15} $mode] -setup_margin 25
 
 # The shift pass cannot see functional setup, and where an input fans out both to a
 # register that needs hold in shift and to a clock gate's enable, its buffers delayed
 # the gate (dose_valid to u_dose.u_data_gate, -3.8 ps). Functional setup is therefore
 # repaired after the hold repair, without removing buffers, so that such a fanout is
 # split rather than the hold buffers taken out.
+# The margin is 25 ps, since sign-off read such a path at least 17 ps worse than this
+# session did (dose_valid to u_dose.u_step_gate in top-final-7, -2.6 ps at sign-off where
+# this stage's worst was +14.6 ps).
 if {$mode eq "func"} {
-  repair_timing -setup -setup_margin 10 -skip_buffer_removal
+  repair_timing -setup -setup_margin 25 -skip_buffer_removal
 }
 # A resized cell stays free to move, since it can overlap its neighbour (output2525 on
 # input2462 in top-final-3).

@@ -61,6 +61,16 @@ proc port_distance {port flop} {
 }
 set band [expr {round(10.0 * $dbu)}]
 
+# A chain must not end on the first stage of a synchronizer, whose output would then be
+# a scan output, and neither may a run of one domain, whose last flop feeds a lockup
+# latch. The last flop of a run that is not such a stage is moved to its end. In
+# top-final-6 the phy_clk run ended on u_framer.u_req_sync.stage1.
+proc off_synchronizer {members} {
+  set position [llength $members]
+  while {[string match *stage1* [[lindex $members [incr position -1] 3] getName]]} {}
+  return [concat [lreplace $members $position $position] [list [lindex $members $position]]]
+}
+
 # CHAINS
 # scan_in and scan_out have their budgets on clk in func, so every chain starts and
 # ends on a clk flop. Each other domain rides in the middle of one chain: reg_clk, on
@@ -100,13 +110,7 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
   if {[distance [lindex $going end 3] [lindex $middle end 3]] < [distance [lindex $going end 3] [lindex $middle 0 3]]} {
     set middle [lreverse $middle]
   }
-  set members [concat $going $middle $returning]
-
-  # A chain must not end on the first stage of a synchronizer, whose output would then
-  # be a scan output, so the last flop that is not one is moved to the end.
-  set position [llength $members]
-  while {[string match *stage1* [[lindex $members [incr position -1] 3] getName]]} {}
-  set members [concat [lreplace $members $position $position] [list [lindex $members $position]]]
+  set members [concat [off_synchronizer $going] [off_synchronizer $middle] [off_synchronizer $returning]]
 
   set net [$scan_in getNet]
   if {$net eq "NULL"} {

@@ -21,4 +21,4 @@ source $platform/setRC.tcl
 set_layer_rc -layer M8 -resistance 8.4e-3
 set_layer_rc -layer M9 -resistance 8.9e-3
 
-set_dont_use $::env(TOP_DONT_USE)
+set_dont_use $::env(TOP_LAYOUT_DONT_USE)
