@@ -43,8 +43,8 @@ ci-place:
 	$(MAKE) -j2 abstract-rhc_lane abstract-rhc_coarse
 	! grep -H -E '$(FLOW_ERRORS)' build/rhc_lane/logs/*.log build/rhc_coarse/logs/*.log
 
-# CI builds the partitions only to placement, so the top's synthesis reads their placed
-# views.
+# CI builds the partitions only to placement, so the top's synthesis and its early
+# sign-off run read their placed views.
 EARLY_VIEWS := TOP_LANE_LEF=build/rhc_lane/placed/rhc_lane.lef \
   TOP_LANE_LIB=build/rhc_lane/placed/rhc_lane_slow.lib \
   TOP_COARSE_LEF=build/rhc_coarse/placed/rhc_coarse.lef \
@@ -54,7 +54,7 @@ early:
 	$(MAKE) synth-kalausi_rhc $(EARLY_VIEWS)
 	$(SIGNOFF) run signoff/rhc_lane.toml --early build/rhc_lane/3_place.odb
 	$(SIGNOFF) run signoff/rhc_coarse.toml --early build/rhc_coarse/3_place.odb
-	$(SIGNOFF) run signoff/kalausi_rhc.toml --early build/kalausi_rhc/1_synth.v
+	$(SIGNOFF) run signoff/kalausi_rhc.toml --early build/kalausi_rhc/1_synth.v -D views=placed
 
 CHECK_FLOORPLAN := $(OPENROAD) scripts/check_floorplan.tcl
 

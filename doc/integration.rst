@@ -285,12 +285,15 @@ takes the partitions' routed views from ``build/<level>/abstract/``. The placed 
 folder             files
 =================  ======================================================================
 ``rhc_lane``       GDS, abstract LEF, Liberty (slow, typical, fast), final netlist, SPEF
-                   for each corner, SDC (``func``, ``shift``) with the port budgets
+                   for each corner, SDC (``func``, ``shift``), and the port budgets by
+                   mode, written from the SDCs by ``scripts/port_budgets.tcl``
 ``rhc_coarse``     as ``rhc_lane``
-``kalausi_rhc``    assembled GDS with both partitions, final netlist, SPEF, SDC (``func``,
-                   ``shift``)
-``tx_phy``         LEF, Liberty (ss, tt, ff)
+``kalausi_rhc``    assembled GDS with both partitions, final netlist, SPEF for each corner,
+                   SDC (``func``, ``shift``)
+``tx_phy``         LEF, Liberty (ss, tt, ff) and the simulation model
+``rtl``            the RTL and the SRAM simulation models that the testbench uses
 =================  ======================================================================
 
-ASAP7 has one set of extraction rules, so the top's single SPEF serves all corners. The
-RTL is handed over from ``rtl/`` with its testbench in ``tb/``.
+ASAP7 has one set of extraction rules, so each level's SPEF is one extraction, handed off
+under each corner's name. A README in the hand-off folder lists every file, names the
+commit, and marks the figures that rest on the SRAMs' typical-only views as estimates.

@@ -279,3 +279,55 @@ the stage did not measure it.
      - -
      - 1,440 um2 own cells
      - ``port_registers_and_sizing.rst``
+   * - top-final-6
+     - kalausi_rhc
+     - assembled GDS with clock gate clones and scan flop sizing, sign-off FAIL (no drc)
+     - +22.5
+     - 0
+     - +11.4
+     - 0
+     - 0
+     - 1,412 um2 own cells
+     - ``top_closure.rst``
+   * - top-final-7
+     - kalausi_rhc
+     - assembled GDS with the heavier wire estimate at placement, sign-off FAIL (no drc)
+     - -2.6
+     - -2.6
+     - +14.6
+     - 0
+     - 0
+     - 1,567 um2 own cells
+     - ``top_closure.rst``
+   * - top-final-9
+     - kalausi_rhc
+     - detailed route with CUGR guides, stopped on 8 M6 shorts
+     - +56.4
+     - 0
+     - -11.4
+     - 13 (CUGR)
+     - 8
+     - -
+     - ``top_closure.rst``
+   * - top-final-11
+     - kalausi_rhc
+     - assembled GDS at commit aee523d's scripts, SIGNOFF PARTIAL (no drc)
+     - +4.2
+     - 0
+     - +18.0
+     - 0
+     - 0
+     - 1,566 um2 own cells
+     - ``top_closure.rst``
+   * - whole-2
+     - all
+     - ``make signoff`` at 51f777b from a clean clone, stopped after the partitions' builds
+       and the coarse sign-off (SIGNOFF PASS); the lane's databases up to its ECO were equal
+       byte for byte to lane-final-7's
+     - -
+     - -
+     - -
+     - 0
+     - -
+     - -
+     - ``top_closure.rst``

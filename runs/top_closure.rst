@@ -110,7 +110,10 @@ fault of the check). On top-final-5 it read 1.58% VDD and 1.76% VSS. On top-fina
 
 The core grid's M6 pairs began 0.5 um above the core's south edge, so the last pair lay
 4.5 um below its north edge, and the rows there drew their current through M5 alone. The
-pairs now leave 2.5 um at both edges (``flow/kalausi_rhc/pdn.tcl``).
+pairs now leave 2.5 um at both edges (``flow/kalausi_rhc/pdn.tcl``). On top-final-11::
+
+    top ir: VDD 1.452% (10.2 mV) worst at (227.31, 234.09) near input2186 (top cell) PASS
+    top ir: VSS 1.737% (12.2 mV) worst at (225.91, 234.36) near input2237 (top cell) PASS
 
 Flat timing on the final partitions
 -----------------------------------
@@ -127,6 +130,16 @@ func    FF      +219.6 ps       +5.9 ps
 shift   SS      +648.6 ps       +20.8 ps
 shift   FF      +700.2 ps       +5.9 ps
 ======  ======  ==============  ============
+
+Lane rebuild by make
+--------------------
+
+lane-final-7 was built by hand. whole-2, a ``make signoff`` at commit 51f777b from a clean
+clone, rebuilt the lane on 4 threads in 6,009 s, and its placed, clock tree, global route,
+routed and ECO databases (``3_place.odb`` to ``5_eco.odb``) had the same checksums as
+lane-final-7's. The routed SPEF differed only in its date line. The same run gave
+``SIGNOFF PASS rhc_coarse`` and was then stopped, since the top's scripts had moved on;
+its build folder was not kept.
 
 Figures
 -------
@@ -159,5 +172,19 @@ Figures
      - -2.6 ps
      - +14.6 ps
 
-Neither top-final-6 nor top-final-7 ran drc or the RTL checks, whose inputs did not
-change.
+   * - top-final-11
+     - ECO setup margin 25 ps, M6 pairs 2.5 um from the core edges
+     - pass
+     - 1, 1, 1
+     - +4.2 ps
+     - +18.0 ps
+
+top-final-11 is top-final-7 with the two changes named, which is what commit aee523d
+builds. Its sign-off run ended ``SIGNOFF PARTIAL kalausi_rhc (not signed off): 19 passed;
+open: ir, parasitics, electrical``. The open items are the two faults of the check, each
+with its stand-in passing, and the one slew pin::
+
+    slew/func/SS: 1 pins over; worst place1511/A 0.3429 ns (at most 0.32)
+
+None of these runs ran drc or the RTL checks, whose inputs did not change. Their sign-off
+runs read the partitions' power from lane-final-7's and coarse-final-4's own runs.

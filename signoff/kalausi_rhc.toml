@@ -15,6 +15,11 @@ sdc = ["constraints/kalausi_rhc.func.sdc"]
 name = "shift"
 sdc = ["constraints/kalausi_rhc.shift.sdc"]
 
+# The partitions' routed views are in abstract/. CI, which places the partitions only,
+# points the early run at their placed views with -D views=placed.
+[vars]
+views = "abstract"
+
 # MACROS
 [[macro]]
 name = "fakeregfile_128x64"
@@ -32,15 +37,15 @@ model = ["tb/tx_phy_model.sv"]
 
 [[macro]]
 name = "rhc_lane"
-lef = "build/rhc_lane/abstract/rhc_lane.lef"
+lef = "build/rhc_lane/$views/rhc_lane.lef"
 gds = "build/rhc_lane/6_final.gds"
-lib = { slow = "build/rhc_lane/abstract/rhc_lane_slow.lib", typical = "build/rhc_lane/abstract/rhc_lane_typical.lib", fast = "build/rhc_lane/abstract/rhc_lane_fast.lib" }
+lib = { slow = "build/rhc_lane/$views/rhc_lane_slow.lib", typical = "build/rhc_lane/$views/rhc_lane_typical.lib", fast = "build/rhc_lane/$views/rhc_lane_fast.lib" }
 
 [[macro]]
 name = "rhc_coarse"
-lef = "build/rhc_coarse/abstract/rhc_coarse.lef"
+lef = "build/rhc_coarse/$views/rhc_coarse.lef"
 gds = "build/rhc_coarse/6_final.gds"
-lib = { slow = "build/rhc_coarse/abstract/rhc_coarse_slow.lib", typical = "build/rhc_coarse/abstract/rhc_coarse_typical.lib", fast = "build/rhc_coarse/abstract/rhc_coarse_fast.lib" }
+lib = { slow = "build/rhc_coarse/$views/rhc_coarse_slow.lib", typical = "build/rhc_coarse/$views/rhc_coarse_typical.lib", fast = "build/rhc_coarse/$views/rhc_coarse_fast.lib" }
 
 # PORTS
 [[timing.analog_port]]
