@@ -76,17 +76,18 @@ folder                           content
 Continuous integration
 ----------------------
 
-``make ci`` is the test command, and CI runs it from a clean clone in about 25 minutes.
+``make ci`` is the test command, and CI runs it from a clean clone in about 17 minutes.
 It runs three jobs side by side:
 
 - the bench, coverage and mutants through ``signoff run --only
   lock,design,bench,coverage,mutants``,
-- the four-state reset check, and once more on a damaged copy of the RTL where it must
-  fail,
+- the four-state reset check and the loop latency check, each also once on a damaged
+  copy of the RTL where it must fail,
 - the layout work. Both partitions are built to placement with their placed views, and
   their logs must hold no flow error (an ``[ERROR`` line, an unmatched object, an
   unconstrained endpoint, an unconnected pin or a power grid connectivity fault). Then the top is
-  synthesized, ``signoff run --early`` runs on every level, ``scripts/check_floorplan.tcl``
+  synthesized, ``signoff run --early`` runs on every level (the top's with
+  ``-D views=placed``, so that it reads the partitions' placed Liberty), ``scripts/check_floorplan.tcl``
   holds the placed partitions to the floorplan and scan targets (and must fail once on a
   damaged lane), and the partitions' scan chains are flushed.
 

@@ -7,12 +7,12 @@ banks and the transmit PHY ``tx_phy`` as a black box. The PHY sits on the die's 
 edge, the dose input enters on the north edge and the register port on the west edge.
 The partitions are hard blocks whose port budgets were set from the top's floorplan.
 
-The top is not signed off. Its last run, top-final-5 on lane-final-7 and coarse-final-4,
-passes setup, hold, port register skew and the levels check. It fails the clock-pin slew
-at five registers and 43 data pins over the slew limit. Its static IR at the lanes and
-the parasitics of the abutted serial nets stand open as faults of the check. Both
-partitions give SIGNOFF PASS (lane-final-7 and coarse-final-4). Run names are those of
-the run table.
+The top is not signed off. In the whole run whole-3 (``make signoff`` at commit aee523d)
+both partitions give SIGNOFF PASS, and the top passes 25 checks and stays open on three
+items: one data pin 22.9 ps over the slew limit, and its static IR at the lanes and the
+parasitics of the abutted serial nets, which stand open as faults of the check with the
+project's own stand-ins passing. Figures below from earlier runs name them. Run names are
+those of the run table.
 
 The history, reorder and map SRAMs have only abstract views with one typical timing
 corner, used at all three corners with a 10% derate. Figures below that rest on them

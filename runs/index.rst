@@ -331,3 +331,34 @@ the stage did not measure it.
      - -
      - -
      - ``top_closure.rst``
+   * - whole-3 (lane)
+     - rhc_lane
+     - ``make signoff`` at aee523d from a clean clone, SIGNOFF PASS, equal to lane-final-7
+     - +1.1
+     - 0
+     - +5.5
+     - 0
+     - 0
+     - 7,881, 66.6%
+     - ``top_closure.rst``
+   * - whole-3 (coarse)
+     - rhc_coarse
+     - ``make signoff`` at aee523d, SIGNOFF PASS
+     - +10.7
+     - 0
+     - +7.1
+     - 0
+     - 0
+     - 4,700, 62.1%
+     - ``top_closure.rst``
+   * - whole-3 (top)
+     - kalausi_rhc
+     - ``make signoff`` at aee523d, SIGNOFF OPEN (ir and parasitics as faults of the check,
+       one slew pin), equal to top-final-11
+     - +4.2
+     - 0
+     - +18.0
+     - 0
+     - 0
+     - 1,566 um2 own cells
+     - ``top_closure.rst``

@@ -86,9 +86,11 @@ along the blocks' pin bands::
         srcs: net:_0556_ net:VDD
         bbox = (311.7960, 152.0640) - (311.9150, 152.0960) on Layer M6
 
-The routing stage fails on any marker, so CUGR was withdrawn and the top keeps the
-default router. Keeping CUGR's guides off the pin bands (for example with a macro
-extension) was not tried.
+The routing stage fails on any marker. top-final-12 repeated the two routing stages on
+top-final-11's tree with a macro extension of one global routing cell, to keep the guides
+off the pin bands, and left 8 markers of the same kind (7 shorts and a spacing fault on
+M6 at ``u_coarse``, ``u_lane0`` and ``u_lane3``). CUGR was therefore withdrawn and the top
+keeps the default router. A repeater on rows along the net's detour was not tried.
 
 The setup miss of top-final-7 was a clock gate's enable driven from ``dose_valid`` through
 three hold buffers of the shift pass. The ECO's stage report had the design's worst at
@@ -140,6 +142,51 @@ routed and ECO databases (``3_place.odb`` to ``5_eco.odb``) had the same checksu
 lane-final-7's. The routed SPEF differed only in its date line. The same run gave
 ``SIGNOFF PASS rhc_coarse`` and was then stopped, since the top's scripts had moved on;
 its build folder was not kept.
+
+Whole run whole-3
+-----------------
+
+whole-3 is ``make signoff`` at commit aee523d from a clean clone with an empty build folder,
+partitions on 4 threads and the top on 8. Its first invocation built both partitions and
+passed the coarse sign-off. Its lane sign-off step then stopped at once::
+
+    SIGNOFF ERROR: .../signoff/rhc_lane holds files that signoff did not write; give another --out
+
+A sign-off process of the stopped whole-2 had outlived it and written its report into the
+new build folder, which has the same path. That folder was removed, and ``make signoff
+SIGNOFF_PARALLEL=3`` was run again in the same clone and build folder. The partitions'
+stages were up to date by their content stamps, the top's build went on from its clock
+tree stage, and every sign-off step and own check ran in this second invocation
+(1 h 15 min)::
+
+    SIGNOFF PASS rhc_lane: 26 passed; not applicable: lock, frozen, antenna, rebuilt, levels, goals, faults, record
+    SIGNOFF PASS rhc_coarse: 26 passed; not applicable: lock, frozen, antenna, rebuilt, levels, goals, faults, record
+    SIGNOFF OPEN kalausi_rhc (not signed off): 25 passed; open: ir, parasitics, electrical; not applicable: lock, frozen, antenna, rebuilt, faults, record
+    1 of 20 steps failed
+
+The lock check is not applicable there, because the clone has no locked limits beside it.
+The lane's databases from ``3_place.odb`` to ``5_eco.odb`` had the same checksums as
+lane-final-7's, and the top's ``5_route.odb`` and ``5_3_eco.odb`` the same as
+top-final-11's, so the hand-built figures are reproduced exactly. The top's drc and
+mutants passed (drc on 221 of the die's 1,104 windows, as the check samples them).
+``runs/signoff.csv`` holds whole-3's figures.
+
+=======================  ==================================================================
+own check                whole-3
+=======================  ==================================================================
+flat timing              PASS, func SS +8.2 / +28.6 ps, FF +231.5 / +6.0 ps, shift SS
+                         +733.2 / +24.1 ps, FF +796.1 / +6.0 ps (setup / hold)
+PHY interface            SS +598.8 / +104.4 ps, FF +717.9 / +41.9 ps
+PHY supply-pin IR        VDD 0.736%, VSS 0.857%
+top IR (spread loads)    VDD 1.437%, VSS 1.719%
+scan flush               every chain of the three levels
+latency                  worst 13 cycles over 960,512 north terms
+SLVT share               lane 10.1%, coarse 7.6%, top 2.4%
+=======================  ==================================================================
+
+``signoff run --release`` then ran on both partitions' configurations in the same build
+(``--out`` of their own). Both gave SIGNOFF PASS with 27 checks passed. The top's release
+run was not made, since its three open items fail the release bars by definition.
 
 Figures
 -------
