@@ -76,7 +76,7 @@ folder                           content
 Continuous integration
 ----------------------
 
-``make ci`` is the test command, and CI runs it from a clean clone in about 17 minutes.
+``make ci`` is the test command, and CI runs it from a clean clone in 12 to 17 minutes.
 It runs three jobs side by side:
 
 - the bench, coverage and mutants through ``signoff run --only

@@ -278,8 +278,8 @@ Hand-off set
 ``make handoff`` builds the routed views of both partitions and the top's extraction,
 then copies the files below into ``build/handoff``, and fails on any missing file. It
 takes the partitions' routed views from ``build/<level>/abstract/``. The placed views in
-``build/<level>/placed/``, which CI's top synthesis reads, are not handed off. No run of
-``make handoff`` is recorded yet.
+``build/<level>/placed/``, which CI's top synthesis reads, are not handed off. In
+whole-3's build it wrote 75 files, made from commit aee523d.
 
 =================  ======================================================================
 folder             files

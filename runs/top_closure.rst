@@ -187,6 +187,8 @@ SLVT share               lane 10.1%, coarse 7.6%, top 2.4%
 ``signoff run --release`` then ran on both partitions' configurations in the same build
 (``--out`` of their own). Both gave SIGNOFF PASS with 27 checks passed. The top's release
 run was not made, since its three open items fail the release bars by definition.
+``make handoff-files`` in the same build wrote the hand-off set, 75 files made from
+aee523d. ``runs/reports/whole-3_signoff.txt`` keeps the step summary and the verdicts.
 
 Figures
 -------
