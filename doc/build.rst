@@ -31,7 +31,8 @@ target               partitions                                  top
 ``cts-``             clock tree                                  clock tree
 ``route-``           global and detailed routing, and for the    global and detailed routing
                      lane an extraction and a setup ECO
-``eco-``             none                                        hold ECO in ``shift``, then ``func``
+``eco-``             none                                        hold ECO in ``shift``, then ``func`` with
+                                                                 driver sizing and repeaters for slew
 ``final-``           fill, GDS, final report                     finish, netlist and the GDS with both
                                                                  partitions' layouts
 ``views-``           routed views in ``abstract/``, one          none

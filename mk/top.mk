@@ -105,14 +105,15 @@ route-$(TOP): cts-$(TOP)
 	  "$(TOP_DIR)/5_1_global_route.stamp $(TOP_FLOW)/detail_route.tcl $(TOP_TIMING_INPUTS)" \
 	  "$(TOP_DIR)/5_route.odb" $(TOP_OPENROAD) $(TOP_FLOW)/detail_route.tcl
 
-# HOLD ECO
-# Hold misses left after detailed routing are repaired on the routed database, which
-# stays as it is, so that the stage can run again from it. A shift pass places its
-# buffers first, and the functional pass then repairs, routes and reports.
+# ECO
+# Slew, hold and setup misses left after detailed routing are repaired on the routed
+# database, which stays as it is, so that the stage can run again from it. A shift pass
+# places its hold buffers first, and the functional pass then sizes drivers, adds
+# repeaters, repairs, routes and reports.
 eco-$(TOP): route-$(TOP)
 	$(TOP_STAGE) 5_3_eco \
 	  "$(TOP_DIR)/5_2_detail_route.stamp $(TOP_FLOW)/eco.tcl flow/common/eco.sh \
-	   flow/common/size_drivers.tcl $(TOP_SHIFT_SDC) $(TOP_TIMING_INPUTS)" \
+	   flow/common/size_drivers.tcl flow/common/repeaters.tcl $(TOP_SHIFT_SDC) $(TOP_TIMING_INPUTS)" \
 	  "$(TOP_DIR)/5_3_eco.odb" \
 	  sh -c 'env ECO_MODE=shift $(TOP_OPENROAD) $(TOP_FLOW)/eco.tcl && sh flow/common/eco.sh env ECO_MODE=func $(TOP_OPENROAD) $(TOP_FLOW)/eco.tcl'
 

@@ -64,6 +64,16 @@ if {$mode eq "func"} {
   size_drivers $::env(TOP_LAYOUT_DONT_USE) {slow fast} 12
 }
 
+# REPEATERS
+# The lock-lost flag runs from the framer south of u_coarse to its synchronizer north of
+# it, 230 um round the block through the west channel, and stayed at 342.9 ps at SS behind
+# a BUFx24 (whole-3). A net that is still over the limit after sizing gets a buffer in the
+# middle of its detour.
+if {$mode eq "func"} {
+  source [file dirname [info script]]/../common/repeaters.tcl
+  puts "eco func: [add_repeaters slow BUFx12f_ASAP7_75t_L] repeaters"
+}
+
 repair_timing -hold -hold_margin [dict get {shift 20 func 15} $mode] -setup_margin 25
 
 # The shift pass cannot see functional setup, and where an input fans out both to a
