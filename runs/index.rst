@@ -362,3 +362,14 @@ the stage did not measure it.
      - 0
      - 1,566 um2 own cells
      - ``top_closure.rst``
+   * - top-final-13
+     - kalausi_rhc
+     - assembled GDS at commit bb58b35's scripts, SIGNOFF PARTIAL (ir and parasitics open as
+       faults of the check, function group not run)
+     - +0.5
+     - 0
+     - +17.4
+     - 0
+     - 0
+     - 1,567 um2 own cells
+     - ``top_closure.rst``

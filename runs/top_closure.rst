@@ -90,7 +90,34 @@ The routing stage fails on any marker. top-final-12 repeated the two routing sta
 top-final-11's tree with a macro extension of one global routing cell, to keep the guides
 off the pin bands, and left 8 markers of the same kind (7 shorts and a spacing fault on
 M6 at ``u_coarse``, ``u_lane0`` and ``u_lane3``). CUGR was therefore withdrawn and the top
-keeps the default router. A repeater on rows along the net's detour was not tried.
+keeps the default router.
+
+Repeater on the detour
+----------------------
+
+The detour stays, so the net is split on it. The ECO's functional pass now gives every
+routed two-pin net that sizing leaves over 288 ps at SS, with a cell as its load, one
+BUFx12f at the point of its wire farthest from both pins (``flow/common/repeaters.tcl``).
+On a detour that point is the middle of the channel. top-final-13 is top-final-11 with
+this change, built by ``make final-kalausi_rhc`` from synthesis. Its databases up to
+``5_route.odb`` had top-final-11's checksums. The ECO placed four repeaters, all in the
+west channel of ``u_coarse``, and routed with no marker::
+
+    repeaters: net2500 to wire2501/A, buffer at (147.00, 143.98)
+    repeaters: net2502 to place1511/A, buffer at (154.52, 145.81)
+    repeaters: net2839 to wire2840/A, buffer at (144.69, 148.06)
+    repeaters: net3137 to wire3138/A, buffer at (154.81, 145.56)
+
+Sign-off then found no slew pin over the limit, and the electrical check failed only
+because the pending row for slew had nothing left to cover, so the row was removed.
+Setup came out 3.7 ps closer to the limit than in top-final-11, on the same clock-gate
+enable::
+
+    setup/func/SS  0.000485 ns (at least 0), dose_valid to u_dose.u_step_gate.u_icg/ENA
+
+Its sign-off run, on every check but lock and the function group (with drc), ended::
+
+    SIGNOFF PARTIAL kalausi_rhc (not signed off): 20 passed; open: ir, parasitics; not applicable: antenna; not run: lock, bench, coverage, mutants, gatesim, rtl, frozen, rebuilt, goals, faults, record
 
 The setup miss of top-final-7 was a clock gate's enable driven from ``dose_valid`` through
 three hold buffers of the shift pass. The ECO's stage report had the design's worst at
@@ -227,6 +254,12 @@ Figures
      - 1, 1, 1
      - +4.2 ps
      - +18.0 ps
+   * - top-final-13
+     - repeaters on nets over 288 ps after sizing
+     - pass
+     - 0, 0, 0
+     - +0.5 ps
+     - +17.4 ps
 
 top-final-11 is top-final-7 with the two changes named, which is what commit aee523d
 builds. Its sign-off run ended ``SIGNOFF PARTIAL kalausi_rhc (not signed off): 19 passed;
