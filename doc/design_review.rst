@@ -149,8 +149,8 @@ Second review
        leaves the top open.
      - the top's sign-off IR run, which loads each partition at the centres of its pin
        shapes (a fault of the check, listed as pending), and ``make top-ir``, which
-       spreads each partition's load over its M6 straps (VDD 1.58%, VSS 1.76% on
-       top-final-5)
+       spreads each partition's load over its M6 straps (VDD 1.46%, VSS 1.72% in
+       whole-5)
 
 Changes after the reviews
 -------------------------

@@ -7,12 +7,12 @@ banks and the transmit PHY ``tx_phy`` as a black box. The PHY sits on the die's 
 edge, the dose input enters on the north edge and the register port on the west edge.
 The partitions are hard blocks whose port budgets were set from the top's floorplan.
 
-The top is not signed off. In the whole run whole-3 (``make signoff`` at commit aee523d)
-both partitions give SIGNOFF PASS, and the top passes 25 checks and stays open on three
-items: one data pin 22.9 ps over the slew limit, and its static IR at the lanes and the
-parasitics of the abutted serial nets, which stand open as faults of the check with the
-project's own stand-ins passing. Figures below from earlier runs name them. Run names are
-those of the run table.
+This is release 1.0, commit bb58b35 as built by the whole run whole-5 (``make signoff``
+from a clean clone), and every figure below comes from that run. The top is not signed
+off. Both partitions give SIGNOFF PASS, and the top stays open on two items, its static
+IR at the lanes and the parasitics of the abutted serial nets. Both stand open as faults
+of the check, with the project's own stand-ins passing. Run names are those of the run
+table.
 
 The history, reorder and map SRAMs have only abstract views with one typical timing
 corner, used at all three corners with a 10% derate. Figures below that rest on them
@@ -24,7 +24,7 @@ Outline and pins
 The die is 455.328 by 236.790 um (aspect 1.92), with the core 2.16 um inside each
 edge. ``flow/kalausi_rhc/floorplan.tcl`` derives it from the partitions' abstracts, and
 ``flow/kalausi_rhc/pins.tcl`` places the pins by region. The positions below are those
-of top-final-5.
+of whole-5.
 
 ================  ===========  =========================  =========================
 instance          orientation  lower left (um)            upper right (um)
@@ -50,7 +50,7 @@ ports                                  edge    where
 ``scan_*[5:4]``, ``scan_*[11:10]``     north   12 um at each end of the centre column, next
                                                to lanes 0 and 3
 ``reg_*`` (81 ports)                   west    in the channel between lanes 0 and 1 (y from
-                                               114.6 to 122.3 um in top-final-5), inputs on
+                                               114.6 to 122.3 um), inputs on
                                                M4 and outputs on M6
 ``tx_serial_p``, ``tx_serial_n``       south   on the PHY's own serial pins, on M5
 ``phy_refclk``, ``scan_*[7:6]``        south   between lane 1 and the PHY
@@ -60,7 +60,7 @@ ports                                  edge    where
 
 Each serial port is drawn over its PHY pin at the die edge and joins it by abutment,
 so the eight serial nets have no wire. Sign-off's parasitics check counts them
-as unrouted, and ``make serial-ports`` stands in for it (eight of eight in whole-1).
+as unrouted, and ``make serial-ports`` stands in for it (eight of eight in whole-5).
 
 Transmit PHY
 ------------
@@ -81,13 +81,13 @@ fall on M5 tracks. The link team's figures give the rest:
 The parallel pins (``phy_refclk``, ``pll_lock``, ``tx_data``, ``word_clk_out``,
 ``word_clk``) are on M5 along the PHY's north edge. ``make phy-interface`` times
 ``tx_data`` against ``word_clk`` on the flat netlist with extracted parasitics. In
-whole-1 (top-final-3) it read the following. It has not been run on top-final-5.
+whole-5 it read the following.
 
 ==========  ===========  ==========
 corner      setup slack  hold slack
 ==========  ===========  ==========
-SS          +612.4 ps    +109.4 ps
-FF          +725.1 ps    +44.9 ps
+SS          +598.8 ps    +104.4 ps
+FF          +717.9 ps    +41.9 ps
 ==========  ===========  ==========
 
 These paths run from the framer's output registers straight to the PHY's pins and pass
@@ -106,24 +106,25 @@ The static drop of a rail adds up over the levels, so the specification's 3% per
 is shared out. The level shares are locked in the limits files, and ``make phy-supply-ir``
 holds the PHY's supply pins to the specification's 2%.
 
-=============================  =======  =====================================  ==============
-level                          share    measured                               run
-=============================  =======  =====================================  ==============
-``kalausi_rhc`` (own grid)     2%       4.67% VDD, 5.07% VSS at the lanes      whole-1
-``rhc_lane``                   1%       0.83%                                  lane-final-7
-``rhc_coarse``                 1%       0.37%                                  whole-1
-PHY supply pins (in the top)   2%       0.74% VDD, 0.86% VSS                   whole-1
-=============================  =======  =====================================  ==============
+=============================  =======  =============================================
+level                          share    measured in whole-5
+=============================  =======  =============================================
+``kalausi_rhc`` (own grid)     2%       1.46% VDD, 1.72% VSS (``make top-ir``)
+``rhc_lane``                   1%       0.83%
+``rhc_coarse``                 1%       0.37%
+PHY supply pins (in the top)   2%       0.74% VDD, 0.86% VSS
+=============================  =======  =============================================
 
-The top's figure at the lanes stands open as a fault of the check. It loads each
-partition at one node on each of its supply pin shapes, all on the block's centre line,
-where the partition's cells draw that current over the whole block. We have no own
-figure of the top's drop under a spread load yet.
+Sign-off's own figure for the top, 4.67% VDD and 5.06% VSS at the lanes, stands open as
+a fault of the check. It loads each partition at one node on each of its supply pin
+shapes, all on the block's centre line, where the partition's cells draw that current
+over the whole block. ``make top-ir`` solves the same grid with each partition's current
+entering its M6 straps at every crossing with a top M7 strap.
 
 For IR, each 128x64 bank draws 3 mW, each 256x64 bank 4 mW and the PHY 56 mW, all from
 the limits. The views carry no power. Each partition copy takes the total power of its
-own level's sign-off run: 85.0 mW for each lane (lane-final-7, measured on ``u_lane0``
-in the top bench's workload) and 33.7 mW for the coarse partition (whole-1).
+own level's sign-off run in whole-5: 85.0 mW for each lane (measured on ``u_lane0`` in
+the top bench's workload) and 33.7 mW for the coarse partition.
 
 Partition port budgets
 ----------------------
@@ -152,16 +153,16 @@ The budgets cover all ports but ``clk``, ``test_mode`` and ``scan_en``. Each inp
 driven by a ``BUFx4_ASAP7_75t_R`` and each output loads 10 fF. The derivation of the
 shares is in the constraints notes.
 
-===============  ===============  ===============  =====================
-level            port skew        setup / hold     run
-===============  ===============  ===============  =====================
-``rhc_lane``     33.7 ps          +1.1 / +5.5 ps   lane-final-7
-``rhc_coarse``   19.5 ps          +10.7 / +7.1 ps  whole-1
-``kalausi_rhc``  37.8 ps          +21.7 / +6.6 ps  top-final-5
-===============  ===============  ===============  =====================
+===============  ===============  ================
+level            port skew        setup / hold
+===============  ===============  ================
+``rhc_lane``     33.7 ps          +1.1 / +5.5 ps
+``rhc_coarse``   19.5 ps          +10.7 / +7.1 ps
+``kalausi_rhc``  26.0 ps          +0.5 / +17.4 ps
+===============  ===============  ================
 
-Setup is at SS and hold the worst of both modes and all corners. The setup and hold
-figures rest on the SRAM views and are estimates.
+Setup is at SS and hold the worst of both modes and all corners, from the sign-off runs
+of whole-5. The setup and hold figures rest on the SRAM views and are estimates.
 
 The top's own ports are timed from the specification's budgets in ``func``: 470 ps in and
 out for ``dose_valid``, ``dose_data``, ``dose_step`` and ``dose_ready``, 4 ns in and out
@@ -169,10 +170,18 @@ of ``reg_clk`` for the register port, and 470 ps for the scan ports. In ``shift`
 digital port gets 5 ns. ``phy_refclk`` and the serial ports are analog and carry no
 digital timing.
 
-Flat timing across both levels (``make flat-timing``) read -12.9 ps of setup at SS in
-``func`` inside each lane, on the lane's own T5 path, with hold met in both modes and
-``shift`` clean. That was whole-1, on lane-final-5 and top-final-3, and the figure is an
-estimate. Flat timing has not been run on lane-final-7 and top-final-5.
+Flat timing across both levels (``make flat-timing``) is clean in both modes at both
+corners in whole-5. The figures are estimates, since paths through the banks rest on
+their typical-only views.
+
+======  ======  ===========  ==========
+mode    corner  setup worst  hold worst
+======  ======  ===========  ==========
+func    SS      +8.4 ps      +29.3 ps
+func    FF      +231.2 ps    +6.0 ps
+shift   SS      +733.4 ps    +22.8 ps
+shift   FF      +796.2 ps    +5.9 ps
+======  ======  ===========  ==========
 
 Clocks
 ------
@@ -222,20 +231,19 @@ All flops are ``SDFH`` scan flops with ``SE`` on ``scan_en``, and each clock gat
 its test enable on ``test_mode``. The chains shift at 100 MHz with ``test_mode`` and
 ``scan_en`` at 1. The top has twelve chains.
 
-===========  ============  ===============  ===============  ===========
-chains       owner         flops per chain  lock-up latches  counted in
-===========  ============  ===============  ===============  ===========
-``[1:0]``    top level     871, 871         2 in each        top-final-5
-``[3:2]``    ``u_coarse``  2,805, 2,806     none             whole-1
-``[5:4]``    ``u_lane0``   3,365, 3,365     none             whole-1
-``[7:6]``    ``u_lane1``   3,365, 3,365     none             whole-1
-``[9:8]``    ``u_lane2``   3,365, 3,365     none             whole-1
-``[11:10]``  ``u_lane3``   3,365, 3,365     none             whole-1
-===========  ============  ===============  ===============  ===========
+===========  ============  ===============  ===============
+chains       owner         flops per chain  lock-up latches
+===========  ============  ===============  ===============
+``[1:0]``    top level     871, 871         2 in each
+``[3:2]``    ``u_coarse``  2,805, 2,806     none
+``[5:4]``    ``u_lane0``   3,365, 3,365     none
+``[7:6]``    ``u_lane1``   3,365, 3,365     none
+``[9:8]``    ``u_lane2``   3,365, 3,365     none
+``[11:10]``  ``u_lane3``   3,365, 3,365     none
+===========  ============  ===============  ===============
 
 The counts are read from the chain report, ``scan_chains.txt``, that the stitch writes in
-each level's build folder. The lane's count is that of whole-1's lane build (lane-final-5).
-lane-final-7 was stitched again from the same netlist, and its report was not read here.
+each level's build folder, in whole-5.
 
 - ``flow/common/scan_stitch.tcl`` stitches each partition after global placement. It
   splits the flops at their median height into two chains and walks each half in bands,
@@ -247,8 +255,8 @@ lane-final-7 was stitched again from the same netlist, and its report was not re
 - ``SDFH`` has only ``QN``, so each flop inverts and a bit leaves ``scan_out`` inverted
   once per flop of its chain. The latches add no cycle.
 
-``make scan-flush-kalausi_rhc`` passed all chains of the top in whole-1 (top-final-3),
-and the partitions' chains were flushed on lane-final-4 and coarse-final-3.
+In whole-5, ``make scan-flush-kalausi_rhc``, ``make scan-flush-rhc_lane`` and ``make
+scan-flush-rhc_coarse`` passed every chain of the three levels on their final netlists.
 
 What the views leave out
 ------------------------
@@ -279,7 +287,8 @@ Hand-off set
 then copies the files below into ``build/handoff``, and fails on any missing file. It
 takes the partitions' routed views from ``build/<level>/abstract/``. The placed views in
 ``build/<level>/placed/``, which CI's top synthesis reads, are not handed off. In
-whole-3's build it wrote 75 files, made from commit aee523d.
+whole-5's build, run after ``make signoff`` as an invocation of its own, it found every
+view up to date and wrote 75 files, made from commit bb58b35.
 
 =================  ======================================================================
 folder             files

@@ -347,18 +347,18 @@ top bits      partition   depth
 11:10         u_lane3     5
 ============  ==========  =====
 
-Results on the routed databases lane-final-5, coarse-final-4 and top-final-3
-(``make scan-flush-LEVEL``):
+Results on the final netlists of whole-5 (``make scan-flush-LEVEL``):
 
 ============  ======  ============  ===========  ==============  ======
 level         chain   length        inverting    bits compared   result
 ============  ======  ============  ===========  ==============  ======
 kalausi_rhc   0, 1    871, 871      yes, yes     971, 971        pass
 kalausi_rhc   2-11    1 to 5        no           1837 to 1841    pass
+rhc_lane      0, 1    3365, 3365    yes, yes     3465, 3465      pass
+rhc_coarse    0, 1    2805, 2806    yes, no      2907, 2906      pass
 ============  ======  ============  ===========  ==============  ======
 
-The partitions' chains were flushed on lane-final-4 and coarse-final-3 and on the placed
-databases that CI builds, and pass. An earlier top netlist failed chain 0, because the RTL's
+CI also flushes the partitions' chains on the placed databases that it builds. An earlier top netlist failed chain 0, because the RTL's
 tie of ``scan_out[1:0]`` shared one net, named after ``scan_out[0]``, with the tie of lane
 0's ``edge_from_west`` inputs, and ``write_verilog`` wrote that net as bit 0 of the port
 bus. The top's scan stitch now renames the tie net, or removes it with its tie cell, and
@@ -432,10 +432,8 @@ Limits
   (it takes the ``else`` branch), so a control that is known here could still be unknown
   in a gate-level simulation. The reset check covers resets from the start only, and
   the bench covers resets in mid-traffic.
-- The flush has run on the routed netlists of ``rhc_coarse`` (coarse-final-3) and
-  ``rhc_lane`` (lane-final-4), where both chains of each pass, and in CI on the placed
-  partitions. The top's routed chains have not been
-  flushed since the scan stitch changed.
+- The flush has run on the final netlists of all three levels in whole-5, where every
+  chain passes, and in CI on the placed partitions.
 
 Sign-off
 --------

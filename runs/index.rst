@@ -373,3 +373,35 @@ the stage did not measure it.
      - 0
      - 1,567 um2 own cells
      - ``top_closure.rst``
+   * - whole-5 (lane)
+     - rhc_lane
+     - release 1.0: ``make signoff`` at bb58b35 from a clean clone, SIGNOFF PASS and
+       release run PASS, equal to lane-final-7
+     - +1.1
+     - 0
+     - +5.5
+     - 0
+     - 0
+     - 7,881, 66.6%
+     - ``release_1_0.rst``
+   * - whole-5 (coarse)
+     - rhc_coarse
+     - release 1.0, SIGNOFF PASS and release run PASS
+     - +10.7
+     - 0
+     - +7.1
+     - 0
+     - 0
+     - 4,700, 62.1%
+     - ``release_1_0.rst``
+   * - whole-5 (top)
+     - kalausi_rhc
+     - release 1.0, SIGNOFF OPEN (ir and parasitics as faults of the check), equal to
+       top-final-13
+     - +0.5
+     - 0
+     - +17.4
+     - 0
+     - 0
+     - 1,567 um2 own cells
+     - ``release_1_0.rst``

@@ -196,7 +196,7 @@ The lane's databases from ``3_place.odb`` to ``5_eco.odb`` had the same checksum
 lane-final-7's, and the top's ``5_route.odb`` and ``5_3_eco.odb`` the same as
 top-final-11's, so the hand-built figures are reproduced exactly. The top's drc and
 mutants passed (drc on 221 of the die's 1,104 windows, as the check samples them).
-``runs/signoff.csv`` holds whole-3's figures.
+``runs/signoff.csv`` held whole-3's figures until release 1.0 (``release_1_0.rst``).
 
 =======================  ==================================================================
 own check                whole-3
