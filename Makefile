@@ -11,6 +11,7 @@ include mk/signoff.mk
 include mk/top_ir.mk
 include mk/latency.mk
 include mk/handoff.mk
+include mk/eco.mk
 
 .PHONY: ci ci-layout ci-place ci-checks bench early check-floorplan pictures excerpts clean
 
@@ -35,7 +36,7 @@ ci-checks:
 
 .PHONY: rtl-checks
 rtl-checks:
-	$(MAKE) reset-xcheck reset-xcheck-bad latency latency-bad
+	$(MAKE) reset-xcheck reset-xcheck-bad latency-listed latency-bad latency-late
 
 FLOW_ERRORS := \[ERROR |not found|no valid objects|unconstrained endpoint|Unconnected|PSM-00(38|39|69)
 

@@ -57,7 +57,8 @@
       "+test=lock_loss",
       "+test=core_reset",
       "+test=all_resets",
-      "+test=stopped_word_clock"
+      "+test=stopped_word_clock",
+      "+test=reg_reset_window"
     ]
   },
   "spec": "doc/specification.rst",

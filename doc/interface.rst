@@ -176,6 +176,15 @@ Requests that meet
      - A write that ``clk`` has executed stays done, and one not yet executed is lost.
        A read's data is not delivered. No request is taken until the ``clk`` side has
        dropped its acknowledge.
+   * - A core reset and a register reset that overlap during a register write
+     - Each reset acts from its third edge (``clk`` for ``rst_n``, ``reg_clk`` for
+       ``reg_rst_n``). A write that the port took before ``reg_rst_n`` acted executes if the
+       core reset has ended by then, and stays done without a ``reg_ack``, also when the host
+       has dropped ``reg_req``. Otherwise it is lost, or cleared by the core reset. A write
+       still held when both resets have ended is taken anew and acknowledged once. Its
+       ``reg_rdata`` is the reset value, or the written value when the earlier execution
+       stayed done. A host that abandons a write in a register reset reads the register back
+       to learn whether the write took effect.
    * - A core reset during a dose transfer
      - Words taken in the first two edges of the reset are lost with it. The step being
        input and every step not yet framed whole are lost without a count, and a frame

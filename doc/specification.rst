@@ -252,6 +252,16 @@ before step n's stamp is known. The north deposit then enters its
 consumer's sum at the producer's T13, one cycle inside the 14-cycle requirement. No
 stage may be added to this loop.
 
+Loop latency under input stalls. The loop latency is counted in clock cycles from the
+producer's history read edge T0 to the edge that registers the consumer's five-term sum,
+and every cycle between them counts, whether or not a slot issues in it. Input stalls put
+bubbles in at issue and the pipeline never stops, so a gap of g cycles between the issue of
+a beamlet and the issue of the beamlet south of it moves the consumer's sum to the
+producer's T(13+g). The deposit still enters that sum, from the forwarding buffer or the
+bank, but the loop then takes 13 + g cycles. A gap of two cycles or more in that window
+therefore misses the 14-cycle requirement, while input without gaps (the sustained
+workload) keeps every loop at 13 cycles.
+
 Edge exchange
 ~~~~~~~~~~~~~
 

@@ -174,7 +174,24 @@ stopped_word_clock   plain      Core reset of 16 cycles while the word clock is 
                                 (about 16 flash steps) with the reset 2,000 cycles in, and stops at
                                 a release and restarts inside the reset. Steps 0 to 7 are checked
                                 after every restart.
+reg_reset_window     plain      ``reg_rst_n`` for 4 ``reg_clk`` cycles and ``rst_n`` for 16 cycles,   6
+                                the end of ``rst_n`` stepped in half cycles from 3 cycles before to
+                                3 after that of ``reg_rst_n``, then 21, 19 and 17 cycles before it.
+                                A ``LEVEL_ENERGY`` write is raised as ``reg_rst_n`` falls or in its
+                                last cycle and held, or dropped once the host sees the reset. A held
+                                write gets one ``reg_ack`` 7 to 10 edges after the resets and reads
+                                back. A dropped one gets none and leaves the reset value, unless
+                                ``rst_n`` ended before ``reg_rst_n`` reached the port.
 ===================  =========  ====================================================================  =======
+
+The ``reg_reset_window`` run targets a register write that could land twice, or without an
+acknowledge, when the two resets end close together. Every outcome is one that the
+interface notes allow (Requests that meet). Two damaged copies of the RTL were run by hand
+against it, each failing: ``tests/cases/reg_reset_window/request_kept.patch`` keeps the
+request through the register reset (``reg_ack for the pending write at reg_clk edge 3 after
+the resets``), and ``write_repeated.patch`` executes the write in every cycle that the
+request shows (``pending write returned 00005aa5, expected the reset value 00000100``). No
+make target runs them.
 
 The ``stopped_word_clock`` run stands for a PHY whose PLL stops. ``pll_lock`` falls as the
 word clock stops, or one or four word clocks before it, and rises four word clocks after the

@@ -16,6 +16,10 @@ module kalausi_rhc_tb;
   localparam int DRAIN_SLACK = 40;           // slot B drains its last block for 32 cycles
   localparam int RELEASE_SLACK = 16;         // clk cycles from a frame's last word until its half is free
   localparam int HANDSHAKE_EDGES = 2;        // word clock edges the PHY side needs to answer both levels
+  localparam int REG_PERIOD_PS = 10000;
+  localparam int WINDOW_HALF_STEPS = 6;      // rst_n ends up to 3 clk cycles either side of reg_rst_n
+  localparam int WINDOW_ACK_FIRST = 7;       // taken four to six reg_clk edges after the reset, acknowledged three or four later
+  localparam int WINDOW_ACK_LAST = 10;
 
   // CLOCKS AND RESETS
   logic clk = 1'b0;
@@ -131,10 +135,11 @@ module kalausi_rhc_tb;
   int          last_header_step = -1;
   int          headers_seen = 0;
   longint unsigned last_progress_cycle = 0;
+  string       case_label = "";        // the case in progress, for failure messages
 
   // FAILURE
   task automatic fail(input string reason);
-    $display("BENCH FAIL %s (test %s, cycle %0d)", reason, test_name, cycle);
+    $display("BENCH FAIL %s (test %s%s, cycle %0d)", reason, test_name, case_label, cycle);
     $finish;
   endtask
 
@@ -666,15 +671,16 @@ module kalausi_rhc_tb;
     end
   endtask
 
-  // core reset of the minimum length; the checker accepts cut frames until the next epoch
-  task automatic core_reset(input int cycles);
-    @(negedge clk);
+  // the checker accepts cut frames from a core reset until the next epoch
+  function automatic void core_reset_start();
     abort_window = 1'b1;
     core_window = 1'b1;
     drop_limit = MAX_STEPS;
     rst_n = 1'b0;
     ready_seen_since_reset = 1'b0;
-    wait_clk(cycles);
+  endfunction
+
+  function automatic void core_reset_end();
     rst_n = 1'b1;
     rst_release_cycle = cycle;
     steps_started = 0;
@@ -682,6 +688,13 @@ module kalausi_rhc_tb;
     driver_abort = 1'b0;
     driver_stop = 1'b0;
     shadow_reset();
+  endfunction
+
+  task automatic core_reset(input int cycles);
+    @(negedge clk);
+    core_reset_start();
+    wait_clk(cycles);
+    core_reset_end();
   endtask
 
   task automatic reg_reset(input int cycles);
@@ -1095,6 +1108,155 @@ module kalausi_rhc_tb;
     end
   endtask
 
+  // Register reset of 4 reg_clk cycles and core reset of 16 clk cycles, with the core reset ending
+  // half_steps half cycles after the register reset (before it when negative). A write of
+  // LEVEL_ENERGY is raised as reg_rst_n falls or in its last reg_clk cycle, and is held until its
+  // reg_ack, or dropped as soon as the host sees the register reset.
+  localparam int WRITE_EARLY = 0;
+  localparam int WRITE_LATE = 1;
+  localparam int WRITE_DROPPED = 2;
+
+  task automatic reset_window_case(input int half_steps, input int mode);
+    int unsigned period_ps;
+    longint      offset_ps;
+    longint      start_ps;
+    longint      length_ps;
+    string       offset_text;
+    string       mode_text;
+    logic [31:0] written;
+    logic [31:0] acked;
+    logic [31:0] returned;
+    logic [31:0] value;
+    logic [23:0] kern;
+    bit          early_ack;
+    bit          may_land;
+    bit          done;
+    int          edges;
+    longint      release_ps;
+
+    period_ps = clk_high_ps + clk_low_ps;
+    offset_ps = longint'(half_steps) * longint'(period_ps) / 2;
+    length_ps = 16 * longint'(period_ps);
+    start_ps = 4 * REG_PERIOD_PS + offset_ps - length_ps;
+
+    // A core reset that ends before the register reset reaches the port (its third reg_clk edge)
+    // lets clk execute a write that the port took at the first edge, and that write stays done.
+    may_land = start_ps + length_ps < 3 * REG_PERIOD_PS - REG_PERIOD_PS / 2;
+
+    offset_text = $sformatf("%s%0d.%0d", half_steps < 0 ? "-" : "+", (half_steps < 0 ? -half_steps : half_steps) / 2,
+                            half_steps % 2 != 0 ? 5 : 0);
+    case (mode)
+      WRITE_EARLY: mode_text = "write held from reg_rst_n falling";
+      WRITE_LATE:  mode_text = "write held from the last cycle of reg_rst_n";
+      default:     mode_text = "write dropped after reg_rst_n fell";
+    endcase
+    case_label = $sformatf(", rst_n ending %s clk from reg_rst_n, %s", offset_text, mode_text);
+    written = next_random();
+    if (written[15:0] == 16'h0100) written[15:0] = 16'h0101;
+    early_ack = 1'b0;
+
+    // resets and the host request
+    @(negedge reg_clk);
+    fork
+      begin
+        reg_rst_n = 1'b0;
+        repeat (4) begin
+          @(negedge reg_clk);
+          if (reg_ack !== 1'b0) early_ack = 1'b1;
+        end
+        reg_rst_n = 1'b1;
+        release_ps = longint'($realtime / 1ps);
+      end
+      begin
+        #(start_ps * 1ps);
+        core_reset_start();
+        #(length_ps * 1ps);
+        core_reset_end();
+      end
+      begin
+        if (mode == WRITE_LATE) repeat (3) @(negedge reg_clk);
+        reg_req = 1'b1;
+        reg_write = 1'b1;
+        reg_addr = 12'h002;
+        reg_wdata = written;
+        if (mode == WRITE_DROPPED) begin
+          @(negedge reg_clk);
+          reg_req = 1'b0;
+        end
+      end
+    join
+    if (early_ack) fail("reg_ack high before the resets ended");
+
+    // dropped write: no acknowledge and the reset value stays
+    if (mode == WRITE_DROPPED) begin
+      repeat (WINDOW_ACK_LAST + 2) begin
+        @(negedge reg_clk);
+        if (reg_ack !== 1'b0) fail("reg_ack rose for a write dropped in the register reset");
+      end
+      reg_transfer(1'b0, 12'h002, '0, value, done);
+      if (!done || (value !== 32'h0000_0100 && !(may_land && value === {16'h0, written[15:0]})))
+        fail($sformatf("LEVEL_ENERGY read %08h after a dropped write of %04h, expected the reset value 00000100%s",
+                       value, written[15:0], may_land ? " or the written value" : ""));
+      $display("reset window %s clk, %s: no reg_ack, LEVEL_ENERGY read %08h", offset_text, mode_text, value);
+    end
+
+    // held write: one acknowledge after the resets, acting on the reset value
+    else begin
+      do begin
+        @(negedge reg_clk);
+        edges = int'((longint'($realtime / 1ps) - release_ps) / REG_PERIOD_PS);
+        if (edges > WINDOW_ACK_LAST)
+          fail($sformatf("no reg_ack for the pending write within %0d reg_clk edges of the resets", WINDOW_ACK_LAST));
+      end while (reg_ack !== 1'b1);
+      if (edges < WINDOW_ACK_FIRST)
+        fail($sformatf("reg_ack for the pending write at reg_clk edge %0d after the resets, before it can be taken anew", edges));
+      acked = reg_rdata;
+      reg_req = 1'b0;
+      @(negedge reg_clk);
+      if (reg_ack !== 1'b0) fail("reg_ack still high a reg_clk edge after reg_req fell");
+      if (acked !== 32'h0000_0100 && !(may_land && acked === {16'h0, written[15:0]}))
+        fail($sformatf("pending write returned %08h, expected the reset value 00000100%s", acked,
+                       may_land ? $sformatf(" or %04h", written[15:0]) : ""));
+      reg_transfer(1'b0, 12'h002, '0, value, done);
+      if (!done || value !== {16'h0, written[15:0]})
+        fail($sformatf("LEVEL_ENERGY read %08h after the pending write of %04h", value, written[15:0]));
+
+      // a following write and read
+      kern = 24'(next_random());
+      reg_transfer(1'b1, 12'h003, {8'h0, kern}, returned, done);
+      if (!done || returned !== 32'h0008_1C40)
+        fail($sformatf("COARSE_KERN write returned %08h, expected the reset value 00081c40", returned));
+      reg_transfer(1'b0, 12'h003, '0, returned, done);
+      if (!done || returned !== {8'h0, kern})
+        fail($sformatf("COARSE_KERN read %08h after a write of %06h", returned, kern));
+      $display("reset window %s clk, %s: reg_ack at reg_clk edge %0d, write returned %08h, LEVEL_ENERGY read %08h, COARSE_KERN written and read",
+               offset_text, mode_text, edges, acked, value);
+    end
+
+    // nothing unasked
+    repeat (4) begin
+      @(negedge reg_clk);
+      if (reg_ack !== 1'b0) fail("reg_ack high with no request");
+    end
+    case_label = "";
+  endtask
+
+  // Half-cycle steps around the end of the register reset, then core resets that end 21, 19 and 17
+  // cycles before it, about when the register reset reaches the port. +window_half_steps=N widens
+  // the first sweep for a run by hand.
+  task automatic run_reg_reset_window();
+    int range;
+    if (!$value$plusargs("window_half_steps=%d", range)) range = WINDOW_HALF_STEPS;
+    power_up();
+    start_epoch(1'b0);
+    reg_lock();
+    for (int half_steps = -range; half_steps <= range; half_steps++)
+      for (int mode = WRITE_EARLY; mode <= WRITE_DROPPED; mode++) reset_window_case(half_steps, mode);
+    for (int half_steps = -42; half_steps <= -34; half_steps += 4)
+      for (int mode = WRITE_EARLY; mode <= WRITE_DROPPED; mode++) reset_window_case(half_steps, mode);
+    reg_unlock();
+  endtask
+
   // A PLL that stops drops pll_lock lead_words word clocks before its last edge. The model finishes the
   // word clock period in progress, so no rising edge follows the flag.
   task automatic stop_word_clock(input int lead_words);
@@ -1265,7 +1427,7 @@ module kalausi_rhc_tb;
     for (int phase = 0; phase < 32; phase++)
       for (int length = 1; length <= 4; length++) stall_coverage[phase][length] = 0;
     case (test_name)
-      "lock_loss", "core_reset", "all_resets", "stopped_word_clock": load_scenario("plain");
+      "lock_loss", "core_reset", "all_resets", "stopped_word_clock", "reg_reset_window": load_scenario("plain");
       "registers": load_scenario("directed");
       default: load_scenario("main");
     endcase
@@ -1280,6 +1442,7 @@ module kalausi_rhc_tb;
       "core_reset": run_core_reset();
       "all_resets": run_all_resets();
       "stopped_word_clock": run_stopped_word_clock();
+      "reg_reset_window": run_reg_reset_window();
       default: fail({"unknown test ", test_name});
     endcase
     finish_pass();

@@ -31,9 +31,9 @@ module rhc_lane_latency_check
 );
 
   // A use counts when beamlet (r+1, c) takes its north term in the same flash step and lane as the
-  // deposit of (r, c), forwarded or read from the bank, and its latency runs from that deposit's history
-  // read to the register of the consumer's five-term sum, less the cycles in which neither slot issued,
-  // since an input stall delays the consumer's dose and not the loop.
+  // deposit of (r, c), forwarded or read from the bank. Its distance is every clock cycle from that
+  // deposit's history read to the register of the consumer's five-term sum. Input gaps between the two
+  // issues count too, because the pipeline never stops and a gap lengthens the loop.
   localparam int SLOT = FIRST_ROW / 4;
   localparam int QUIET_CYCLES = 100;     // idle cycles before the running figures are printed
 
@@ -107,13 +107,14 @@ module rhc_lane_latency_check
   endfunction
 
   // SUM
+  // Cycles in which neither slot issued are counted apart and shown as a second figure only.
   function automatic void check_sum();
     use_t            entry;
     int              consumer;
     longint unsigned read;
     longint unsigned consumer_read;
-    int              stalls;
-    int              latency;
+    int              wait_cycles;
+    int              distance;
 
     consumer = key(sum_step, FIRST_ROW + sum_row, sum_column);
     if (pending.size() == 0 || int'(pending[0].consumer) != consumer) begin
@@ -129,20 +130,43 @@ module rhc_lane_latency_check
       return;
     end
 
-    stalls = 0;
+    wait_cycles = 0;
     for (longint unsigned t = read + 1; t <= consumer_read; t++) begin
-      if (!issued[lane][0][t % HISTORY] && !issued[lane][1][t % HISTORY]) stalls++;
+      if (!issued[lane][0][t % HISTORY] && !issued[lane][1][t % HISTORY]) wait_cycles++;
     end
-    latency = int'(cycle - read) - stalls;
+    distance = int'(cycle - read);
 
     uses++;
-    if (stalls > 0) stalled_uses++;
-    if (latency > worst) worst = latency;
-    if (int'(cycle - read) > worst_with_stalls) worst_with_stalls = int'(cycle - read);
-    if (latency > LIMIT) begin
-      fail($sformatf("deposit of %s entered the sum of the beamlet south of it %0d cycles after its read, over %0d",
-                     beamlet(entry.producer), latency, LIMIT));
+    if (wait_cycles > 0) waited_uses++;
+    if (distance - wait_cycles > worst_without_wait) worst_without_wait = distance - wait_cycles;
+    if (distance > LIMIT) begin
+      late_uses++;
+      late_by_distance[distance]++;
     end
+    if (distance > worst) begin
+      worst = distance;
+      worst_deposit = beamlet(entry.producer);
+      worst_read = read;
+      worst_sum = cycle;
+      worst_wait = wait_cycles;
+    end
+  endfunction
+
+  // RESULTS
+  function automatic void report();
+    $display("latency: worst %0d cycles over %0d deposits, every cycle counted; %0d waited for input, worst %0d cycles without the wait",
+             worst, uses, waited_uses, worst_without_wait);
+    $display("latency: worst case %s, read at cycle %0d, in the sum south of it at cycle %0d, idle cycles between the reads %0d",
+             worst_deposit, worst_read, worst_sum, worst_wait);
+    if (late_uses > 0) begin
+      string counts;
+      counts = "";
+      foreach (late_by_distance[distance]) begin
+        counts = {counts, $sformatf(", %0d at %0d", late_by_distance[distance], distance)};
+      end
+      $display("latency: %0d deposits over %0d cycles%s", late_uses, LIMIT, counts);
+    end
+    reported_uses = uses;
   endfunction
 
   // MONITOR
@@ -168,18 +192,23 @@ module rhc_lane_latency_check
       if (sum_valid && FIRST_ROW + sum_row > 0) check_sum();
     end
 
-    if (lane == 0 && SLOT == 0 && cycle == last_read_cycle + QUIET_CYCLES && uses > reported_uses) begin
-      $display("latency: worst %0d cycles over %0d deposits; %0d waited for input, at most %0d cycles with the wait",
-               worst, uses, stalled_uses, worst_with_stalls);
-      reported_uses = uses;
-    end
+    if (lane == 0 && SLOT == 0 && cycle == last_read_cycle + QUIET_CYCLES && uses > reported_uses) report();
   end
 
-  // A run that checked no north term fails.
+  // VERDICT
+  // A use over the limit does not stop the run, so that the worst case of the whole run is known. The
+  // verdict comes after the bench's own last line, and a run that checked no north term fails.
   final begin
-    if (lane == 0 && SLOT == 0 && uses == 0 && !failed) begin
-      $display("BENCH FAIL latency: no north term was checked (test %s, cycle %0d)", test_name, cycle);
-      $error("deposit latency check saw no deposit");
+    if (lane == 0 && SLOT == 0 && !failed) begin
+      if (uses > reported_uses) report();
+      if (uses == 0) begin
+        $display("BENCH FAIL latency: no north term was checked (test %s, cycle %0d)", test_name, cycle);
+        $error("deposit latency check saw no deposit");
+      end else if (late_uses > 0) begin
+        $display("BENCH FAIL latency: deposit of %s entered the sum of the beamlet south of it %0d cycles after its read, over %0d, the worst of %0d such deposits (test %s, cycle %0d)",
+                 worst_deposit, worst, LIMIT, late_uses, test_name, worst_sum);
+        $error("deposit latency over the limit");
+      end
     end
   end
 

@@ -3,7 +3,7 @@ package rhc_lane_latency_pkg;
   localparam int MAX_LANES = 4;
   localparam int KEYS = 8 * 8 * 128;     // step number modulo 8, row, column
   localparam int HISTORY = 65536;        // cycles of issue history kept for each slot
-  localparam int LIMIT = 14;             // deposit to neighbour's sum, in cycles
+  localparam int LIMIT = 14;             // history read to neighbour's sum, every cycle counted
 
   // DEPOSITS BY LANE, STEP, ROW AND COLUMN
   longint unsigned deposit_read [MAX_LANES][KEYS];     // cycle of the history read
@@ -17,9 +17,15 @@ package rhc_lane_latency_pkg;
   // RESULTS
   longint unsigned uses = 0;
   longint unsigned reported_uses = 0;
-  longint unsigned stalled_uses = 0;
+  longint unsigned waited_uses = 0;      // uses with a cycle of no issue between the two reads
+  longint unsigned late_uses = 0;        // uses over the limit
+  longint unsigned late_by_distance [int];
   int              worst = 0;
-  int              worst_with_stalls = 0;
+  int              worst_without_wait = 0;
+  string           worst_deposit = "";
+  longint unsigned worst_read = 0;
+  longint unsigned worst_sum = 0;
+  int              worst_wait = 0;
   longint unsigned last_read_cycle = 0;
   bit              failed = 1'b0;
 
