@@ -38,6 +38,9 @@ target               partitions                                  top
 ``views-``           routed views in ``abstract/``, one          none
                      session for each corner
 ``flat-extract``     none                                        extraction of all three final databases
+``eco``              none                                        the supply ECO of release 1.1 on the
+                                                                 final database, its GDS and, with
+                                                                 ``eco-extract``, its extraction
 ===================  ==========================================  ==========================================
 
 The top's synthesis reads the partitions' routed views, so they must exist before the
@@ -66,6 +69,8 @@ folder                           content
                                  database, and the SDC copy that wrote them
 ``build/kalausi_rhc/flat``       the three levels' extractions, and the flat timing and PHY
                                  interface reports
+``build/kalausi_rhc_eco``        the supply ECO's database, DEF, netlist, GDS, pictures and
+                                 figures, with its own ``flat/`` folder
 ``build/checks``                 reports and logs of our own checks, with the bad cases in
                                  ``bad/``
 ``build/dft``                    scan flush and reset check runs
@@ -82,8 +87,9 @@ It runs three jobs side by side:
 
 - the bench, coverage and mutants through ``signoff run --only
   lock,design,bench,coverage,mutants``,
-- the four-state reset check and the loop latency check, each also once on a damaged
-  copy of the RTL where it must fail,
+- the four-state reset check and the loop latency check, each also on damaged inputs
+  where it must fail. While ``signoff/pending`` lists the latency miss, CI runs ``make
+  latency-listed``, which passes only when ``make latency`` fails exactly as that row says,
 - the layout work. Both partitions are built to placement with their placed views, and
   their logs must hold no flow error (an ``[ERROR`` line, an unmatched object, an
   unconstrained endpoint, an unconnected pin or a power grid connectivity fault). Then the top is
@@ -113,6 +119,8 @@ step                           what it runs
 =============================  =========================================================
 ``build-<level>``              the partitions' ``views-`` targets and the top's
                                ``flat-extract``
+``build-kalausi_rhc-eco``      ``eco-extract``, the supply ECO on the top's final
+                               database
 ``signoff-<level>``            ``signoff run`` on the level's configuration
 ``scan-flush-<level>``         a shift simulation through every scan chain of the level
 ``reset-xcheck``               the four-state reset simulation
@@ -127,7 +135,10 @@ step                           what it runs
                                top's sign-off IR output
 ``serial-ports``               each ``tx_serial`` port's shape on its PHY pin
 ``top-ir``                     the top's static IR with spread partition loads
-``bad-cases``                  six of these checks on damaged inputs from ``tests/cases``
+``bad-cases``                  our checks on damaged inputs from ``tests/cases``
+``<check>-eco``                the top's scan flush, flat timing, PHY interface, PHY
+                               supply IR and serial ports, run again on the ECO's
+                               database (``make eco-flat-timing`` and so on)
 =============================  =========================================================
 
 Each step is also a make target of its own. ``utilization``, ``slvt-share`` and
@@ -158,11 +169,13 @@ check                  damaged input                                         bad
 ``top-ir``             the M8 to M9 vias over ``u_lane0`` removed, and the   ``top-ir-bad``
                        partitions loaded at their pin centres
 ``latency``            one more register before the requantizer              ``latency-bad``
+``latency``            one lane fed a step with a two-cycle input gap        ``latency-late``
 ``handoff-files``      the lane taken from a folder without a build, and a   ``handoff-bad``
                        lane SDC without output delays
 =====================  ====================================================  ==========================
 
-``bad-cases`` runs the six bad-case targets from ``utilization-bad`` to ``top-ir-bad``.
+``bad-cases`` runs every bad-case target but ``scan-flush-bad`` and ``reset-xcheck-bad``,
+which CI runs.
 
 Top IR
 ~~~~~~
@@ -182,18 +195,30 @@ sign-off run. The report goes to ``build/checks/top_ir.txt``.
 Loop latency
 ~~~~~~~~~~~~
 
-``make latency`` runs the bench's sustained workload with a checker bound into every lane
-slot. The checker times each deposit from its history read to the five-term sum of the
-beamlet south of it, and the target passes when the bench passes and the worst time is
-at most 14 cycles. The sign-off bench may not reach inside the design, so this target
-builds its own copy of the bench with Verilator in ``build/latency``. It is defined in
-``mk/latency.mk``.
+``make latency`` runs the bench's ``workload`` and ``stalls`` tests with a checker bound
+into every lane slot. The checker confirms that each north term holds the producer's
+registered deposit, and counts every clock cycle from the producer's history read to the
+consumer's five-term sum, input gaps included, as the specification counts them (Lane
+pipeline). Both runs must pass with a worst distance of at most 14 cycles. The sign-off
+bench may not reach inside the design, so this target builds its own copy of the bench
+with Verilator in ``build/latency``. It is defined in ``mk/latency.mk``.
+
+The check fails on two bad cases. ``latency-bad`` is a lane with one more register before
+the requantizer, where a deposit misses the sum. ``latency-late`` is one lane alone
+(``tests/cases/latency_late``) fed a step with an input gap between rows 0 and 1 of the
+first block, where a one-cycle gap must pass at 14 cycles and a two-cycle gap must fail
+at 15.
+
+The ``stalls`` run reads 17 cycles, so ``make latency`` fails, and the miss stands in
+``signoff/pending``. ``make latency-listed`` runs the check and passes only when the
+workload run passes and the stalls run reads the figure of that row. It fails as well
+once the check passes with the row still in place.
 
 Hand-off set
 ------------
 
-``make handoff`` builds the routed views of both partitions and the top's extraction,
-then runs ``make handoff-files``, which copies the set into ``build/handoff``. The
+``make handoff`` builds the routed views of both partitions and the supply ECO's
+extraction, then runs ``make handoff-files``, which copies the set into ``build/handoff``. The
 set's own ``README.rst`` is written from ``mk/handoff_readme.rst``. It names the commit,
 the build folders and every file, and it marks the figures that rest on the SRAM views
 as estimates.
@@ -202,7 +227,7 @@ as estimates.
 folder              files
 ==================  ======================================================================
 ``kalausi_rhc``     assembled GDS with both partitions, final netlist, SPEF for each
-                    corner, SDC for each mode
+                    corner, SDC for each mode, from the supply ECO's folder
 ``rhc_lane``        GDS, abstract LEF, Liberty (slow, typical, fast), final netlist, SPEF
                     for each corner, SDC for each mode, port budgets
 ``rhc_coarse``      as ``rhc_lane``

@@ -27,7 +27,9 @@ First review
        return them, and T2 selects by address.
      - bench run ``test=stalls`` (gaps of 1 to 4 cycles at every phase of a block),
        checked against the model, and ``make latency``, which times every north term
-       of the workload from the producer's history read (at most 14 cycles)
+       of the ``workload`` and ``stalls`` runs from the producer's history read to the
+       consumer's sum, every cycle counted (13 cycles in ``workload``; 17 in ``stalls``,
+       where input gaps lengthen the loop, a listed miss)
    * - 2
      - A slot leaves a row after 8 columns, so self and west records of columns 8j-1 and
        8j are lost, and column 0 is never read. Edge columns dropped their neighbours in
@@ -148,9 +150,11 @@ Second review
        run, which is the default for a hardened block, and a partition without a run
        leaves the top open.
      - the top's sign-off IR run, which loads each partition at the centres of its pin
-       shapes (a fault of the check, listed as pending), and ``make top-ir``, which
-       spreads each partition's load over its M6 straps (VDD 1.46%, VSS 1.72% in
-       whole-5)
+       shapes. On release 1.0 it reads VDD 4.67% and VSS 5.06% (whole-5), and ``make
+       top-ir`` stands in with each partition's load spread over its M6 straps. The
+       supply ECO of release 1.1 adds M7 straps on each partition's centre line and M8
+       bars beside its pin straps, and the sign-off IR run of the ECO's configuration
+       reads VDD 1.54% and VSS 1.64% (top-eco-1)
 
 Changes after the reviews
 -------------------------
