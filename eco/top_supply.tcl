@@ -456,5 +456,10 @@ write_verilog -remove_cells [lsort -unique $physical_only] $eco_dir/6_final.v
 save_image -width 1600 -display_option {Nets/Power false} -display_option {Nets/Ground false} \
   -display_option {{Misc/Detailed view} true} \
   $eco_dir/6_final.png
-save_image -width 1600 -display_option {Nets/Signal false} -display_option {Nets/Clock false} \
-  $eco_dir/6_supply.png
+# supply metal on M7 and M8 alone
+set options {}
+foreach layer {M1 M2 M3 M4 M5 M6 M9 V0 V1 V2 V3 V4 V5 V6 V8 Pad} {
+  lappend options -display_option [list Layers/$layer false]
+}
+save_image -width 1600 {*}$options -display_option {Nets/Signal false} -display_option {Nets/Clock false} \
+  -display_option {Nets/Power true} -display_option {Nets/Ground true} $eco_dir/6_supply.png
