@@ -434,9 +434,9 @@ puts $file "m8_bars [llength $added_m8]"
 puts $file "v6_arrays $count_v6"
 puts $file "v7_arrays $count_v7"
 puts $file "v8_arrays $count_v8"
-puts $file "nets_rerouted $rerouted"
+puts $file "signal_nets_rerouted $rerouted"
 close $file
-puts "eco: $rerouted nets rerouted"
+puts "eco: $rerouted signal nets rerouted"
 
 # VIEWS
 # As the release's finishing stage writes them: database, DEF for the GDS stream, and

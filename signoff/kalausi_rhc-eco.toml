@@ -29,5 +29,7 @@ max = 0
 figure = "cells_moved"
 max = 0
 
+# Sign-off counts the two supply nets, whose special wiring the ECO extends, among the
+# rerouted nets.
 [[goal]]
 figure = "nets_rerouted"
