@@ -112,7 +112,10 @@ and each check waits only for the builds that it reads. Every step runs even whe
 earlier one failed. Its output goes to ``build/signoff/steps/<step>.log`` and its result
 line to ``<step>.status``. The run ends with one line for each step and fails unless every
 step passed. A sign-off step counts as passed only on SIGNOFF PASS, because SIGNOFF OPEN
-also exits with 0.
+also exits with 0. The top's build steps, and the top's synthesis in CI's early run, run
+their make on one job. ORFS starts its ``do-yosys`` before ``do-yosys-canonicalize`` has
+written the netlist that it reads whenever a job slot is free, and that failed the top's
+build step of whole-6 and whole-7.
 
 =============================  =========================================================
 step                           what it runs
@@ -186,6 +189,11 @@ with ideal sources on the top's M9 pin shapes. Each partition's current enters i
 straps where the top's M7 straps cross them. The check stands in for the IR check of sign-off, which puts a partition's
 current at the centre of each of its pin shapes. The limit is the top's 2% share of the
 typical supply (0.70 V).
+
+The stand-in serves only the configuration of release 1.0's top, ``kalausi_rhc``, whose
+pending row names it. On the supply ECO's configuration, ``kalausi_rhc-eco``, the check's
+own IR passes, and ``make top-ir`` stands in for nothing there. It stays while that row
+stands.
 
 The partitions and the top's total take the power recorded by their last sign-off run in
 ``runs/signoff.csv``. Each 128x64 bank draws 3 mW and the PHY 56 mW, and the top's own

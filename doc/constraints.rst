@@ -205,7 +205,7 @@ and what does not.
      - Every flop takes its scan input while ``scan_en`` is 1, so no first stage
        captures a reset in this mode. The bound is tighter than the 10 ns period.
      - No proof or assertion. ``make scan-flush-kalausi_rhc`` shifts every top chain with
-       both resets left open, and every chain passed in whole-5, so no
+       both resets left open, and every chain passed in whole-8, so no
        reset value reached a chain. The crossings check lists the resets in ``func``
        only.
 

@@ -154,7 +154,7 @@ Second review
        top-ir`` stands in with each partition's load spread over its M6 straps. The
        supply ECO of release 1.1 adds M7 straps on each partition's centre line and M8
        bars beside its pin straps, and the sign-off IR run of the ECO's configuration
-       reads VDD 1.54% and VSS 1.64% (top-eco-1)
+       reads VDD 1.54% and VSS 1.64% (top-eco-1, and release 1.1's run whole-8)
 
 Changes after the reviews
 -------------------------

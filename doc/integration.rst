@@ -7,12 +7,13 @@ banks and the transmit PHY ``tx_phy`` as a black box. The PHY sits on the die's 
 edge, the dose input enters on the north edge and the register port on the west edge.
 The partitions are hard blocks whose port budgets were set from the top's floorplan.
 
-This is release 1.0, commit bb58b35 as built by the whole run whole-5 (``make signoff``
-from a clean clone), and every figure below comes from that run. The top is not signed
-off. Both partitions give SIGNOFF PASS, and the top stays open on two items, its static
-IR at the lanes and the parasitics of the abutted serial nets. Both stand open as faults
-of the check, with the project's own stand-ins passing. Run names are those of the run
-table.
+This is release 1.1, commit eeae5d8 as built by the whole run whole-8 (``make signoff``
+from a clean clone), and every figure below comes from that run. Release 1.1 is release
+1.0's layout with a metal-only supply ECO on the top, which adds M7 straps and M8 bars
+over the partitions and changes no cell, connection, port or pin. The handed-off top is
+the ECO's. The design is not signed off. Both partitions give SIGNOFF PASS, and the top
+stays open on one item, the parasitics of the abutted serial nets, a fault of the check
+with the project's own stand-in passing. Run names are those of the run table.
 
 The history, reorder and map SRAMs have only abstract views with one typical timing
 corner, used at all three corners with a 10% derate. Figures below that rest on them
@@ -24,7 +25,7 @@ Outline and pins
 The die is 455.328 by 236.790 um (aspect 1.92), with the core 2.16 um inside each
 edge. ``flow/kalausi_rhc/floorplan.tcl`` derives it from the partitions' abstracts, and
 ``flow/kalausi_rhc/pins.tcl`` places the pins by region. The positions below are those
-of whole-5.
+of whole-8.
 
 ================  ===========  =========================  =========================
 instance          orientation  lower left (um)            upper right (um)
@@ -60,7 +61,7 @@ ports                                  edge    where
 
 Each serial port is drawn over its PHY pin at the die edge and joins it by abutment,
 so the eight serial nets have no wire. Sign-off's parasitics check counts them
-as unrouted, and ``make serial-ports`` stands in for it (eight of eight in whole-5).
+as unrouted, and ``make eco-serial-ports`` stands in for it (eight of eight in whole-8).
 
 Transmit PHY
 ------------
@@ -79,9 +80,9 @@ fall on M5 tracks. The link team's figures give the rest:
 - ``tx_data[39:0]`` needs 55 ps setup and 25 ps hold to the rising ``word_clk``.
 
 The parallel pins (``phy_refclk``, ``pll_lock``, ``tx_data``, ``word_clk_out``,
-``word_clk``) are on M5 along the PHY's north edge. ``make phy-interface`` times
-``tx_data`` against ``word_clk`` on the flat netlist with extracted parasitics. In
-whole-5 it read the following.
+``word_clk``) are on M5 along the PHY's north edge. ``make eco-phy-interface`` times
+``tx_data`` against ``word_clk`` on the ECO's flat netlist with extracted parasitics. In
+whole-8 it read the following, as ``make phy-interface`` did on release 1.0's top.
 
 ==========  ===========  ==========
 corner      setup slack  hold slack
@@ -102,28 +103,38 @@ grids. The top routes signals on M1 to M7 and builds its mesh on M8 (1.6 um on a
 pins, and a VDD and a VSS strap stand on either side of the PHY's centre line. M7 straps
 carry the mesh down to the partitions' M6 pins.
 
+The supply ECO of release 1.1 strengthens the grid over the partitions. Each partition
+gets M7 straps of 0.544 um on its vertical centre line (three over lanes 0 and 1 and the
+coarse partition, one VDD strap over lanes 2 and 3, where a VSS strap of the mesh already
+lies on the line), and M8 bars of 1.6 um beside its pin strap pairs, 146 in all. The bars
+span their partition and meet every M7 and M9 strap of their net. Over the partitions
+M8 is therefore close to full, and no signal may use M8 or M9 there, as everywhere on
+the die.
+
 The static drop of a rail adds up over the levels, so the specification's 3% per rail
 is shared out. The level shares are locked in the limits files, and ``make phy-supply-ir``
 holds the PHY's supply pins to the specification's 2%.
 
 =============================  =======  =============================================
-level                          share    measured in whole-5
+level                          share    measured in whole-8
 =============================  =======  =============================================
-``kalausi_rhc`` (own grid)     2%       1.46% VDD, 1.72% VSS (``make top-ir``)
+``kalausi_rhc`` (own grid)     2%       1.54% VDD, 1.64% VSS (sign-off, ECO's top)
 ``rhc_lane``                   1%       0.83%
 ``rhc_coarse``                 1%       0.37%
 PHY supply pins (in the top)   2%       0.74% VDD, 0.86% VSS
 =============================  =======  =============================================
 
-Sign-off's own figure for the top, 4.67% VDD and 5.06% VSS at the lanes, stands open as
-a fault of the check. It loads each partition at one node on each of its supply pin
-shapes, all on the block's centre line, where the partition's cells draw that current
-over the whole block. ``make top-ir`` solves the same grid with each partition's current
-entering its M6 straps at every crossing with a top M7 strap.
+Sign-off's IR check loads each partition at one node on each of its supply pin shapes,
+all on the block's centre line. On release 1.0's top it read 4.67% VDD and 5.06% VSS at
+the lanes, half of it in the M6 pin straps between the load point and the nearest M7
+strap. On the ECO's top the worst lane node reads 6.5 mV (VDD) and 7.8 mV (VSS), and the
+worst nodes of the die are the reorder banks. ``make top-ir``, which spreads each
+partition's current over its M6 straps, read 1.46% VDD and 1.72% VSS on release 1.0's
+top and now stands in only for that configuration's pending row.
 
 For IR, each 128x64 bank draws 3 mW, each 256x64 bank 4 mW and the PHY 56 mW, all from
 the limits. The views carry no power. Each partition copy takes the total power of its
-own level's sign-off run in whole-5: 85.0 mW for each lane (measured on ``u_lane0`` in
+own level's sign-off run in whole-8: 85.0 mW for each lane (measured on ``u_lane0`` in
 the top bench's workload) and 33.7 mW for the coarse partition.
 
 Partition port budgets
@@ -158,11 +169,12 @@ level            port skew        setup / hold
 ===============  ===============  ================
 ``rhc_lane``     33.7 ps          +1.1 / +5.5 ps
 ``rhc_coarse``   19.5 ps          +10.7 / +7.1 ps
-``kalausi_rhc``  26.0 ps          +0.5 / +17.4 ps
+``kalausi_rhc``  26.1 ps          +0.5 / +17.4 ps
 ===============  ===============  ================
 
 Setup is at SS and hold the worst of both modes and all corners, from the sign-off runs
-of whole-5. The setup and hold figures rest on the SRAM views and are estimates.
+of whole-8, the top's from the ECO's configuration (26.0 ps of port skew on release
+1.0's top). The setup and hold figures rest on the SRAM views and are estimates.
 
 The top's own ports are timed from the specification's budgets in ``func``: 470 ps in and
 out for ``dose_valid``, ``dose_data``, ``dose_step`` and ``dose_ready``, 4 ns in and out
@@ -170,17 +182,17 @@ of ``reg_clk`` for the register port, and 470 ps for the scan ports. In ``shift`
 digital port gets 5 ns. ``phy_refclk`` and the serial ports are analog and carry no
 digital timing.
 
-Flat timing across both levels (``make flat-timing``) is clean in both modes at both
-corners in whole-5. The figures are estimates, since paths through the banks rest on
-their typical-only views.
+Flat timing across both levels on the ECO's top (``make eco-flat-timing``) is clean in
+both modes at both corners in whole-8. The figures are estimates, since paths through the
+banks rest on their typical-only views.
 
 ======  ======  ===========  ==========
 mode    corner  setup worst  hold worst
 ======  ======  ===========  ==========
 func    SS      +8.4 ps      +29.3 ps
-func    FF      +231.2 ps    +6.0 ps
-shift   SS      +733.4 ps    +22.8 ps
-shift   FF      +796.2 ps    +5.9 ps
+func    FF      +231.4 ps    +6.0 ps
+shift   SS      +732.6 ps    +25.3 ps
+shift   FF      +795.5 ps    +6.0 ps
 ======  ======  ===========  ==========
 
 Clocks
@@ -243,7 +255,7 @@ chains       owner         flops per chain  lock-up latches
 ===========  ============  ===============  ===============
 
 The counts are read from the chain report, ``scan_chains.txt``, that the stitch writes in
-each level's build folder, in whole-5.
+each level's build folder, in whole-8.
 
 - ``flow/common/scan_stitch.tcl`` stitches each partition after global placement. It
   splits the flops at their median height into two chains and walks each half in bands,
@@ -255,8 +267,9 @@ each level's build folder, in whole-5.
 - ``SDFH`` has only ``QN``, so each flop inverts and a bit leaves ``scan_out`` inverted
   once per flop of its chain. The latches add no cycle.
 
-In whole-5, ``make scan-flush-kalausi_rhc``, ``make scan-flush-rhc_lane`` and ``make
-scan-flush-rhc_coarse`` passed every chain of the three levels on their final netlists.
+In whole-8, ``make scan-flush-kalausi_rhc``, ``make eco-scan-flush``, ``make
+scan-flush-rhc_lane`` and ``make scan-flush-rhc_coarse`` passed every chain of the three
+levels on their final netlists, the top's both before and after the ECO.
 
 What the views leave out
 ------------------------
@@ -283,12 +296,12 @@ What the views leave out
 Hand-off set
 ------------
 
-``make handoff`` builds the routed views of both partitions and the top's extraction,
-then copies the files below into ``build/handoff``, and fails on any missing file. It
+``make handoff`` builds the routed views of both partitions and the supply ECO's
+extraction, then copies the files below into ``build/handoff``, and fails on any missing file. It
 takes the partitions' routed views from ``build/<level>/abstract/``. The placed views in
 ``build/<level>/placed/``, which CI's top synthesis reads, are not handed off. In
-whole-5's build, run after ``make signoff`` as an invocation of its own, it found every
-view up to date and wrote 75 files, made from commit bb58b35.
+whole-8's build, run after ``make signoff`` as an invocation of its own, it found every
+view up to date and wrote 75 files, made from commit eeae5d8.
 
 =================  ======================================================================
 folder             files
@@ -298,7 +311,7 @@ folder             files
                    mode, written from the SDCs by ``scripts/port_budgets.tcl``
 ``rhc_coarse``     as ``rhc_lane``
 ``kalausi_rhc``    assembled GDS with both partitions, final netlist, SPEF for each corner,
-                   SDC (``func``, ``shift``)
+                   SDC (``func``, ``shift``), all of the supply ECO's top
 ``tx_phy``         LEF, Liberty (ss, tt, ff) and the simulation model
 ``rtl``            the RTL and the SRAM simulation models that the testbench uses
 =================  ======================================================================

@@ -364,7 +364,8 @@ top bits      partition   depth
 11:10         u_lane3     5
 ============  ==========  =====
 
-Results on the final netlists of whole-5 (``make scan-flush-LEVEL``):
+Results on the final netlists of whole-8 (``make scan-flush-LEVEL``, and ``make
+eco-scan-flush`` for the ECO's top, which reads the same):
 
 ============  ======  ============  ===========  ==============  ======
 level         chain   length        inverting    bits compared   result
@@ -449,7 +450,7 @@ Limits
   (it takes the ``else`` branch), so a control that is known here could still be unknown
   in a gate-level simulation. The reset check covers resets from the start only, and
   the bench covers resets in mid-traffic.
-- The flush has run on the final netlists of all three levels in whole-5, where every
+- The flush has run on the final netlists of all three levels in whole-8, where every
   chain passes, and in CI on the placed partitions.
 
 Sign-off

@@ -405,3 +405,79 @@ the stage did not measure it.
      - 0
      - 1,567 um2 own cells
      - ``release_1_0.rst``
+   * - top-eco-1
+     - kalausi_rhc
+     - supply ECO on whole-5's top, 28 checks pass, sign-off IR VDD 1.54%, VSS 1.64%
+       (was 4.67%, 5.06%), parasitics and record open
+     - +0.5
+     - 0
+     - +17.4
+     - 0
+     - 0
+     - 1,567 um2 own cells
+     - ``top_supply_eco.rst``
+   * - whole-6
+     - all
+     - make signoff at 58b8ca3: the top's build step failed at synthesis (ORFS job race),
+       the ECO step rebuilt the top, the top's own checks that ran before it failed;
+       databases equal to whole-5, the ECO's configuration SIGNOFF OPEN on parasitics
+       alone
+     - +0.5
+     - 0
+     - +17.4
+     - 0
+     - 0
+     - as whole-5
+     - ``release_1_1.rst``
+   * - whole-7
+     - all
+     - make signoff at 58b8ca3 again: the same synthesis failure, stopped
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - ``release_1_1.rst``
+   * - whole-8 (lane)
+     - rhc_lane
+     - release 1.1, SIGNOFF PASS, release PASS, equal to whole-5
+     - +1.1
+     - 0
+     - +5.5
+     - 0
+     - 0
+     - 7,881, 66.6%
+     - ``release_1_1.rst``
+   * - whole-8 (coarse)
+     - rhc_coarse
+     - release 1.1, SIGNOFF PASS, release PASS, equal to whole-5
+     - +10.7
+     - 0
+     - +7.1
+     - 0
+     - 0
+     - 4,700, 62.1%
+     - ``release_1_1.rst``
+   * - whole-8 (top)
+     - kalausi_rhc
+     - release 1.0's top as the ECO's start, SIGNOFF OPEN (ir and parasitics), equal to
+       whole-5
+     - +0.5
+     - 0
+     - +17.4
+     - 0
+     - 0
+     - 1,567 um2 own cells
+     - ``release_1_1.rst``
+   * - whole-8 (ECO)
+     - kalausi_rhc-eco
+     - release 1.1's top, SIGNOFF OPEN (parasitics alone), IR VDD 1.54%, VSS 1.64%,
+       equal to top-eco-1
+     - +0.5
+     - 0
+     - +17.4
+     - 0
+     - 0
+     - 1,567 um2 own cells
+     - ``release_1_1.rst``

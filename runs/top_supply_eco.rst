@@ -65,6 +65,14 @@ nothing else:
 - Signal or clock wires on M7 within 0.15 um of a new strap lose their wires and are
   routed again. No net runs there, so no net was rerouted.
 
+The picture shows the top's M7 (red) and M8 (purple) supply metal after the ECO, from
+whole-8 (``make eco-pictures``). The new M7 straps stand on the partitions' centre lines,
+and the new bars fill M8 over the partitions, where the release had one bar pair every
+21.6 um as it still has in the channels.
+
+.. image:: ../doc/images/kalausi_rhc_eco_supply.png
+   :width: 600
+
 Every strap and bar uses the widths of the release, so the V6, V7 and V8 arrays are the
 release's own. The ECO added 11 M7 straps, 146 M8 bars, 216 V6, 2,136 V7 and 1,898 V8
 arrays. Of the 200 pin straps, 20 have no bar of their net within 0.6 um and no room for
@@ -74,8 +82,20 @@ draw from the nearest release bars of their net.
 Result
 ------
 
-The ECO's sign-off configuration (``signoff/kalausi_rhc-eco.toml``) was run with ``--only
-ir`` on the ECO of whole-5's top database.
+The ECO ran on whole-5's top database (the release's, checksum for checksum) through
+``make eco-extract``, and the ECO's sign-off configuration (``signoff/kalausi_rhc-eco.toml``)
+was run first with ``--only ir`` and then whole. The whole run ended::
+
+    SIGNOFF FAIL kalausi_rhc-eco (not signed off): 28 passed; failed: parasitics, record; not applicable: lock, antenna, rebuilt, faults
+
+Parasitics failed on the eight abutted ``tx_serial`` nets, as for the top, and the record
+check because a hand run writes no row in ``runs/signoff.csv``. The pending row of the top
+is keyed by its configuration's file, so the ECO's configuration got a tool row of its
+own after this run. Frozen passed on all nine items (ports, netlist, logic, clock tree,
+placement, base layers, pins, pin order, outline), and the goals read no cell added,
+removed, resized or moved. Sign-off's ``nets_rerouted`` reads 2, which are VDD and VSS,
+whose special wiring the ECO extends.
+
 
 ==============================  ===============  ===============
 figure                          release 1.0      top-eco-1
@@ -88,6 +108,31 @@ worst partition node, VDD       32.7 mV          6.5 mV
 worst partition node, VSS       35.4 mV          7.8 mV
 nets rerouted                   none             0
 ==============================  ===============  ===============
+
+Timing moved by the coupling of the new metal alone, since no signal wire changed:
+
+==================================  ===============  ===============
+figure (sign-off, ps)               release 1.0      top-eco-1
+==================================  ===============  ===============
+setup, func SS                      +0.485           +0.463
+hold, func SS                       +32.7            +32.8
+setup, shift SS                     +733.4           +732.6
+hold, shift FF                      +17.4            +17.4
+port skew                           26.0             26.1
+wire capacitance                    44.385 pF        44.398 pF
+power                               468.9 mW         468.9 mW
+==================================  ===============  ===============
+
+The worst setup path is still ``dose_valid`` to ``u_dose.u_step_gate``, which runs above
+the coarse partition's north edge, away from the new bars. Flat timing across both
+levels (``make eco-flat-timing``) reads func SS +8.4 / +29.3 ps as in release 1.0, and
+shift SS +732.6 / +25.3 ps. The PHY interface, the serial ports and the scan flush read
+as in release 1.0.
+
+The drc check judged no marker. Its count of markers in the rules that stock blocks
+break too, which it does not judge, rose from 105,286 to 145,306, nearly all in
+V7.M8.AUX.2 (28,011 to 67,268) on the new V7 arrays, which are the release's own arrays
+placed again.
 
 The worst nodes are now the reorder banks (10.7 mV VDD at bank 3, 11.5 mV VSS at bank 1),
 which the ECO does not touch. They read 10.8 and 11.6 mV in release 1.0. On the worst
