@@ -51,10 +51,8 @@ EARLY_VIEWS := TOP_LANE_LEF=build/rhc_lane/placed/rhc_lane.lef \
   TOP_COARSE_LEF=build/rhc_coarse/placed/rhc_coarse.lef \
   TOP_COARSE_LIB=build/rhc_coarse/placed/rhc_coarse_slow.lib
 
-# ORFS's do-yosys does not wait for do-yosys-canonicalize, so the top's synthesis runs on
-# one job.
 early:
-	$(MAKE) -j1 synth-kalausi_rhc $(EARLY_VIEWS)
+	$(MAKE) synth-kalausi_rhc $(EARLY_VIEWS)
 	$(SIGNOFF) run signoff/rhc_lane.toml --early build/rhc_lane/3_place.odb
 	$(SIGNOFF) run signoff/rhc_coarse.toml --early build/rhc_coarse/3_place.odb
 	$(SIGNOFF) run signoff/kalausi_rhc.toml --early build/kalausi_rhc/1_synth.v -D views=placed

@@ -112,10 +112,10 @@ and each check waits only for the builds that it reads. Every step runs even whe
 earlier one failed. Its output goes to ``build/signoff/steps/<step>.log`` and its result
 line to ``<step>.status``. The run ends with one line for each step and fails unless every
 step passed. A sign-off step counts as passed only on SIGNOFF PASS, because SIGNOFF OPEN
-also exits with 0. The top's build steps, and the top's synthesis in CI's early run, run
-their make on one job. ORFS starts its ``do-yosys`` before ``do-yosys-canonicalize`` has
-written the netlist that it reads whenever a job slot is free, and that failed the top's
-build step of whole-6 and whole-7.
+also exits with 0. The top's synthesis calls ORFS twice, first for
+``do-yosys-canonicalize`` and then for ``do-yosys``. Asked for both in one call, ORFS
+starts ``do-yosys`` before the canonical netlist exists whenever a job slot is free, which
+failed the top's build step of whole-6 and whole-7.
 
 =============================  =========================================================
 step                           what it runs

@@ -14,11 +14,7 @@ SIGNOFF_PARALLEL ?= 2
 # their routed views, and its sign-off run reads their sign-off reports.
 STEP.build-rhc_lane = $(MAKE) views-rhc_lane
 STEP.build-rhc_coarse = $(MAKE) views-rhc_coarse
-# The top's synthesis asks ORFS for do-yosys-canonicalize and do-yosys in one call, and
-# ORFS lets do-yosys start before the canonical netlist exists. With free job slots the
-# two ran side by side and synthesis failed (whole-6, whole-7), so the top builds on one
-# job.
-STEP.build-kalausi_rhc = $(MAKE) -j1 flat-extract
+STEP.build-kalausi_rhc = $(MAKE) flat-extract
 STEP.signoff-rhc_lane = $(SIGNOFF) run signoff/rhc_lane.toml -j $(SIGNOFF_JOBS) \
   --out $(SIGNOFF_DIR)/rhc_lane --record
 STEP.signoff-rhc_coarse = $(SIGNOFF) run signoff/rhc_coarse.toml -j $(SIGNOFF_JOBS) \
@@ -27,7 +23,7 @@ STEP.signoff-kalausi_rhc = $(SIGNOFF) run signoff/kalausi_rhc.toml -j $(SIGNOFF_
   --out $(SIGNOFF_DIR)/kalausi_rhc --record
 # The supply ECO of release 1.1 starts from the top's final database. Its own sign-off
 # configuration is a variant of the top's, and the top's own layout checks run on it too.
-STEP.build-kalausi_rhc-eco = $(MAKE) -j1 eco-extract
+STEP.build-kalausi_rhc-eco = $(MAKE) eco-extract
 STEP.signoff-kalausi_rhc-eco = $(SIGNOFF) run signoff/kalausi_rhc-eco.toml -j $(SIGNOFF_JOBS) \
   --out $(SIGNOFF_DIR)/kalausi_rhc-eco --record
 STEP.scan-flush-rhc_lane = $(MAKE) scan-flush-rhc_lane

@@ -50,9 +50,12 @@ TOP_OPENROAD := openroad -no_init -no_splash -threads $(TOP_THREADS) -exit
 .PHONY: synth-$(TOP) floorplan-$(TOP) place-$(TOP) cts-$(TOP) route-$(TOP) eco-$(TOP) final-$(TOP) flat-timing
 
 # SYNTHESIS
+# ORFS's do-yosys does not wait for do-yosys-canonicalize when a job slot is free, so the
+# two run as separate calls.
 synth-$(TOP):
 	$(TOP_STAGE) 1_1_yosys "$(TOP_SYNTH_INPUTS)" "$(TOP_DIR)/1_synth.v" \
-	  sh -c '$(TOP_ORFS) do-yosys-canonicalize do-yosys && cp $(TOP_YOSYS_NETLIST) $(TOP_DIR)/1_synth.v'
+	  sh -c '$(TOP_ORFS) do-yosys-canonicalize && $(TOP_ORFS) do-yosys && \
+	    cp $(TOP_YOSYS_NETLIST) $(TOP_DIR)/1_synth.v'
 	$(TOP_STAGE) 1_synth "$(TOP_DIR)/1_1_yosys.stamp $(TOP_FLOW)/synth.tcl $(TOP_BLOCK_LEFS)" \
 	  "$(TOP_DIR)/1_synth.odb" $(TOP_OPENROAD) $(TOP_FLOW)/synth.tcl
 
