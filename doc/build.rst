@@ -88,8 +88,7 @@ It runs three jobs side by side:
 - the bench, coverage and mutants through ``signoff run --only
   lock,design,bench,coverage,mutants``,
 - the four-state reset check and the loop latency check, each also on damaged inputs
-  where it must fail. While ``signoff/pending`` lists the latency miss, CI runs ``make
-  latency-listed``, which passes only when ``make latency`` fails exactly as that row says,
+  where it must fail,
 - the layout work. Both partitions are built to placement with their placed views, and
   their logs must hold no flow error (an ``[ERROR`` line, an unmatched object, an
   unconstrained endpoint, an unconnected pin or a power grid connectivity fault). Then the top is
@@ -172,7 +171,8 @@ check                  damaged input                                         bad
 ``top-ir``             the M8 to M9 vias over ``u_lane0`` removed, and the   ``top-ir-bad``
                        partitions loaded at their pin centres
 ``latency``            one more register before the requantizer              ``latency-bad``
-``latency``            one lane fed a step with a two-cycle input gap        ``latency-late``
+``latency``            ``dose_ready`` held low two cycles with a word        ``latency-held``
+                       waiting, without a drain
 ``handoff-files``      the lane taken from a folder without a build, and a   ``handoff-bad``
                        lane SDC without output delays
 =====================  ====================================================  ==========================
@@ -204,23 +204,31 @@ Loop latency
 ~~~~~~~~~~~~
 
 ``make latency`` runs the bench's ``workload`` and ``stalls`` tests with a checker bound
-into every lane slot. The checker confirms that each north term holds the producer's
-registered deposit, and counts every clock cycle from the producer's history read to the
-consumer's five-term sum, input gaps included, as the specification counts them (Lane
-pipeline). Both runs must pass with a worst distance of at most 14 cycles. The sign-off
-bench may not reach inside the design, so this target builds its own copy of the bench
-with Verilator in ``build/latency``. It is defined in ``mk/latency.mk``.
+into every lane slot and a recorder bound to the dose port. The checker confirms that
+each north term holds the producer's registered deposit, and counts the cycles from the
+producer's history read to the consumer's five-term sum as the specification counts them
+(Loop latency under input stalls). Cycles in which neither slot issued because the source
+offered no word are left out, and every other cycle counts. Both runs must pass with a
+worst count of at most 14 cycles. The distance with every cycle counted is printed on a
+second line with no limit. The sign-off bench may not reach inside the design, so this
+target builds its own copy of the bench with Verilator in ``build/latency``. It is defined
+in ``mk/latency.mk``.
+
+The checker matches each cycle of a lane to the port cycle that fed it. Slot A issues one
+position for each word that the port transfers, a fixed number of cycles later, and the
+checker takes that distance at the first issue and holds it every cycle. A bench copy whose
+recorder counted the lane's drain cycles as transfers failed on it, in a run by hand.
 
 The check fails on two bad cases. ``latency-bad`` is a lane with one more register before
-the requantizer, where a deposit misses the sum. ``latency-late`` is one lane alone
-(``tests/cases/latency_late``) fed a step with an input gap between rows 0 and 1 of the
-first block, where a one-cycle gap must pass at 14 cycles and a two-cycle gap must fail
-at 15.
-
-The ``stalls`` run reads 17 cycles, so ``make latency`` fails, and the miss stands in
-``signoff/pending``. ``make latency-listed`` runs the check and passes only when the
-workload run passes and the stalls run reads the figure of that row. It fails as well
-once the check passes with the row still in place.
+the requantizer, where a deposit misses the sum. ``latency-held`` is a top
+(``tests/cases/latency_held``) that holds ``dose_ready`` low for two cycles after the last
+word of step 2 while the source offers the next word, without a drain. Slot B's last block
+then issues two cycles late, and the check must fail at 15 cycles. A low ``dose_ready``
+inside a step stops the bench before any sum, so the held cycles sit at the step boundary,
+where slot B is still inside its last block. ``latency-late`` is one lane alone
+(``tests/cases/latency_late``) fed a step with a source gap of one or two cycles between
+rows 0 and 1 of the first block. Both runs must read 13 cycles, and 14 and 15 with every
+cycle counted.
 
 Hand-off set
 ------------

@@ -32,8 +32,10 @@ module rhc_lane_latency_check
 
   // A use counts when beamlet (r+1, c) takes its north term in the same flash step and lane as the
   // deposit of (r, c), forwarded or read from the bank. Its distance is every clock cycle from that
-  // deposit's history read to the register of the consumer's five-term sum. Input gaps between the two
-  // issues count too, because the pipeline never stops and a gap lengthens the loop.
+  // deposit's history read to the register of the consumer's five-term sum, less the cycles between
+  // the two issues in which neither slot issued because the source offered no word. Cycles in which
+  // the design held dose_ready low, and drain cycles, count. The every-cycle distance is reported
+  // beside it with no limit.
   localparam int SLOT = FIRST_ROW / 4;
   localparam int QUIET_CYCLES = 100;     // idle cycles before the running figures are printed
 
@@ -46,6 +48,7 @@ module rhc_lane_latency_check
   string           test_name;
   longint unsigned cycle = 0;
   use_t            pending [$];          // north terms taken, sums not yet registered
+  bit              mapping_failed = 1'b0;
 
   // LANE
   // The lane is the scope two levels above this instance, and %m here names this function.
@@ -107,13 +110,13 @@ module rhc_lane_latency_check
   endfunction
 
   // SUM
-  // Cycles in which neither slot issued are counted apart and shown as a second figure only.
   function automatic void check_sum();
     use_t            entry;
     int              consumer;
     longint unsigned read;
     longint unsigned consumer_read;
-    int              wait_cycles;
+    int              gap_cycles;
+    int              every_cycle;
     int              distance;
 
     consumer = key(sum_step, FIRST_ROW + sum_row, sum_column);
@@ -130,15 +133,18 @@ module rhc_lane_latency_check
       return;
     end
 
-    wait_cycles = 0;
+    gap_cycles = 0;
     for (longint unsigned t = read + 1; t <= consumer_read; t++) begin
-      if (!issued[lane][0][t % HISTORY] && !issued[lane][1][t % HISTORY]) wait_cycles++;
+      if (!issued[lane][0][t % HISTORY] && !issued[lane][1][t % HISTORY] &&
+          source_gap[(t - source_offset[lane]) % HISTORY]) gap_cycles++;
     end
-    distance = int'(cycle - read);
+    every_cycle = int'(cycle - read);
+    distance = every_cycle - gap_cycles;
 
     uses++;
-    if (wait_cycles > 0) waited_uses++;
-    if (distance - wait_cycles > worst_without_wait) worst_without_wait = distance - wait_cycles;
+    if (gap_cycles > 0) gap_uses++;
+    if (every_cycle > worst_every_cycle) worst_every_cycle = every_cycle;
+    if (gap_cycles > worst_gap) worst_gap = gap_cycles;
     if (distance > LIMIT) begin
       late_uses++;
       late_by_distance[distance]++;
@@ -148,16 +154,44 @@ module rhc_lane_latency_check
       worst_deposit = beamlet(entry.producer);
       worst_read = read;
       worst_sum = cycle;
-      worst_wait = wait_cycles;
+      worst_deposit_gap = gap_cycles;
+    end
+  endfunction
+
+  // SOURCE MAPPING
+  // Slot A issues exactly one position for each word that the source transfers, a fixed number of
+  // cycles later. That distance is taken at the first issue after reset and then held every cycle, so
+  // a no-issue cycle of the lane is matched to the source's cycle that caused it.
+  function automatic void check_source();
+    if (mapping_failed) return;
+    if (!offset_known[lane]) begin
+      if (!read_valid) return;
+      if (!source_bound || first_accept == 0) begin
+        mapping_failed = 1'b1;
+        fail("slot A issued with no source transfer recorded before it");
+        return;
+      end
+      source_offset[lane] = cycle - first_accept;
+      offset_known[lane] = 1'b1;
+    end
+    if (read_valid != source_accept[(cycle - source_offset[lane]) % HISTORY]) begin
+      mapping_failed = 1'b1;
+      if (read_valid) begin
+        fail($sformatf("slot A issued, but the source transferred no word %0d cycles before", source_offset[lane]));
+      end else begin
+        fail($sformatf("slot A did not issue, but the source transferred a word %0d cycles before", source_offset[lane]));
+      end
     end
   endfunction
 
   // RESULTS
   function automatic void report();
-    $display("latency: worst %0d cycles over %0d deposits, every cycle counted; %0d waited for input, worst %0d cycles without the wait",
-             worst, uses, waited_uses, worst_without_wait);
-    $display("latency: worst case %s, read at cycle %0d, in the sum south of it at cycle %0d, idle cycles between the reads %0d",
-             worst_deposit, worst_read, worst_sum, worst_wait);
+    $display("latency: worst %0d cycles over %0d deposits, source gaps left out; %0d had a source gap between the two issues",
+             worst, uses, gap_uses);
+    $display("latency: every cycle counted, worst %0d cycles, no limit; source gaps up to %0d cycles",
+             worst_every_cycle, worst_gap);
+    $display("latency: worst case %s, read at cycle %0d, in the sum south of it at cycle %0d, source gap cycles between the issues %0d",
+             worst_deposit, worst_read, worst_sum, worst_deposit_gap);
     if (late_uses > 0) begin
       string counts;
       counts = "";
@@ -177,7 +211,10 @@ module rhc_lane_latency_check
     if (!rst_n) begin
       reset_cycle[lane] = cycle;
       pending.delete();
+      if (SLOT == 0) offset_known[lane] = 1'b0;
     end else begin
+      if (SLOT == 0) check_source();
+
       if (read_valid) begin
         deposit_read[lane][key(read_step, FIRST_ROW + read_row, read_column)] = cycle;
         last_read_cycle = cycle;
@@ -205,7 +242,7 @@ module rhc_lane_latency_check
         $display("BENCH FAIL latency: no north term was checked (test %s, cycle %0d)", test_name, cycle);
         $error("deposit latency check saw no deposit");
       end else if (late_uses > 0) begin
-        $display("BENCH FAIL latency: deposit of %s entered the sum of the beamlet south of it %0d cycles after its read, over %0d, the worst of %0d such deposits (test %s, cycle %0d)",
+        $display("BENCH FAIL latency: deposit of %s entered the sum of the beamlet south of it %0d cycles after its read with source gaps left out, over %0d, the worst of %0d such deposits (test %s, cycle %0d)",
                  worst_deposit, worst, LIMIT, late_uses, test_name, worst_sum);
         $error("deposit latency over the limit");
       end

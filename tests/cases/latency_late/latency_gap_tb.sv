@@ -61,6 +61,15 @@ module latency_gap_tb;
     .cfg_ready             (cfg_ready)
   );
 
+  // SOURCE
+  // The bench is the lane's source and never waits, so every cycle without a word is a source gap.
+  rhc_lane_latency_source u_latency_source (
+    .clk   (clk),
+    .rst_n (rst_n),
+    .valid (dose_valid),
+    .ready (1'b1)
+  );
+
   // STIMULUS
   // The drain follows the last word at once, as the top drives it, so that slot B's last block keeps
   // its eight-position distance.
