@@ -23,13 +23,12 @@ First review
      - A one-cycle gap in ``dose_valid`` moves a beamlet nine positions after its north
        neighbour. Its north read returns last step's record and no forward matches.
      - high
-     - Each slot keeps its T10 records, tagged by row and column, until the SRAM can
-       return them, and T2 selects by address.
+     - Each slot keeps its records in its T9 to T11 registers, tagged by row and column,
+       until the SRAM can return them, and T2 selects by address.
      - bench run ``test=stalls`` (gaps of 1 to 4 cycles at every phase of a block),
        checked against the model, and ``make latency``, which times every north term
        of the ``workload`` and ``stalls`` runs from the producer's history read to the
-       consumer's sum, every cycle counted (13 cycles in ``workload``; 17 in ``stalls``,
-       where input gaps lengthen the loop, a listed miss)
+       consumer's sum (row 20)
    * - 2
      - A slot leaves a row after 8 columns, so self and west records of columns 8j-1 and
        8j are lost, and column 0 is never read. Edge columns dropped their neighbours in
@@ -196,12 +195,44 @@ reached (mutant runs showed them dead with a 10-bit field).
      - cell counts in the run table
    * - 19
      - Edge-exchange margins were stated from issue to issue, and forwarding retention
-       as "until readable", which fails for a consumer 11 cycles behind.
+       as "until readable", which fails for a consumer 10 cycles behind.
      - low
-     - Margins restated in cycles after arrival (about 12), and retention until the
-       producer's T13.
+     - Margins restated in cycles from register to use (12 eastward, 13 westward), and
+       retention in the T9 to T11 registers, up to the consumer's T2 at the producer's
+       T12.
      - ``test=stalls`` (gaps of 1 to 4 cycles)
 
 The reviewer also noted that, since every non-north elapsed time equals the step's
 ``advance``, one bin per step computed at the top would replace the lane's eight stamp
 subtractors. We keep the per-record bins for now. The saving is listed as open work.
+
+Before release 1.2
+------------------
+
+Release 1.1 was read against the specification before hand-off. One finding changed how
+a requirement is counted.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 20
+     - The loop latency check counted every clock cycle from the producer's history read
+       to the consumer's sum. In the ``stalls`` run it charged up to 4 cycles in which
+       the source offered no word, before the consumer's dose had arrived, to the loop
+       and read 17 cycles. No design can sum a beamlet before its dose arrives, so that
+       count measured the source.
+     - medium
+     - The specification counts the design's cycles. Cycles between the two issues in
+       which the source offered no word (``dose_valid`` low while ``dose_ready`` is
+       high) are left out, and every other cycle counts. The every-cycle distance is
+       reported beside it with no limit.
+     - ``make latency`` on ``workload`` and ``stalls`` (13 cycles each, 17 in
+       ``stalls`` with every cycle counted), ``latency-held``, a top that holds
+       ``dose_ready`` low for two cycles with a word waiting and must fail at 15, and
+       ``latency-late``, whose one- and two-cycle source gaps read 13

@@ -153,12 +153,13 @@ Requests that meet
      - The read returns the value before the change.
    * - A configuration write while the lanes run
      - Every lane and the coarse partition take the new value at the same ``clk`` edge.
-       A beamlet reads the kernel at T2, the scale table at T6 and ``LEVEL_ENERGY`` at
-       T9, and a pass reads the weights cell by cell, so a beamlet or a pass in flight
-       may use the old value for some reads and the new one for others. The order is
-       free, and heat, history and base temperatures carry the result on. A write gives
-       the specification's results when no beamlet is in a lane and no pass or broadcast
-       runs. The testbench waits 1,500 idle cycles before each write.
+       A beamlet reads the kernel at T2 (the north weight at T3), the scale table at T6
+       and ``LEVEL_ENERGY`` at T9, and a pass reads the weights cell by cell, so a
+       beamlet or a pass in flight may use the old value for some reads and the new one
+       for others. The order is free, and heat, history and base temperatures carry the
+       result on. A write gives the specification's results when no beamlet is in a lane
+       and no pass or broadcast runs. The testbench waits 1,500 idle cycles before each
+       write.
    * - A configuration write during a partition's reset or clear sweep
      - No write executes while the top is in reset, and the partitions leave reset one
        cycle after the top, before the earliest write reaches them. A write during the
@@ -225,8 +226,9 @@ Requests that meet
        word and read between its hand-over and its release, and step n+2 is not taken
        until half ``n mod 2`` is released.
    * - A history bank read and write of one word on one edge
-     - The read returns the old record, and the lane's forwarding supplies the new one to
-       every consumer up to the producer's T13.
+     - The read returns the old record. Only a north read 10 cycles behind its producer
+       meets the write, and the lane's forwarding supplies the new record to that
+       consumer at its T2, the producer's T12.
 
 Scan chains
 -----------

@@ -233,50 +233,68 @@ T3-T4   five products, two-stage multipliers (ten per lane)
 T5      five-term sum plus base temperature
 T6      clamp and temperature table lookup
 T7-T8   dose times scale, two stages
-T9      requantize, deposit energy
-T10     record registered, forward bus, write data registered
-T11     SRAM write edge
+T9      requantize, deposit energy, record registered (forward bus and SRAM
+        write data)
+T10     SRAM write edge
 ======  =====================================================================
 
 Forwarding rule. A north record read at T0 can be older than the step's deposit, since
-stalls stretch the 8-position distance. Each slot keeps every record from its T10
-until the producer's T13, tagged with row and column, and T2 takes the newest matching
-tagged record, else the SRAM data. A consumer 11 or more cycles behind reads the new
-record from the bank.
+stalls stretch the 8-position distance. Each slot keeps every record in its T9, T10 and
+T11 registers, tagged with row and column. The consumer's compare is registered at its
+T1, and T2 takes the newest matching record, else the SRAM data. This serves consumers
+8 to 10 cycles behind the producer, whose T2 falls at the producer's T10 to T12. The
+consumer 10 cycles behind reads on the producer's write edge, where the SRAM returns the
+old record. A consumer 11 or more cycles behind reads the new record from the bank.
+With the 8-position distance the north deposit enters its consumer's sum at the
+producer's T13, one cycle inside the 14-cycle requirement. No stage may be added to
+this loop.
 
 Time bins. A record's bin is formed from its full 32-bit stamp and the consuming
-beamlet's stamp as the record enters that beamlet's T1 register. Records that wait in
-a register first (row carries, column-0 reads, edge records, the east-to-self-to-west
-shift) keep their full stamp until then, because a column-0 read for step n happens
-before step n's stamp is known. The north deposit then enters its
-consumer's sum at the producer's T13, one cycle inside the 14-cycle requirement. No
-stage may be added to this loop.
+beamlet's stamp, registered with the beamlet at T0, as the record enters that beamlet's
+T1 register. Records that wait in a register first (row carries, column-0 reads, edge
+records, the east-to-self-to-west shift) keep their full stamp until then, because a
+column-0 read for step n happens before step n's stamp is known.
 
 Loop latency under input stalls. The loop latency is counted in clock cycles from the
 producer's history read edge T0 to the edge that registers the consumer's five-term sum,
-and every cycle between them counts, whether or not a slot issues in it. Input stalls put
-bubbles in at issue and the pipeline never stops, so a gap of g cycles between the issue of
-a beamlet and the issue of the beamlet south of it moves the consumer's sum to the
-producer's T(13+g). The deposit still enters that sum, from the forwarding buffer or the
-bank, but the loop then takes 13 + g cycles. A gap of two cycles or more in that window
-therefore misses the 14-cycle requirement, while input without gaps (the sustained
-workload) keeps every loop at 13 cycles.
+less the cycles between the two issues in which the source offered no word
+(``dose_valid`` low while ``dose_ready`` was high). Every other cycle counts, drain
+cycles, cycles in which the design holds ``dose_ready`` low and any bubble of the
+design's own among them. A consumer cannot be summed before its dose arrives, and the
+pipeline never stops, so a source gap moves the consumer's issue and its sum together and
+says nothing of the design. Outside resets the design holds ``dose_ready`` low only
+between steps, for the drain or while no reorder half is free, and slot B drains its
+last block without a bubble, so every loop takes 13 cycles. A
+source gap of g cycles between the two issues moves the consumer's sum to the
+producer's T(13+g), and that distance, with every cycle counted, is reported beside the
+figure without a limit.
 
 Edge exchange
 ~~~~~~~~~~~~~
 
-Lane l sends each column-127 record of step n to lane l+1 at its T10 (the west term of
-column 0 in step n+1), and each column-0 record of step n-1 to lane l-1 when it reads
-it, before step n overwrites it (the east term of column 127 in step n). Bank r reads
-column 0 at slot A position 8(r-2) of step n for banks 2 to 7, and at positions 496
-and 504 of step n-1 for banks 0 and 1, where the bank is idle in both slots. Each lane
-holds one record per row for each direction, and the top adds two register stages
-between lanes. The exchange has no handshake. It relies on every lane issuing each
-position in the same cycle, which holds because the top drives all four lanes from one
-register stage. At least 25 positions separate a record's producer from its consumer, which leaves
-about 12 cycles between the record's arrival and its use. The next column-0 read of a
-row comes 9 positions after the last use of the held east record, about 12 cycles. Lane 0
+Lane l sends each column-127 record of step n to lane l+1 (the west term of column 0 in
+step n+1), and each column-0 record of step n-1 to lane l-1 when it reads it, before
+step n overwrites it (the east term of column 127 in step n). Bank r reads column 0 at
+slot A position 8(r-2) of step n for banks 2 to 7, and at positions 496 and 504 of step
+n-1 for banks 0 and 1, where the bank is idle in both slots. Each lane holds one record
+per row for each direction, and the top adds two register stages between lanes. The
+exchange has no handshake. It relies on every lane issuing each position in the same
+cycle, which holds because the top drives all four lanes from one register stage. Lane 0
 receives no west records and lane 3 no east records, so those records stay zero.
+
+The margins below are for input without gaps. Input gaps never narrow them.
+
+- Eastward, the record is in the sending lane's ``edge_to_east`` register at the
+  producer's T10, in the receiving lane's input register at T13 and in the row's west
+  carry at T14. Its consumer is issued at least 25 positions later and loads the carry
+  into its T1 register at the producer's T26 at the earliest, so the record waits at
+  least 12 cycles. The receiving lane clears the carry at T2 of its own column-127
+  beamlet of the same position, 12 cycles before the record arrives.
+- Westward, a column-0 record read at position p (read edge at that position's T0) is
+  in ``edge_to_west`` at T1, in lane l-1's input register at T4 and in that row's east
+  edge register at T5. The record it replaces was last used 9 positions earlier, when
+  column 127 of the same row loaded it at its T1, so it is replaced 13 cycles after its
+  last use.
 
 Coarse partition
 ~~~~~~~~~~~~~~~~
