@@ -186,14 +186,15 @@ Top IR
 ``make top-ir`` solves the top's static drop on each rail. It reads the top's own special
 wires, the partitions' M6 supply straps from their routed abstracts and the blocks' pins,
 with ideal sources on the top's M9 pin shapes. Each partition's current enters its M6
-straps where the top's M7 straps cross them. The check stands in for the IR check of sign-off, which puts a partition's
-current at the centre of each of its pin shapes. The limit is the top's 2% share of the
-typical supply (0.70 V).
+straps where the top's M7 straps cross them, where sign-off's IR check puts it at the
+centre of each of its pin shapes. The limit is the top's 2% share of the typical supply
+(0.70 V).
 
-The stand-in serves only the configuration of release 1.0's top, ``kalausi_rhc``, whose
-pending row names it. On the supply ECO's configuration, ``kalausi_rhc-eco``, the check's
-own IR passes, and ``make top-ir`` stands in for nothing there. It stays while that row
-stands.
+The check serves only the configuration of release 1.0's top, ``kalausi_rhc``, whose
+database misses sign-off's IR limit, a miss that the supply ECO mends. Its pending row
+takes its figure from ``make top-ir``. On the ECO's configuration, ``kalausi_rhc-eco``,
+the check's own IR passes, and ``make top-ir`` gives no figure there. It stays while that
+row stands.
 
 The partitions and the top's total take the power recorded by their last sign-off run in
 ``runs/signoff.csv``. Each 128x64 bank draws 3 mW and the PHY 56 mW, and the top's own

@@ -128,9 +128,11 @@ Sign-off's IR check loads each partition at one node on each of its supply pin s
 all on the block's centre line. On release 1.0's top it read 4.67% VDD and 5.06% VSS at
 the lanes, half of it in the M6 pin straps between the load point and the nearest M7
 strap. On the ECO's top the worst lane node reads 6.5 mV (VDD) and 7.8 mV (VSS), and the
-worst nodes of the die are the reorder banks. ``make top-ir``, which spreads each
-partition's current over its M6 straps, read 1.46% VDD and 1.72% VSS on release 1.0's
-top and now stands in only for that configuration's pending row.
+worst nodes of the die are the reorder banks. Release 1.0's top therefore misses the
+check's limit on its own database, and its configuration, ``kalausi_rhc``, keeps that
+miss as a pending row that the ECO mends. ``make top-ir``, which spreads each
+partition's current over its M6 straps, gives that row's figure (1.46% VDD and 1.72% VSS
+in whole-8) while the row stands.
 
 For IR, each 128x64 bank draws 3 mW, each 256x64 bank 4 mW and the PHY 56 mW, all from
 the limits. The views carry no power. Each partition copy takes the total power of its
