@@ -21,6 +21,17 @@ LATENCY_PASS := ^latency: worst ([0-9]|1[0-4]) cycles over [1-9][0-9]* deposits,
 
 .PHONY: latency latency-bad latency-late latency-held
 
+# DAMAGED COPIES
+# The bench built on a copy of the RTL with one patch applied: folder, patch.
+define latency_patched
+	rm -rf $(1)
+	mkdir -p $(1)/source
+	cp -r rtl models $(1)/source/
+	patch -s -p1 -d $(1)/source < $(2)
+	$(LATENCY_VERILATOR) --top-module kalausi_rhc_tb --Mdir $(1)/obj \
+	  $(addprefix $(1)/source/,$(LATENCY_RTL)) $(LATENCY_CELLS) $(LATENCY_BENCH) > $(1)/build.log 2>&1
+endef
+
 # Both runs are judged, so a miss in one still shows the other's figures.
 latency:
 	rm -rf $(LATENCY_DIR)
@@ -44,13 +55,7 @@ latency:
 # The lane slot with one more register before the requantizer, so every deposit is
 # registered a cycle late and misses the beamlet south of it. The check must fail on it.
 latency-bad:
-	rm -rf $(LATENCY_BAD_DIR)
-	mkdir -p $(LATENCY_BAD_DIR)/source
-	cp -r rtl models $(LATENCY_BAD_DIR)/source/
-	patch -s -p1 -d $(LATENCY_BAD_DIR)/source < tests/cases/latency_bad/record_stage.patch
-	$(LATENCY_VERILATOR) --top-module kalausi_rhc_tb --Mdir $(LATENCY_BAD_DIR)/obj \
-	  $(addprefix $(LATENCY_BAD_DIR)/source/,$(LATENCY_RTL)) $(LATENCY_CELLS) $(LATENCY_BENCH) \
-	  > $(LATENCY_BAD_DIR)/build.log 2>&1
+	$(call latency_patched,$(LATENCY_BAD_DIR),tests/cases/latency_bad/record_stage.patch)
 	! $(LATENCY_RUN) $(LATENCY_BAD_DIR)/obj/simv +test=workload > $(LATENCY_BAD_DIR)/workload.log 2>&1
 	grep -E '^BENCH FAIL latency: deposit of .* missed the sum' $(LATENCY_BAD_DIR)/workload.log
 
@@ -81,13 +86,7 @@ latency-late:
 # 15. A low dose_ready inside a step would stop the bench at once, before any sum. The verdict is
 # read from the log, since the checker's failure at the end of the run leaves the exit status at 0.
 latency-held:
-	rm -rf $(LATENCY_HELD_DIR)
-	mkdir -p $(LATENCY_HELD_DIR)/source
-	cp -r rtl models $(LATENCY_HELD_DIR)/source/
-	patch -s -p1 -d $(LATENCY_HELD_DIR)/source < tests/cases/latency_held/ready_held.patch
-	$(LATENCY_VERILATOR) --top-module kalausi_rhc_tb --Mdir $(LATENCY_HELD_DIR)/obj \
-	  $(addprefix $(LATENCY_HELD_DIR)/source/,$(LATENCY_RTL)) $(LATENCY_CELLS) $(LATENCY_BENCH) \
-	  > $(LATENCY_HELD_DIR)/build.log 2>&1
+	$(call latency_patched,$(LATENCY_HELD_DIR),tests/cases/latency_held/ready_held.patch)
 	$(LATENCY_RUN) $(LATENCY_HELD_DIR)/obj/simv +test=workload > $(LATENCY_HELD_DIR)/workload.log 2>&1 || true
 	! grep -E 'missed the sum|not read before|without its north term|slot A (issued|did not issue)' \
 	  $(LATENCY_HELD_DIR)/workload.log
