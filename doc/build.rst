@@ -217,8 +217,10 @@ in ``mk/latency.mk``.
 
 The checker matches each cycle of a lane to the port cycle that fed it. Slot A issues one
 position for each word that the port transfers, a fixed number of cycles later, and the
-checker takes that distance at the first issue and holds it every cycle. A bench copy whose
-recorder counted the lane's drain cycles as transfers failed on it, in a run by hand.
+checker takes that distance at the first issue and holds it every cycle. A bubble of the
+design's own behind the port, a word taken but issued late, would break that distance, so
+the check fails on it rather than leaving any cycle out. A bench copy whose recorder
+counted the lane's drain cycles as transfers failed on it, in a run by hand.
 
 The check fails on two bad cases. ``latency-bad`` is a lane with one more register before
 the requantizer, where a deposit misses the sum. ``latency-held`` is a top

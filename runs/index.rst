@@ -481,3 +481,56 @@ the stage did not measure it.
      - 0
      - 1,567 um2 own cells
      - ``release_1_1.rst``
+   * - top-synth-j8
+     - kalausi_rhc
+     - synthesis by hand with eight job slots: the one-call rule at 6bfae1f failed in 3 s
+       (no canonical netlist), the two-call rule wrote a 1_synth.odb equal to whole-8's
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - ``release_1_2.rst``
+   * - whole-9 (lane)
+     - rhc_lane
+     - release 1.2, SIGNOFF PASS, release PASS, equal to whole-8
+     - +1.1
+     - 0
+     - +5.5
+     - 0
+     - 0
+     - 7,881, 66.6%
+     - ``release_1_2.rst``
+   * - whole-9 (coarse)
+     - rhc_coarse
+     - release 1.2, SIGNOFF PASS, release PASS, equal to whole-8
+     - +10.7
+     - 0
+     - +7.1
+     - 0
+     - 0
+     - 4,700, 62.1%
+     - ``release_1_2.rst``
+   * - whole-9 (top)
+     - kalausi_rhc
+     - release 1.0's top as the ECO's start, SIGNOFF OPEN (ir and parasitics), equal to
+       whole-8
+     - +0.5
+     - 0
+     - +17.4
+     - 0
+     - 0
+     - 1,567 um2 own cells
+     - ``release_1_2.rst``
+   * - whole-9 (ECO)
+     - kalausi_rhc-eco
+     - release 1.2's top, SIGNOFF OPEN (parasitics alone), IR VDD 1.54%, VSS 1.64%,
+       equal to whole-8; latency check 13 cycles, source gaps left out
+     - +0.5
+     - 0
+     - +17.4
+     - 0
+     - 0
+     - 1,567 um2 own cells
+     - ``release_1_2.rst``
