@@ -36,7 +36,7 @@ ci-checks:
 
 .PHONY: rtl-checks
 rtl-checks:
-	$(MAKE) reset-xcheck reset-xcheck-bad latency latency-bad latency-late latency-held
+	$(MAKE) reset-xcheck reset-xcheck-bad latency latency-bad latency-late latency-held latency-unmatched
 
 FLOW_ERRORS := \[ERROR |not found|no valid objects|unconstrained endpoint|Unconnected|PSM-00(38|39|69)
 

@@ -173,6 +173,7 @@ check                  damaged input                                         bad
 ``latency``            one more register before the requantizer              ``latency-bad``
 ``latency``            ``dose_ready`` held low two cycles with a word        ``latency-held``
                        waiting, without a drain
+``latency``            drain cycles recorded as transfers                    ``latency-unmatched``
 ``handoff-files``      the lane taken from a folder without a build, and a   ``handoff-bad``
                        lane SDC without output delays
 =====================  ====================================================  ==========================
@@ -219,8 +220,9 @@ The checker matches each cycle of a lane to the port cycle that fed it. Slot A i
 position for each word that the port transfers, a fixed number of cycles later, and the
 checker takes that distance at the first issue and holds it every cycle. A bubble of the
 design's own behind the port, a word taken but issued late, would break that distance, so
-the check fails on it rather than leaving any cycle out. A bench copy whose recorder
-counted the lane's drain cycles as transfers failed on it, in a run by hand.
+the check fails on it rather than leaving any cycle out. ``latency-unmatched`` is the
+one-lane bench with a recorder that takes the lane's drain cycles for transfers, and the
+matching must fail on it.
 
 The check fails on two bad cases. ``latency-bad`` is a lane with one more register before
 the requantizer, where a deposit misses the sum. ``latency-held`` is a top

@@ -7,6 +7,7 @@ LATENCY_DIR ?= build/latency
 LATENCY_BAD_DIR ?= build/latency_bad
 LATENCY_LATE_DIR ?= build/latency_late
 LATENCY_HELD_DIR ?= build/latency_held
+LATENCY_UNMATCHED_DIR ?= build/latency_unmatched
 LATENCY_VERILATOR := TMPDIR=/tmp timeout 1200 verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style \
   -j 4 -o simv
 LATENCY_RUN := timeout 600
@@ -19,7 +20,7 @@ LATENCY_BENCH := tb/rhc_phy_link_pkg.sv tb/tx_phy_model.sv $(LATENCY_CHECK) tb/k
 LATENCY_TESTS := workload stalls
 LATENCY_PASS := ^latency: worst ([0-9]|1[0-4]) cycles over [1-9][0-9]* deposits, source gaps left out;
 
-.PHONY: latency latency-bad latency-late latency-held
+.PHONY: latency latency-bad latency-late latency-held latency-unmatched
 
 # DAMAGED COPIES
 # The bench built on a copy of the RTL with one patch applied: folder, patch.
@@ -93,3 +94,18 @@ latency-held:
 	grep -E '^latency: every cycle counted, worst 15 cycles, no limit' $(LATENCY_HELD_DIR)/workload.log
 	grep -E '^BENCH FAIL latency: deposit of .* row 3 column [0-9]+ step 2 mod 8 entered the sum of the beamlet south of it 15 cycles after its read with source gaps left out, over 14, the worst of 32 such deposits' \
 	  $(LATENCY_HELD_DIR)/workload.log
+
+# The one-lane bench whose recorder takes the drain cycles for transfers, so that slot B's
+# drain seems to follow words that slot A never issued. The checker's matching of lane
+# cycles to port cycles must fail on it.
+latency-unmatched:
+	rm -rf $(LATENCY_UNMATCHED_DIR)
+	mkdir -p $(LATENCY_UNMATCHED_DIR)/source/tests/cases/latency_late
+	cp tests/cases/latency_late/latency_gap_tb.sv $(LATENCY_UNMATCHED_DIR)/source/tests/cases/latency_late/
+	patch -s -p1 -d $(LATENCY_UNMATCHED_DIR)/source < tests/cases/latency_unmatched/drain_counted.patch
+	$(LATENCY_VERILATOR) --top-module latency_gap_tb --Mdir $(LATENCY_UNMATCHED_DIR)/obj $(LATENCY_RTL) \
+	  $(LATENCY_CELLS) $(LATENCY_CHECK) $(LATENCY_UNMATCHED_DIR)/source/tests/cases/latency_late/latency_gap_tb.sv \
+	  > $(LATENCY_UNMATCHED_DIR)/build.log 2>&1
+	$(LATENCY_RUN) $(LATENCY_UNMATCHED_DIR)/obj/simv +test=gap2 > $(LATENCY_UNMATCHED_DIR)/gap2.log 2>&1 || true
+	grep -E '^BENCH FAIL latency: slot A did not issue, but the source transferred a word [0-9]+ cycles before' \
+	  $(LATENCY_UNMATCHED_DIR)/gap2.log

@@ -212,7 +212,7 @@ serial-ports:
 
 # BAD CASES
 # Each own check once on a damaged input, where it must fail and say why.
-bad-cases: utilization-bad slvt-share-bad clock-skew-bad phy-supply-ir-bad serial-ports-bad top-ir-bad latency-bad latency-late latency-held handoff-bad
+bad-cases: utilization-bad slvt-share-bad clock-skew-bad phy-supply-ir-bad serial-ports-bad top-ir-bad latency-bad latency-late latency-held latency-unmatched handoff-bad
 
 # A lane database whose core was never defined
 utilization-bad:

@@ -229,4 +229,6 @@ Left unchecked
 - The lock check is not applicable in the clone, because no locked limits lie beside it.
   It passes in the project's own checkout.
 - The latency checker's cycle matching was seen failing on a bad input in a run by hand
-  only. The edge exchange margins were traced on two lanes, not on the full top.
+  only. After the release, ``make latency-unmatched`` runs that case in CI and in
+  ``make bad-cases``. The edge exchange margins were traced on two lanes, not on the
+  full top.
