@@ -110,6 +110,11 @@ reason = "the scan flow swaps flops for scan flops and stitches the chains after
 [power]
 workload = "test=workload"
 
+# The die's power at TT on the workload, the partitions at their own runs' figures.
+[[goal]]
+figure = "power_mw"
+max = 445
+
 # STRUCTURE
 [[allow]]
 what = "latch"

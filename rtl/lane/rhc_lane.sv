@@ -196,6 +196,7 @@ module rhc_lane
   rhc_lane_banks u_banks (
     .clk          (clk),
     .rst_n        (reset_n),
+    .test_mode    (test_mode),
     .read_enable  (read_enable),
     .read_addr    (read_addr),
     .read_data    (bank_data),

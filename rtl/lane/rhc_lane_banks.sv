@@ -4,6 +4,7 @@ module rhc_lane_banks
 (
   input  logic                       clk,
   input  logic                       rst_n,
+  input  logic                       test_mode,
 
   input  logic [ROWS-1:0]            read_enable,
   input  logic [ROWS-1:0][6:0]       read_addr,
@@ -41,6 +42,7 @@ module rhc_lane_banks
     logic        write_enable;
     logic [6:0]  write_addr;
     logic [63:0] write_data;
+    logic        write_clk;
 
     always_comb begin
       write_enable = sweeping && rst_n;
@@ -55,8 +57,17 @@ module rhc_lane_banks
       end
     end
 
+    // The macro's write clock pin draws its energy on every edge, enabled or not, and a
+    // bank writes in about one cycle of four, so its write clock is gated by the enable.
+    rhc_clock_gate u_write_gate (
+      .clk       (clk),
+      .enable    (write_enable),
+      .test_mode (test_mode),
+      .gated_clk (write_clk)
+    );
+
     rhc_regfile_128x64 u_history (
-      .write_clk    (clk),
+      .write_clk    (write_clk),
       .write_enable (write_enable),
       .write_addr   (write_addr),
       .write_data   (write_data),
