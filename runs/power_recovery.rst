@@ -1,0 +1,256 @@
+Power recovery
+==============
+
+Breakdown of release 1.2
+------------------------
+
+Sign-off's power check reads 468.9 mW for the released top (``kalausi_rhc-eco``) on the
+``workload`` run of whole-9, in the functional mode at TT. The tables below were made by
+``scripts/power_breakdown.py`` from the sign-off runs of whole-9, that is from
+``report.json`` and ``power/instances.tsv`` of each level, with the routed netlists of
+the same build for connectivity::
+
+    python3 scripts/power_breakdown.py <build folder of whole-9>
+
+Every figure rests on the abstract SRAM views and on activity from a simulation without
+cell delays, so the figures are estimates and leave glitch power out.
+
+Sign-off adds two things to the sum of ``instances.tsv``. Each macro named in
+``power.macro_mw`` of the locked limits draws that power on top of its Liberty power, and
+at the top each partition counts with the total of its own run. The figures of whole-9
+add up exactly:
+
+- ``rhc_lane``: 84.98 mW = 60.98 mW in ``instances.tsv`` + 8 x 3 mW. The eight
+  ``fakeregfile_128x64`` banks draw 46.80 mW of the 60.98 mW, which leaves 14.18 mW to
+  the standard cells.
+- ``rhc_coarse``: 33.74 mW = 17.74 mW + 4 x 4 mW, of which the four ``fakeram_256x64``
+  banks draw 11.95 mW in ``instances.tsv``.
+- ``kalausi_rhc``: 468.90 mW = 27.24 mW + 4 x 84.98 mW + 33.74 mW + 56 mW for the PHY +
+  4 x 3 mW for the reorder banks. The four reorder banks draw 23.39 mW of the 27.24 mW.
+
+Flow-inserted cells are told apart by the names that the flow gives them, which we
+checked against the stage databases of ``rhc_lane`` and the top:
+
+- Clock tree: ``clkbuf_*``, ``clkload*`` and ``delaybuf_*`` of the tree builder, the
+  banks' ``*_clock_buffer`` drivers in the partitions, and the top's own ``clk_*``,
+  ``phy_clk_*`` and ``reg_clk_*`` chains, pads, ``clk_balance_*`` delay buffers and
+  ``clk_local_*`` leaves. Any buffer or inverter that drives clock pins through buffers
+  alone counts too, which adds three ``wire*`` buffers of the top's tree net repair.
+- Hold buffers: ``hold*``, from hold repair in the tree, global route and ECO stages.
+- Port buffers: ``input*`` and ``output*``, from ``buffer_ports``.
+- Other repair buffers: ``place*`` (kept by timing-driven global placement),
+  ``wire*``, ``max_length*`` and ``load_slew*`` (``repair_design``), ``rebuffer*``,
+  ``split*`` and ``clone*`` (setup repair), and the top's ``repeater_*``.
+- Clock gates and muxes: the ICG cells, the top's ``*_group*`` copies among them, and the
+  two test clock muxes. Flops include the top's four scan lockup latches.
+
+With these classes, clock tree and gates sum to sign-off's clock figure and flops to its
+sequential figure at every level.
+
+.. table:: Sign-off power at TT on the workload run (mW)
+
+   ======================  ========  ==========  ===============
+   Figure                  rhc_lane  rhc_coarse  kalausi_rhc-eco
+   ======================  ========  ==========  ===============
+   Total                      84.98       33.74           468.90
+   Internal                   54.74       15.63            25.07
+   Switching                   5.08        1.53             1.64
+   Leakage                     1.16        0.58             0.53
+   Clock                       5.32        2.37             2.03
+   Sequential                  4.42        2.86             0.82
+   Combinational               4.44        0.56             1.00
+   Macro                      70.80       27.95           465.06
+   Sum of instances.tsv       60.98       17.74            27.24
+   Partitions, own runs        0.00        0.00           373.66
+   Configured macro power     24.00       16.00            68.00
+   Placed cells              58,499      29,198           10,667
+   ======================  ========  ==========  ===============
+
+.. table:: Power by cell class, rhc_lane (mW)
+
+   ================================  =======  =====  =====  ====  ====  ====
+   Class                               Cells     mW      %   RVT   LVT  SLVT
+   ================================  =======  =====  =====  ====  ====  ====
+   SRAM macros, Liberty                    8  46.80   55.1     -     -     -
+   SRAM macros, configured                 8  24.00   28.2     -     -     -
+   Clock tree buffers and inverters    1,461   5.17    6.1  0.01  5.09  0.07
+   Clock gates and muxes                 228   0.15    0.2  0.00  0.15  0.00
+   Flops and latches                   6,730   4.42    5.2  0.02  3.82  0.59
+   Hold buffers                        7,223   0.29    0.3  0.29  0.00  0.00
+   Port buffers                          439   0.02    0.0  0.00  0.02  0.00
+   Other repair buffers                6,222   1.47    1.7  0.20  1.12  0.14
+   Arithmetic                          7,874   1.10    1.3  0.77  0.03  0.29
+   Other logic                        28,322   1.56    1.8  1.31  0.04  0.20
+   Fill and tap cells                146,637   0.00    0.0  0.00  0.00  0.00
+   Total                                      84.98  100.0
+   ================================  =======  =====  =====  ====  ====  ====
+
+Clock tree and clock gates together draw 5.32 mW, against the sign-off clock figure of
+5.32 mW.
+
+.. table:: Power by cell class, rhc_coarse (mW)
+
+   ================================  =======  =====  =====  ====  ====  ====
+   Class                               Cells     mW      %   RVT   LVT  SLVT
+   ================================  =======  =====  =====  ====  ====  ====
+   SRAM macros, Liberty                    4  11.95   35.4     -     -     -
+   SRAM macros, configured                 4  16.00   47.4     -     -     -
+   Clock tree buffers and inverters      788   2.31    6.8  0.00  2.29  0.01
+   Clock gates and muxes                 132   0.06    0.2  0.00  0.06  0.00
+   Flops and latches                   5,611   2.86    8.5  0.02  2.84  0.00
+   Hold buffers                        3,168   0.03    0.1  0.03  0.00  0.00
+   Port buffers                          157   0.00    0.0  0.00  0.00  0.00
+   Other repair buffers                2,207   0.16    0.5  0.02  0.12  0.02
+   Arithmetic                          5,828   0.20    0.6  0.15  0.01  0.04
+   Other logic                        11,307   0.17    0.5  0.13  0.01  0.04
+   Fill and tap cells                151,826   0.00    0.0  0.00  0.00  0.00
+   Total                                      33.74  100.0
+   ================================  =======  =====  =====  ====  ====  ====
+
+Clock tree and clock gates together draw 2.37 mW, against the sign-off clock figure of
+2.37 mW.
+
+.. table:: Power by cell class, kalausi_rhc-eco (mW)
+
+   ================================  =======  ======  =====  ====  ====  ====
+   Class                               Cells      mW      %   RVT   LVT  SLVT
+   ================================  =======  ======  =====  ====  ====  ====
+   SRAM macros, Liberty                    4   23.39    5.0     -     -     -
+   SRAM macros, configured                 4   12.00    2.6     -     -     -
+   PHY, Liberty                            1    0.00    0.0     -     -     -
+   PHY, configured                         1   56.00   11.9     -     -     -
+   Partitions, own runs                    5  373.66   79.7     -     -     -
+   Clock tree buffers and inverters      472    1.99    0.4  0.00  1.92  0.07
+   Clock gates and muxes                  62    0.04    0.0  0.04  0.00  0.00
+   Flops and latches                   1,746    0.82    0.2  0.01  0.80  0.00
+   Hold buffers                        3,260    0.26    0.1  0.26  0.00  0.00
+   Port buffers                          189    0.05    0.0  0.00  0.05  0.00
+   Other repair buffers                1,582    0.26    0.1  0.03  0.22  0.00
+   Arithmetic                             74    0.00    0.0  0.00  0.00  0.00
+   Other logic                         3,282    0.44    0.1  0.41  0.00  0.02
+   Fill and tap cells                452,305    0.00    0.0  0.00  0.00  0.00
+   Total                                      468.90  100.0
+   ================================  =======  ======  =====  ====  ====  ====
+
+Clock tree and clock gates together draw 2.03 mW, against the sign-off clock figure of
+2.03 mW.
+
+Counted as clock tree because they drive clock pins, though named as repair buffers:
+wire3245, wire3246, wire3247.
+
+Arithmetic is told by cell family (XOR, XNOR, MAJ, FA, HA), so comparators and parity
+built from those cells count there too. Hold buffers on scan links are not told apart from
+those on functional paths.
+
+.. table:: Instance power by unit, rhc_lane (mW)
+
+   =============  ======  =====  =================
+   Unit            Cells     mW  Synthesized logic
+   =============  ======  =====  =================
+   u_banks           619  46.84               0.03
+   flow-inserted  15,345   6.95               0.00
+   u_slot_a       17,777   2.98               1.16
+   u_slot_b       18,079   2.98               1.19
+   u_issue         1,559   0.46               0.14
+   u_collect       1,949   0.36               0.09
+   (top module)      648   0.34               0.04
+   u_config        1,920   0.05               0.00
+   u_base            611   0.02               0.00
+   Total          58,507  60.98               2.66
+   =============  ======  =====  =================
+
+.. table:: Instance power by unit, rhc_coarse (mW)
+
+   =============  ======  =====  =================
+   Unit            Cells     mW  Synthesized logic
+   =============  ======  =====  =================
+   u_map           1,007  12.14               0.03
+   flow-inserted   6,320   2.50               0.00
+   u_stream        4,320   1.55               0.03
+   u_kernel       10,540   0.73               0.27
+   u_accumulator   4,758   0.51               0.03
+   (top module)    1,990   0.22               0.02
+   u_sequencer       211   0.10               0.00
+   u_stream_gate       1   0.00               0.00
+   u_weights          55   0.00               0.00
+   Total          29,202  17.74               0.38
+   =============  ======  =====  =================
+
+.. table:: Instance power by unit, kalausi_rhc-eco (mW)
+
+   =================  ======  =====  =================
+   Unit                Cells     mW  Synthesized logic
+   =================  ======  =====  =================
+   g_reorder[0]          221   5.91               0.02
+   g_reorder[3]          214   5.91               0.02
+   g_reorder[2]          211   5.90               0.01
+   g_reorder[1]          211   5.90               0.01
+   flow-inserted       5,507   2.56               0.00
+   u_framer            1,372   0.49               0.19
+   u_dose                626   0.32               0.02
+   (top module)          651   0.16               0.16
+   u_reorder_control     168   0.03               0.00
+   g_edge[0]             349   0.01               0.00
+   g_edge[2]             349   0.01               0.00
+   g_edge[1]             348   0.01               0.00
+   9 other units         450   0.03               0.00
+   Total              10,677  27.24               0.44
+   =================  ======  =====  =================
+
+Synthesized cells (such as ``_4093_``) keep no hierarchy in their names. Each is counted
+with the unit of the first named wire or RTL cell downstream of it in the routed netlist.
+Fill and tap cells are left out, and configured macro power is not in these tables.
+
+.. table:: The top figure by source (mW)
+
+   =============================  ============  ==============  ===============  ==========  =====
+   Source                         4 x rhc_lane  1 x rhc_coarse  kalausi_rhc own  Top figure      %
+   =============================  ============  ==============  ===============  ==========  =====
+   Configured macro power                96.00           16.00            68.00      180.00   38.4
+   SRAM macros, Liberty                 187.20           11.95            23.39      222.54   47.5
+   PHY, Liberty                           0.00            0.00             0.00        0.00    0.0
+   Clock tree and clock gates            21.29            2.37             2.03       25.68    5.5
+   Flops and latches                     17.69            2.86             0.82       21.36    4.6
+   Hold, port and repair buffers          7.12            0.19             0.57        7.88    1.7
+   Logic                                 10.63            0.38             0.44       11.44    2.4
+   Total                                339.92           33.74            95.24      468.90  100.0
+   =============================  ============  ==============  ===============  ==========  =====
+
+Standard cells draw 66.36 mW of the top figure (14.2%).
+
+The partitions carry 373.66 mW of the 468.90 mW, and the four lanes alone 339.92 mW. By
+source the top figure falls in three parts.
+
+- 180.00 mW (38.4%) is fixed by the macro figures for IR analysis in the Kalausi-RHC
+  specification (Floorplan and sizes): 36 banks of 128x64 at 3 mW, four of 256x64 at
+  4 mW and the PHY at 56 mW. Sign-off adds them as configured power, so they move only
+  with the number of macros.
+- 222.54 mW (47.5%) is the Liberty power of the SRAM macros, 210.59 mW in the 36
+  ``fakeregfile_128x64`` banks and 11.95 mW in the four ``fakeram_256x64`` banks.
+- 66.36 mW (14.2%) is standard cells. The clock tree and gates draw 25.68 mW of it, ahead
+  of the flops at 21.36 mW, the logic at 11.44 mW and the hold, port and repair buffers
+  at 7.88 mW.
+
+The kit's SRAM views put all dynamic energy on input pin edges. Each clock pin (``rclk``
+and ``wclk`` of the register file, ``clk`` of the 256x64 RAM) draws 1.345 on every rise
+and every fall, each address, data and enable pin 0.013, and the cell leaks 128.9 uW. The
+energy unit follows the capacitance unit (1 pF) and the voltage unit (1 V), so a clock
+edge costs 1.345 pJ. A clock pin that toggles every cycle at 1.0625 GHz makes
+2.125 x 10^9 edges a second and draws 2.858 mW. A 128x64 bank has two clock pins on
+``clk``, so it draws 5.716 mW plus 0.129 mW of leakage, 5.845 mW against the 5.846 to
+5.851 mW in ``instances.tsv``. The 256x64 bank has one, 2.987 mW against 2.988 mW. The
+remainder of a few microwatts is the signal pins and the output nets. None of this energy
+depends on ``ren_in``, ``wen_in`` or ``ce_in``. In the activity that sign-off annotated,
+every bank clock pin toggles in every cycle while the enables are high in 11% to 68% of
+cycles, so the Liberty share follows the clock edges at the macro pins and not the
+accesses. A 128x64 bank therefore counts
+8.85 mW at sign-off, of which 3 mW is the configured figure.
+
+In the standard cells the flow's own cells weigh as much as the RTL's. In ``rhc_lane``
+the flow-inserted cells draw 6.95 mW of the 14.18 mW, and the clock tree alone (5.17 mW
+in 1,461 buffers and inverters) draws nearly twice all synthesized logic (2.66 mW). Most
+clock tree and flop power is in LVT cells, since the trees are built from LVT buffers
+and most flops are LVT.
+
+These figures come from the reports of whole-9 alone. No sign-off or power run was made
+for this breakdown.
