@@ -236,3 +236,33 @@ a requirement is counted.
        ``stalls`` with every cycle counted), ``latency-held``, a top that holds
        ``dose_ready`` low for two cycles with a word waiting and must fail at 15, and
        ``latency-late``, whose one- and two-cycle source gaps read 13
+
+Before release 1.3
+------------------
+
+Release 1.2's power on the workload was broken down by level and cell class before any
+power work. One finding changed the RTL.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 21
+     - A lane's eight history banks drew 46.8 mW of Liberty power in whole-9, against
+       14.2 mW for all of the lane's standard cells. Nearly all of it is on the banks'
+       clock pins, which draw 1.345 pJ on every edge whether or not the port is
+       enabled, while a bank writes in 23% of the workload's cycles. The die's power
+       was 468.9 mW against a goal of 445 mW.
+     - medium
+     - Each bank's write clock is gated by its write enable through the clock-gate
+       wrapper, with its test enable on ``test_mode``. The read clocks stay ungated,
+       since the bank read paths are the lane's critical internal paths. No port
+       changes, so no budget moves.
+     - The power goal in both top configurations (sign-off's power check on the
+       ``workload`` run, whole-10), the bench and mutants, equivalence of the lane's
+       netlist to its RTL

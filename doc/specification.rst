@@ -217,6 +217,12 @@ of each bank is read once per step in a cycle in which that bank is idle. Slot A
 banks k-1 to k+1 and slot B banks k+3 to k+5 for relative row k, so the slots never
 share a read port. Each slot writes only its own row.
 
+A bank's write clock is gated by its write enable, so it runs only in the cycles in
+which a slot or the clear sweep writes that bank, about one cycle in four. The bank's
+clock pins draw their energy on every edge whether or not the port is enabled. The read
+clock is not gated, because the read paths into the window terms are the lane's
+critical internal paths and a gate would move their launch.
+
 Lane pipeline
 ~~~~~~~~~~~~~
 
@@ -349,8 +355,9 @@ Mode ``func`` has ``test_mode`` = 0. Mode ``shift`` has ``test_mode`` = 1 and ``
 and every chain shifts at 100 MHz. All flops are scan flops. Every partition has two
 chains, and the top two of its own, so the top has twelve ``scan_in``/``scan_out`` pairs.
 Clock gates are instantiated by enable group through a wrapper whose test enable is
-``test_mode``. Every enable includes the reset, so synchronous resets reach gated
-registers.
+``test_mode``. Every enable of a register group includes the reset, so synchronous
+resets reach gated registers. The history banks' write clocks are gated by the write
+enable alone, since the banks hold no reset state.
 
 Resets
 ------

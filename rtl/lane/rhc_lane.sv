@@ -185,6 +185,8 @@ module rhc_lane
 
   // HISTORY BANKS
   logic [ROWS-1:0][63:0]      bank_data;
+  logic [ROWS-1:0]            bank_write_enables;
+  logic [ROWS-1:0]            bank_write_clks;
   logic [1:0]                 record_valid;
   logic [1:0][2:0]            record_row;
   logic [1:0][6:0]            record_column;
@@ -196,7 +198,6 @@ module rhc_lane
   rhc_lane_banks u_banks (
     .clk          (clk),
     .rst_n        (reset_n),
-    .test_mode    (test_mode),
     .read_enable  (read_enable),
     .read_addr    (read_addr),
     .read_data    (bank_data),
@@ -205,6 +206,8 @@ module rhc_lane
     .write_column (record_column),
     .write_stamp  (record_stamp),
     .write_energy (record_energy),
+    .write_enables (bank_write_enables),
+    .write_clks    (bank_write_clks),
     .cfg_ready    (cfg_ready)
   );
 
@@ -332,5 +335,15 @@ module rhc_lane
     .edge_to_west_row    (edge_to_west_row),
     .edge_to_west_record (edge_to_west_record)
   );
+
+  // BANK WRITE CLOCK GATES
+  for (genvar bank = 0; bank < ROWS; bank++) begin : g_write_gate
+    rhc_clock_gate u_gate (
+      .clk       (clk),
+      .enable    (bank_write_enables[bank]),
+      .test_mode (test_mode),
+      .gated_clk (bank_write_clks[bank])
+    );
+  end
 
 endmodule

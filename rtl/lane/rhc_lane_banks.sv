@@ -4,7 +4,6 @@ module rhc_lane_banks
 (
   input  logic                       clk,
   input  logic                       rst_n,
-  input  logic                       test_mode,
 
   input  logic [ROWS-1:0]            read_enable,
   input  logic [ROWS-1:0][6:0]       read_addr,
@@ -15,6 +14,9 @@ module rhc_lane_banks
   input  logic [1:0][6:0]            write_column,
   input  logic [1:0][STAMP_W-1:0]    write_stamp,
   input  logic [1:0][ENERGY_W-1:0]   write_energy,
+
+  output logic [ROWS-1:0]            write_enables,
+  input  logic [ROWS-1:0]            write_clks,
 
   output logic                       cfg_ready
 );
@@ -42,7 +44,6 @@ module rhc_lane_banks
     logic        write_enable;
     logic [6:0]  write_addr;
     logic [63:0] write_data;
-    logic        write_clk;
 
     always_comb begin
       write_enable = sweeping && rst_n;
@@ -57,17 +58,10 @@ module rhc_lane_banks
       end
     end
 
-    // The macro's write clock pin draws its energy on every edge, enabled or not, and a
-    // bank writes in about one cycle of four, so its write clock is gated by the enable.
-    rhc_clock_gate u_write_gate (
-      .clk       (clk),
-      .enable    (write_enable),
-      .test_mode (test_mode),
-      .gated_clk (write_clk)
-    );
+    assign write_enables[bank] = write_enable;
 
     rhc_regfile_128x64 u_history (
-      .write_clk    (write_clk),
+      .write_clk    (write_clks[bank]),
       .write_enable (write_enable),
       .write_addr   (write_addr),
       .write_data   (write_data),
