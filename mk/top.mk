@@ -32,7 +32,7 @@ TOP_LAYOUT_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4_ASAP7*
 TOP_RTL ?= $(sort $(wildcard rtl/top/*.sv))
 PARTITION_RTL ?= $(sort $(wildcard rtl/lane/*.sv rtl/coarse/*.sv))
 TOP_SYNTH_INPUTS := $(sort $(wildcard rtl/common/*.sv)) $(PARTITION_RTL) $(TOP_RTL) \
-  $(TOP_FLOW)/config.mk flow/common/synth.mk
+  $(TOP_FLOW)/config.mk flow/common/synth.mk $(TOP_FLOW)/black_boxes.py
 
 export FLOW_HOME TOP_DIR TOP_FUNC_SDC TOP_SHIFT_SDC TOP_BLOCK_LEFS TOP_BLOCK_LIBS TOP_BLOCK_FAST_LIBS
 export TOP_DONT_USE TOP_LAYOUT_DONT_USE
@@ -55,7 +55,7 @@ TOP_OPENROAD := openroad -no_init -no_splash -threads $(TOP_THREADS) -exit
 synth-$(TOP):
 	$(TOP_STAGE) 1_1_yosys "$(TOP_SYNTH_INPUTS)" "$(TOP_DIR)/1_synth.v" \
 	  sh -c '$(TOP_ORFS) do-yosys-canonicalize && $(TOP_ORFS) do-yosys && \
-	    cp $(TOP_YOSYS_NETLIST) $(TOP_DIR)/1_synth.v'
+	    python3 $(TOP_FLOW)/black_boxes.py $(TOP_YOSYS_NETLIST) $(TOP_DIR)/1_synth.v'
 	$(TOP_STAGE) 1_synth "$(TOP_DIR)/1_1_yosys.stamp $(TOP_FLOW)/synth.tcl $(TOP_BLOCK_LEFS)" \
 	  "$(TOP_DIR)/1_synth.odb" $(TOP_OPENROAD) $(TOP_FLOW)/synth.tcl
 
