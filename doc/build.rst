@@ -114,7 +114,11 @@ step passed. A sign-off step counts as passed only on SIGNOFF PASS, because SIGN
 also exits with 0. The top's synthesis calls ORFS twice, first for
 ``do-yosys-canonicalize`` and then for ``do-yosys``. Asked for both in one call, ORFS
 starts ``do-yosys`` before the canonical netlist exists whenever a job slot is free, which
-failed the top's build step of whole-6 and whole-7.
+failed the top's build step of whole-6 and whole-7. The elaborator also writes a
+partition's module-level generate variable onto its black-box instances as a parameter
+override, which OpenROAD's Verilog reader rejects (STA-0171), so the rule drops every
+override on ``rhc_lane`` and ``rhc_coarse`` as it copies the netlist. The lane's
+write-clock gates brought the first such variable.
 
 =============================  =========================================================
 step                           what it runs

@@ -534,3 +534,24 @@ the stage did not measure it.
      - 0
      - 1,567 um2 own cells
      - ``release_1_2.rst``
+   * - lane-gate-1
+     - rhc_lane
+     - bank write-clock gates inside the bank module; clock tree, stopped after the global
+       route estimate (-70.8 ps before repair)
+     - -48.4
+     - -542
+     - +11.4
+     - -
+     - -
+     - 60.5% with taps and macros
+     - ``power_recovery.rst``
+   * - lane-gate-2
+     - rhc_lane
+     - bank write-clock gates in the lane's top module; clock tree
+     - -1.6
+     - -2.9
+     - +14.6
+     - -
+     - -
+     - 59.5% with taps and macros
+     - ``power_recovery.rst``

@@ -30,8 +30,9 @@ report_corner_slack routed
 # neighbouring flop its pin access in the router (DRT-1231), so none is done. Only new
 # cells may move.
 # The input ports' hold buffers leave the port paths within 10 ps of the limit, where the
-# flow's extraction read setup 8 ps better than sign-off (lane-final-6), so setup is
-# repaired to a 10 ps margin. Drivers over the slew limit at either corner are sized up
+# flow's extraction read setup 8 ps better than sign-off (lane-final-6), and the reroute
+# after the repair took 4.5 ps more (+10.1 ps repaired, +5.6 ps final, sign-off -0.9 ps
+# at scan_in[0] in lane-gate-2), so setup is repaired to a 15 ps margin. Drivers over the slew limit at either corner are sized up
 # first (net10948 with 108 loads, 334.5 ps after lane-final-5's reroute), and so are clock
 # buffers whose sinks exceed 72 ps at SS, which stands for sign-off's 60 ps at the typical
 # corner (u_issue.read_enable[7] read 83.7 ps at SS and 62.9 ps at TT in lane-final-6).
@@ -50,7 +51,7 @@ size_drivers $::env(DONT_USE_CELLS) {slow fast} 4
 # are set up again as above.
 estimate_parasitics -placement
 read_spef $report_dir/5_route.spef
-repair_timing -setup -setup_margin 10 -repair_tns 100 -skip_pin_swap -skip_buffering -skip_gate_cloning \
+repair_timing -setup -setup_margin 15 -repair_tns 100 -skip_pin_swap -skip_buffering -skip_gate_cloning \
   -skip_buffer_removal -match_cell_footprint
 repair_timing -hold -hold_margin 0
 foreach inst [$block getInsts] {
