@@ -246,6 +246,23 @@ the kit's larger buffers.
 
 The views carry no power. The PHY's 56 mW is added by the locked limits at sign-off.
 
+Power recovery
+--------------
+
+The flow calls no power recovery. OpenROAD's recovery downsizes cells and moves them to
+higher threshold flavours on paths with slack, and a step that calls it must leave every
+path with at least this guard on placement parasitics:
+
+- 45 ps for the estimate. In whole-9's lane the worst setup slack went from -0.1 ps after
+  the tree stage to -44.9 ps on global-route parasitics before repair.
+- 10 ps for the routed ECO, which repairs setup to a 10 ps margin by sizing alone.
+
+The guard is therefore 55 ps, and the port paths are left out whatever their slack,
+because sign-off counts their budgets from the mean clock arrival and they carry the
+lane's worst setup (+1.1 ps in whole-9). Measured on whole-9's lane, recovery with a
+50 ps guard saved 0.18 mW of 13.8 mW of standard cells (the power recovery record), too
+little for the rebuild that it needs.
+
 Power and IR at the top
 -----------------------
 

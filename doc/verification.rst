@@ -251,7 +251,8 @@ coarse kernel slot 2, centre product bit 12 stuck at 0     registers   step 8 pa
 The last one never loses data. It only holds every odd step until the step before it is framed,
 which the readiness rule sees.
 
-Two mutants cannot change any output, and we know of no test that shows them:
+Three mutants of the top's set cannot change any output, and we know of no run of the bench
+that shows them:
 
 - The reset term in the clock enable of a reorder bank's slot B hold register. The hold register
   has no reset. Its valid flag has one, and the register is loaded in every cycle that sets the
@@ -262,6 +263,11 @@ Two mutants cannot change any output, and we know of no test that shows them:
   copies the other lanes' values into its own blocks of the set being written, but the columns
   come in order and its own 16 come last, so every block holds its own value again before any
   step reads that set.
+- The test enable of a lane bank's write-clock gate stuck at 1. The gate then passes every edge
+  of ``clk``, and the bank still writes only where its write enable is high, so only the power
+  figure shows it. A run that counts the gated clock's edges against the write enable would catch
+  it, but the bench and its cases are locked with the limits for the power work, so none was
+  added.
 
 The coarse partition's own sign-off draws its mutants in ``rtl/coarse`` only and catches 26 of 30,
 and 17 of 20 in control logic. Its seven survivors cannot change any output either. Most of them

@@ -254,3 +254,106 @@ and most flops are LVT.
 
 These figures come from the reports of whole-9 alone. No sign-off or power run was made
 for this breakdown.
+
+Cause and fix
+-------------
+
+The breakdown names one cause that outweighs every flow lever: the banks' clock pins
+toggle in every cycle while the banks are accessed in a fraction of them. The lanes hold
+32 of the 40 banks. In the ``workload`` run a history bank writes in 22.7% of cycles
+(``wen_in``) and reads in 45% to 68% (``ren_in``). Gating each lane bank's write clock by
+its write enable should save 8 x 2.858 mW x (1 - 0.227) = 17.7 mW a lane, 70.7 mW on the
+die.
+
+We gate the write clocks only. The lane's clock tree script hangs the banks' read clocks
+ahead of the registers on purpose, because the bank read paths into the window terms are
+the lane's critical internal paths (term bins at T2 read straight from ``rdata_out``). A
+gate on the read clock would put its launch behind a gate of the register tree. The
+coarse partition's four RAMs (9.2 mW to gain) and the top's reorder banks (19.0 mW, the
+read side on ``phy_clk``) are left as they are, so that the coarse partition and the
+top keep their synthesized netlists and their hand-built clock drivers. The bank module
+hands its write enables to the lane's top module, which gates ``clk`` for each bank through
+the clock-gate wrapper with its test enable on ``test_mode``. No port changes, so no
+budget moves. The one-lane bench passed (512 cycles a flash step) before any layout.
+
+The lane is closed to about 1 ps, and its arithmetic moves with any change of the
+netlist. Three synthesis runs of the lane, each of 90 to 110 s at 2 threads, show it:
+
+=====================================================  ===========  ==========================
+RTL                                                    cells        result
+=====================================================  ===========  ==========================
+release 1.2                                            46,380       whole-9
+release 1.2 and a ``test_mode`` port on the banks      46,380       same netlist
+gates inside the bank module, enable tied high         45,923       same as lane-gate-1
+gates inside the bank module (lane-gate-1)             45,923       placement -44.0 ps
+gates in the lane's top module (lane-gate-2)           45,976       placement -22.9 ps
+=====================================================  ===========  ==========================
+
+A port alone leaves the netlist as it was. The gate cells themselves, wherever they sit,
+give ABC another mapping of the whole lane. In lane-gate-1 the mapping was slower
+everywhere. Placement's setup repair stopped at -44.0 ps with 22 endpoints failing (the
+T4 to T5 sum, the multipliers, ``deposit_t10``, ``heat_value``), against -0.2 ps with 2
+in whole-9, and the tree stage ended at -48.4 ps (TNS -542 ps)::
+
+    lane-gate-1  3_3_repair  final | ... |  -44.036 | ... |  22 | u_slot_a.temperature_t5[15]
+    lane-gate-1  4_cts       repair slow: setup WNS -48.4 TNS -542.0, hold WNS 31.7 TNS 0.0 ps
+
+The T4 to T5 path from ``base_t4`` ran 940 ps of data through a ripple of nine MAJ
+cells, all SLVT already, so no sizing could recover it. We stopped that run after the
+global route estimate (-70.8 ps before repair). In lane-gate-2 only four term-bin
+endpoints failed at placement, all of them bank read paths, which the tree's early bank
+clock serves. The tree stage ended at -1.6 ps (TNS -2.9 ps), where whole-9 ended at
+-0.1 ps::
+
+    lane-gate-2  3_4_report  worst setup slack -22.9 ps, total negative slack -38.8 ps
+    lane-gate-2  4_cts       repair slow: setup WNS -1.6 TNS -2.9, hold WNS 32.5 TNS 0.0 ps
+
+lane-gate-2 is the committed RTL, and whole-10 built it from a clean clone.
+
+Flow levers
+-----------
+
+The flow levers were measured on whole-9's lane databases before the RTL change, with
+sign-off's workload activity read into OpenROAD. Cell swaps were made in memory on the
+routed database with its extracted parasitics, hold repair was run again on a copy of
+the tree stage's database just before its hold repair, and recovery on a copy of
+``4_cts.odb`` with placement parasitics. None was placed or routed again.
+
+- Clock tree (5.32 mW). Every leaf is a ``BUFx12`` LVT (696 of 705), 9.6 sinks to a
+  leaf on average. The leaves are that large because the worst register clock pin slew
+  at TT is 59.1 ps against sign-off's 60 ps. Moving each leaf to ``BUFx6f`` where the
+  slew stays under 57 ps at TT and 72 ps at SS saves 0.80 mW and costs 1.5 ps of FF
+  hold. All leaves at ``BUFx6f`` save 0.58 mW but put the slew at 68.7 ps. The 48 delay
+  buffers that balance the gated branches draw 0.44 mW and the 379 dummy loads 0.23 mW.
+  The slot stage-gate subtrees draw 2.94 mW because those gates are enabled most of the
+  time.
+- Hold buffers (7,223 cells, 0.29 mW). 85% drive scan inputs only. In every violation
+  before repair the capture clock is later than the launch, by 12.4 ps on average on the
+  scan hops, and 4,186 of 4,664 scan hops cross between clock gates. The 15 ps margin
+  turns that skew into a buffer: at 8 ps hold repair inserts 3,609 buffers instead of
+  6,882 (2.5% of cell area), which saves about 0.14 mW, but the partition loses 4 to 6 ps
+  of hold in flat timing and 8 ps would leave 2 to 4 ps.
+- Upsized cells. 2,096 cells above x2 sit on paths with more than 100 ps of setup slack
+  at SS and draw 0.79 mW, all of them electrical repair buffers and 22 flops. No logic
+  gate is above x2.
+- Threshold flavour. 5,839 LVT flops with more than 100 ps of slack draw 3.27 mW. As RVT
+  they would save 0.16 mW and lose 5 ps of setup at SS. LVT and SLVT logic and buffers
+  with slack save 0.05 mW as RVT and lose 53 ps.
+
+Together the levers are worth 1.3 to 1.6 mW a lane, about 6 mW on the die, and each
+rebuilds a lane that closes within about 1 ps. The bank write clocks save ten times as
+much, so we took only that.
+
+Power recovery
+--------------
+
+OpenROAD's ``repair_timing -recover_power 100`` on a copy of whole-9's ``4_cts.odb``
+resized 8,578 cells, nearly all of them 6,101 ``SDFHx1`` flops moved from LVT to RVT,
+and saved 0.18 mW of the lane's 13.8 mW of standard cells on the workload's activity.
+Setup at SS went from -0.3 to -0.4 ps on placement parasitics. This version of the tool
+ignores ``-setup_margin`` during recovery, so the guard was set by raising the setup
+uncertainty by 50 ps for the recovery alone. With it recovery resized 8,038 cells and
+saved the same 0.18 mW, because nearly every cell it touches has far more slack than the
+guard. At 0.18 mW a lane against a 24 mW goal, and a run of 25 minutes at 2 threads, the
+flow does not call recovery. The guard that a recovery step would need is derived in the
+constraints notes (Power recovery).

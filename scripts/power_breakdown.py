@@ -81,6 +81,22 @@ FLOW_NET = re.compile(r"net\d+$|_\d+_$|clknet_|.*_net\d*$")
 OUTPUT_PINS = {"Y", "QN", "Q", "GCLK", "CON", "SN", "H", "L"}
 MACRO_CLOCK_PIN = re.compile(r"\w*clk$")
 
+# BEFORE AND AFTER
+COMPARED_FIGURES = [
+    ("power_mw", "Total power (mW)"),
+    ("clock_power_mw", "Clock power (mW)"),
+    ("sequential_power_mw", "Sequential power (mW)"),
+    ("combinational_power_mw", "Combinational power (mW)"),
+    ("macro_power_mw", "Macro power (mW)"),
+]
+COUNTED_CLASSES = [
+    ("Clock tree buffers and inverters (cells)", ["clock_tree"]),
+    ("Clock gates and muxes (cells)", ["clock_gate"]),
+    ("Hold buffers (cells)", ["hold"]),
+    ("Port and other repair buffers (cells)", ["port", "repair"]),
+]
+COMPARED_KEYS = ["setup_slack_ns", "hold_slack_ns", "utilisation_pct"]
+
 TOP_UNIT = "(top module)"
 FLOW_UNIT = "flow-inserted"
 
@@ -89,7 +105,7 @@ class BreakdownError(Exception):
     pass
 
 
-def read_report(path):
+def read_report(path, keys=()):
     if not path.is_file():
         raise BreakdownError(f"{path}: missing")
     try:
@@ -97,7 +113,7 @@ def read_report(path):
     except json.JSONDecodeError as error:
         raise BreakdownError(f"{path}: {error}")
     figures = report.get("figures", {})
-    for key in [key for key, _ in FIGURES] + ["placed_cells"]:
+    for key in [key for key, _ in FIGURES] + ["placed_cells"] + list(keys):
         value = figures.get(key)
         if not isinstance(value, (int, float)) or not math.isfinite(value):
             raise BreakdownError(f"{path}: no figure {key}")
@@ -380,10 +396,96 @@ def paragraph(text):
     print()
 
 
+def slvt_share(counts):
+    """SLVT cells in percent of all standard cells other than fill, decap and tap cells."""
+    flavours = Counter()
+    for cell, count in counts.items():
+        match = STANDARD_CELL.match(cell)
+        if match and not FILL.match(match.group(1)):
+            flavours[match.group(2)] += count
+        elif not match and "_ASAP7_75t_" in cell and not FILL.match(cell):
+            raise BreakdownError(f"{cell}: standard cell of no threshold flavour")
+    if not flavours:
+        raise BreakdownError("no standard cells")
+    return 100 * flavours["SL"] / sum(flavours.values())
+
+
+def compared_row(label, values, digits):
+    cells = [f"{value:,.{digits}f}" if value is not None else "-" for value in values]
+    if None in values:
+        return [label] + cells + ["-"]
+    # Take the change between the printed figures, so that the columns agree
+    change = round(values[1], digits) - round(values[0], digits)
+    if round(change, digits) == 0:
+        return [label] + cells + [f"{0:.{digits}f}"]
+    return [label] + cells + [f"{change:+,.{digits}f}"]
+
+
+def compare(builds, levels):
+    # The top takes its partitions' power from their own runs, so it needs their reports too.
+    needed = LEVELS if LEVELS[-1] in levels else levels
+    results = []
+    for build in builds:
+        for name in needed:
+            if not (build / "signoff" / name).is_dir():
+                raise BreakdownError(f"{build}: no sign-off run of {name} (--levels can leave it out)")
+        reports = {name: read_report(build / "signoff" / name / "report.json", COMPARED_KEYS) for name in needed}
+        partitions = {reports[name]["top"]: name for name in LEVELS[:-1] if name in reports}
+        results.append({name: analyse(build, name, reports, partitions) for name in levels})
+
+    for name in levels:
+        pair = [result[name] for result in results]
+
+        def figure(key, scale=1):
+            values = [result["figures"].get(key) for result in pair]
+            return [value * scale if isinstance(value, (int, float)) else None for value in values]
+
+        rows = [compared_row(label, figure(key), 2) for key, label in COMPARED_FIGURES]
+        for key, label in CLASSES:
+            if any(key in result["classes"] for result in pair):
+                rows.append(compared_row(f"{label} (mW)",
+                                         [result["classes"].get(key, {"mw": 0.0})["mw"] for result in pair], 2))
+        rows.append(compared_row("Placed cells", figure("placed_cells"), 0))
+        for label, keys in COUNTED_CLASSES:
+            counts = [sum(result["classes"][key]["cells"] for key in keys if key in result["classes"])
+                      for result in pair]
+            rows.append(compared_row(label, counts, 0))
+
+        # Latency and skew are left out where neither report gives them
+        for key, label in [("clock_latency_ns", "Clock latency (ps)"), ("clock_skew_ns", "Clock skew (ps)")]:
+            if figure(key) != [None, None]:
+                rows.append(compared_row(label, figure(key, 1e3), 1))
+        rows.append(compared_row("Worst setup slack (ps)", figure("setup_slack_ns", 1e3), 1))
+        rows.append(compared_row("Worst hold slack (ps)", figure("hold_slack_ns", 1e3), 1))
+        rows.append(compared_row("Utilization (%)", figure("utilisation_pct"), 2))
+        try:
+            rows.append(compared_row("SLVT share (%)", [slvt_share(result["counts"]) for result in pair], 2))
+        except BreakdownError as error:
+            raise BreakdownError(f"{name}: {error}")
+
+        table(f"{name}, {builds[0]} before and {builds[1]} after", ["Figure", "before", "after", "change"], rows)
+        paragraph("The SLVT share counts cells as the slvt-share check of make signoff does: every "
+                  "standard cell except fill, decap and tap cells, with macros and partitions left out.")
+
+
 def main():
     parser = argparse.ArgumentParser()
-    parser.add_argument("build", nargs="?", default="build", type=Path)
+    parser.add_argument("build", nargs="?", type=Path)
+    parser.add_argument("--before", type=Path)
+    parser.add_argument("--after", type=Path)
+    parser.add_argument("--levels")
     arguments = parser.parse_args()
+
+    if arguments.before or arguments.after or arguments.levels:
+        if not (arguments.before and arguments.after) or arguments.build:
+            parser.error("--before and --after go together and take no build")
+        levels = (arguments.levels or ",".join(LEVELS)).split(",")
+        unknown = [name for name in levels if name not in LEVELS]
+        if unknown:
+            parser.error(f"no level {', '.join(unknown)}; the levels are {', '.join(LEVELS)}")
+        compare([arguments.before, arguments.after], levels)
+        return
+    arguments.build = arguments.build or Path("build")
 
     reports = {name: read_report(arguments.build / "signoff" / name / "report.json") for name in LEVELS}
     partitions = {reports[name]["top"]: name for name in LEVELS[:-1]}
