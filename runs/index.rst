@@ -555,3 +555,15 @@ the stage did not measure it.
      - -
      - 59.5% with taps and macros
      - ``power_recovery.rst``
+   * - whole-10 (lane)
+     - rhc_lane
+     - lane-gate-2 from a clean clone at cd69cd6, GDS, SIGNOFF FAIL on setup alone
+       (scan_in[0] to from_east_record_q[1]/SI), 67.3 mW; the top's synthesis stopped on
+       STA-0171, so no top was built
+     - -0.9
+     - -1.2
+     - +5.7
+     - 0
+     - 0
+     - 7,855, 66.8%
+     - ``power_recovery.rst``

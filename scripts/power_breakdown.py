@@ -463,7 +463,7 @@ def compare(builds, levels):
         except BreakdownError as error:
             raise BreakdownError(f"{name}: {error}")
 
-        table(f"{name}, {builds[0]} before and {builds[1]} after", ["Figure", "before", "after", "change"], rows)
+        table(f"{name}, {Path(builds[0]).name} before and {Path(builds[1]).name} after", ["Figure", "before", "after", "change"], rows)
         paragraph("The SLVT share counts cells as the slvt-share check of make signoff does: every "
                   "standard cell except fill, decap and tap cells, with macros and partitions left out.")
 
