@@ -263,6 +263,7 @@ power work. One finding changed the RTL.
        wrapper, with its test enable on ``test_mode``. The read clocks stay ungated,
        since the bank read paths are the lane's critical internal paths. No port
        changes, so no budget moves.
-     - The power goal in both top configurations (sign-off's power check on the
-       ``workload`` run, whole-10), the bench and mutants, equivalence of the lane's
-       netlist to its RTL
+     - Sign-off's power check on the lane's ``workload`` run (67.32 mW against
+       84.98 mW, whole-12), with the bench, mutants and equivalence in the same run. The
+       goal in both top configurations has no figure until the top on the new lanes
+       closes (``signoff/pending``)

@@ -567,3 +567,35 @@ the stage did not measure it.
      - 0
      - 7,855, 66.8%
      - ``power_recovery.rst``
+   * - whole-12 (lane)
+     - rhc_lane
+     - the gated lane with the 15 ps ECO margin, clean clone at c45c8cb, SIGNOFF PASS,
+       release PASS, 67.32 mW, IR 0.68%
+     - +4.8
+     - 0
+     - +5.6
+     - 0
+     - 0
+     - 7,855, 66.8%
+     - ``power_recovery.rst``
+   * - whole-12 (coarse)
+     - rhc_coarse
+     - SIGNOFF PASS, release PASS, checksum-equal to whole-9
+     - +10.7
+     - 0
+     - +7.1
+     - 0
+     - 0
+     - 4,700, 62.1%
+     - ``power_recovery.rst``
+   * - whole-12 (top)
+     - kalausi_rhc
+     - routed, then stopped in the routed ECO: shift hold -52.9 ps over 1,251 endpoints,
+       -17.6 ps when hold repair reached its buffer limit (RSZ-0060); no sign-off run
+     - +31.3
+     - 0
+     - -52.9
+     - -
+     - -
+     - 8,575 cells before the ECO
+     - ``power_recovery.rst``

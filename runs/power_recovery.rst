@@ -357,3 +357,135 @@ saved the same 0.18 mW, because nearly every cell it touches has far more slack 
 guard. At 0.18 mW a lane against a 24 mW goal, and a run of 25 minutes at 2 threads, the
 flow does not call recovery. The guard that a recovery step would need is derived in the
 constraints notes (Power recovery).
+
+Closing the gated lane
+----------------------
+
+whole-10 built lane-gate-2 from a clean clone at cd69cd6. Placement and the tree stage
+repeated lane-gate-2 exactly. After routing the flow read -21.1 ps at SS, and the routed
+ECO swapped 62 cells to reach +10.1 ps on its own extraction, +5.6 ps once rerouted.
+Sign-off then read::
+
+    fail setup/func/SS: -0.000894 ns (at least 0), scan_in[0] to from_east_record_q[1]$_DFF_P_/SI; 2 of 14240 endpoints miss, by 0.001159 ns in all
+    SIGNOFF FAIL rhc_lane (not signed off): 25 passed; failed: slack
+
+The ECO's 10 ps margin was set when the flow's extraction read 8 ps better than
+sign-off. The reroute after the swaps took another 4.5 ps here, so the margin went to
+15 ps. In whole-12 (c45c8cb) the ECO swapped 154 cells to reach +12.1 ps, the reroute left
+the flow reading -5.9 ps on input port paths, and sign-off read::
+
+    SIGNOFF PASS rhc_lane: 26 passed; not applicable: lock, frozen, antenna, rebuilt, levels, goals, faults, record
+
+with setup +4.8 ps at SS and hold +5.6 ps at FF, and 67.32 mW on the workload against
+84.98 mW in whole-9. The flow's own final report read -5.9 ps on input port paths
+where sign-off's worst endpoint read +4.8 ps, so at this margin the flow's report and
+sign-off disagree in both directions (whole-10 read 6.5 ps worse at sign-off).
+
+The top's synthesis stopped in whole-10 and in CI on the lanes' black boxes, which the
+elaborator wrote with the gates' generate variable as a parameter (STA-0171 in OpenROAD's
+Verilog reader). The top rule now drops every parameter override on the partitions.
+
+The top on the gated lanes
+--------------------------
+
+whole-12 rebuilt the top with release 1.2's RTL and scripts on the new lane views. The
+top's tree stage targets each partition's clock pin from the mean insertion delay in its
+timing view, and those targets rose::
+
+    whole-9   clock: clk_u_lane0   3 delay buffers, u_lane0/clk at 292.1 ps, target 281.5 ps
+    whole-12  clock: clk_u_lane0   3 delay buffers, u_lane0/clk at 287.5 ps, target 290.1 ps
+
+After routing the top held 1,302 hold buffers from its tree stage, against 2,053 in
+whole-9, and read hold at FF of -52.9 ps (TNS -9,310 ps) against -13.1 ps (TNS -36.3 ps);
+setup at SS was +31.3 ps against +41.2 ps. The routed ECO's shift pass then found many
+more hold misses than before, and hold repair stopped at its buffer limit::
+
+    whole-9   eco shift: before, fast min worst -8.4 ps      957 endpoints, 1117 hold buffers
+    whole-12  eco shift: before, fast min worst -52.9 ps    1251 endpoints
+              final |  0 | 2491 | 0 | +0.2% | -17.629 | -463.133 | g_reorder[3].u_bank.hold_data[28]$_DFF_P_/D
+              [ERROR RSZ-0060] Max buffer count reached.
+
+The worst endpoints are data registers of the reorder banks. One path, read on the
+routed database of whole-12 in shift mode at FF with the routing stage's SPEF, shows the
+pattern: lane 3's clock pin at 146.2 ps, its fast view's clock-to-output on
+``gray_data[13]`` 231.6 ps, and the capturing register of ``g_reorder[3].u_bank`` clocked
+at 437.7 ps, behind a BUFx16f that the tree builder's clock-net repair added (``wire3073``,
+95.6 ps)::
+
+    231.6  377.9 v u_lane3/gray_data[13] (rhc_lane)
+     95.6  309.9 ^ wire3073/Y (BUFx16f_ASAP7_75t_SL)
+      5.9  437.7 ^ g_reorder[3].u_bank.write_data[13]$_DFF_P_/CLK (SDFHx1_ASAP7_75t_L)
+           -52.9   slack (VIOLATED)
+
+On whole-9's routed database the same path met hold by 15.7 ps. Its register was
+clocked at 385.7 ps through the builder's two repair buffers on that branch (29.3 and
+47.7 ps) and one of the clock gate's placed copies (``u_icg_group1``), and the tree stage
+had put three hold buffers on its data path. In whole-12 the branch has one repair buffer
+of 95.6 ps, the register hangs on the original gate, and the tree stage, which repairs
+hold on placement parasitics, added no buffer there. The capture clock is 52 ps later
+and the lane's output 23 ps later. Closing it needs the top's tree stage to bound the
+repair buffers on the register branches, or its hold repair to see routed clock wires,
+rather than more hold buffers in the ECO.
+
+Before and after
+----------------
+
+The lane's table was printed by ``python3 scripts/power_breakdown.py --before <whole-9>
+--after <whole-12> --levels rhc_lane``. The coarse partition is checksum-equal between
+the two builds and every figure is unchanged. The top has no figure after the change.
+
+.. table:: rhc_lane, whole-9 before and whole-12 after
+
+   ========================================  ======  ======  ======
+   Figure                                    before   after  change
+   ========================================  ======  ======  ======
+   Total power (mW)                           84.98   67.32  -17.66
+   Clock power (mW)                            5.32    5.22   -0.10
+   Sequential power (mW)                       4.42    4.44   +0.02
+   Combinational power (mW)                    4.44    4.54   +0.10
+   Macro power (mW)                           70.80   53.12  -17.68
+   SRAM macros, Liberty (mW)                  46.80   29.12  -17.68
+   SRAM macros, configured (mW)               24.00   24.00    0.00
+   Clock tree buffers and inverters (mW)       5.17    5.04   -0.13
+   Clock gates and muxes (mW)                  0.15    0.18   +0.03
+   Flops and latches (mW)                      4.42    4.44   +0.02
+   Hold buffers (mW)                           0.29    0.30   +0.01
+   Port buffers (mW)                           0.02    0.02    0.00
+   Other repair buffers (mW)                   1.47    1.59   +0.12
+   Arithmetic (mW)                             1.10    1.11   +0.01
+   Other logic (mW)                            1.56    1.52   -0.04
+   Fill and tap cells (mW)                     0.00    0.00    0.00
+   Placed cells                              58,499  58,294    -205
+   Clock tree buffers and inverters (cells)   1,461   1,450     -11
+   Clock gates and muxes (cells)                228     236      +8
+   Hold buffers (cells)                       7,223   7,209     -14
+   Port and other repair buffers (cells)      6,661   6,886    +225
+   Clock latency (ps)                         316.5   324.1    +7.6
+   Clock skew (ps)                            105.8    45.9   -59.9
+   Worst setup slack (ps)                       1.1     4.8    +3.7
+   Worst hold slack (ps)                        5.5     5.6    +0.1
+   Utilization (%)                            66.62   66.82   +0.20
+   SLVT share (%)                             10.09    9.69   -0.40
+   ========================================  ======  ======  ======
+
+The SLVT share counts cells as the slvt-share check of make signoff does: every standard
+cell except fill, decap and tap cells, with macros and partitions left out.
+
+With each lane at its own run's figure, the composition that the top's check uses gives
+398.3 mW for the die, taking the top's own cells at whole-9's 27.24 mW. This is a
+projection, since no top database exists at c45c8cb.
+
+Not done and unchecked
+----------------------
+
+- The top on the gated lanes is not closed, so the goal of 445 mW has no sign-off
+  figure, and neither top configuration has a sign-off run at c45c8cb.
+- The flow levers above and OpenROAD's recovery were measured on copies of whole-9's
+  databases, none placed or routed again.
+- The coarse partition's four RAMs (about 9.2 mW) and the top's reorder banks (about
+  19.0 mW) could gate their clocks the same way. Both were left, so that their netlists and
+  closure stayed as released.
+- The read clocks of the lane banks (about 8 mW a lane at the workload's read share) stay
+  ungated, for the reason given above.
+- The mutant at the write gate's test enable survives (verification notes, Mutants and
+  coverage), since the locked bench cannot see a clock that runs when it need not.

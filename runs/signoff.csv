@@ -41,15 +41,15 @@ rhc_coarse,synth_cells,24105
 rhc_coarse,timed_endpoints,23354
 rhc_coarse,wire_length_um,196925
 rhc_lane,bench_flash_cycles,512
-rhc_lane,cell_area_um2,7880.74
-rhc_lane,core_area_um2,15335
-rhc_lane,die_area_um2,15878.8
+rhc_lane,cell_area_um2,7855.41
+rhc_lane,core_area_um2,15250
+rhc_lane,die_area_um2,15792.3
 rhc_lane,excepted_endpoints,0
 rhc_lane,exceptions,4
-rhc_lane,hold_slack_ns,0.005491
+rhc_lane,hold_slack_ns,0.00565
 rhc_lane,period_ns,0.941
-rhc_lane,power_mw,84.9799
-rhc_lane,setup_slack_ns,0.001082
-rhc_lane,synth_cells,46372
-rhc_lane,timed_endpoints,28898
-rhc_lane,wire_length_um,308190
+rhc_lane,power_mw,67.3211
+rhc_lane,setup_slack_ns,0.004792
+rhc_lane,synth_cells,45968
+rhc_lane,timed_endpoints,28914
+rhc_lane,wire_length_um,311399
