@@ -599,3 +599,14 @@ the stage did not measure it.
      - -
      - 8,575 cells before the ECO
      - ``power_recovery.rst``
+   * - top-power-1
+     - kalausi_rhc
+     - sign-off's power check alone on whole-12's routed top before its ECO, 398.06 mW on
+       the workload (goal at most 445 mW)
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - ``power_recovery.rst``

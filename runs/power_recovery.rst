@@ -379,7 +379,10 @@ the flow reading -5.9 ps on input port paths, and sign-off read::
 with setup +4.8 ps at SS and hold +5.6 ps at FF, and 67.32 mW on the workload against
 84.98 mW in whole-9. The flow's own final report read -5.9 ps on input port paths
 where sign-off's worst endpoint read +4.8 ps, so at this margin the flow's report and
-sign-off disagree in both directions (whole-10 read 6.5 ps worse at sign-off).
+sign-off disagree in both directions (whole-10 read 6.5 ps worse at sign-off). The
+lane's release run in the same build passed::
+
+    SIGNOFF PASS rhc_lane: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, goals, faults
 
 The top's synthesis stopped in whole-10 and in CI on the lanes' black boxes, which the
 elaborator wrote with the gates' generate variable as a parameter (STA-0171 in OpenROAD's
@@ -404,6 +407,12 @@ more hold misses than before, and hold repair stopped at its buffer limit::
     whole-12  eco shift: before, fast min worst -52.9 ps    1251 endpoints
               final |  0 | 2491 | 0 | +0.2% | -17.629 | -463.133 | g_reorder[3].u_bank.hold_data[28]$_DFF_P_/D
               [ERROR RSZ-0060] Max buffer count reached.
+
+Every later step that reads the top's database failed with it (flat timing, the PHY
+interface, SLVT share and clock skew, which read all levels, serial ports, the ECO's
+build and checks, and the bad cases ``serial-ports-bad`` and ``top-ir-bad``), and the two
+top sign-off runs were stopped. ``runs/reports/whole-12_signoff.txt`` keeps the step
+summary.
 
 The worst endpoints are data registers of the reorder banks. One path, read on the
 routed database of whole-12 in shift mode at FF with the routing stage's SPEF, shows the
@@ -432,7 +441,7 @@ Before and after
 
 The lane's table was printed by ``python3 scripts/power_breakdown.py --before <whole-9>
 --after <whole-12> --levels rhc_lane``. The coarse partition is checksum-equal between
-the two builds and every figure is unchanged. The top has no figure after the change.
+the two builds and every figure is unchanged. The top has only top-power-1's figure after the change.
 
 .. table:: rhc_lane, whole-9 before and whole-12 after
 
@@ -472,14 +481,24 @@ The SLVT share counts cells as the slvt-share check of make signoff does: every 
 cell except fill, decap and tap cells, with macros and partitions left out.
 
 With each lane at its own run's figure, the composition that the top's check uses gives
-398.3 mW for the die, taking the top's own cells at whole-9's 27.24 mW. This is a
-projection, since no top database exists at c45c8cb.
+398.3 mW for the die, taking the top's own cells at whole-9's 27.24 mW. To measure it, we
+ran ``signoff run --only power,goals`` on whole-12's routed top before its ECO
+(``5_route.odb``), through a copy of the top's configuration that points at that database
+and was not kept (top-power-1)::
+
+    note: each rhc_lane counts with the 67.32 mW of its own run
+    note: each rhc_coarse counts with the 33.74 mW of its own run
+    figures: power_mw=398.06
+
+The goal's item on ``power_mw`` passed in that run (at most 445 mW). Its other two goals
+had no figure, since only the power check ran. The figure lacks the routed ECO's hold
+buffers and is not a sign-off of the die.
 
 Not done and unchecked
 ----------------------
 
-- The top on the gated lanes is not closed, so the goal of 445 mW has no sign-off
-  figure, and neither top configuration has a sign-off run at c45c8cb.
+- The top on the gated lanes is not closed, so the goal of 445 mW has only
+  top-power-1's figure, and neither top configuration has a sign-off run at c45c8cb.
 - The flow levers above and OpenROAD's recovery were measured on copies of whole-9's
   databases, none placed or routed again.
 - The coarse partition's four RAMs (about 9.2 mW) and the top's reorder banks (about
