@@ -277,7 +277,7 @@ the clock-gate wrapper with its test enable on ``test_mode``. No port changes, s
 budget moves. The one-lane bench passed (512 cycles a flash step) before any layout.
 
 The lane is closed to about 1 ps, and its arithmetic moves with any change of the
-netlist. Three synthesis runs of the lane, each of 90 to 110 s at 2 threads, show it:
+netlist. Synthesis runs of the lane (90 to 110 s each at 2 threads) show it:
 
 =====================================================  ===========  ==========================
 RTL                                                    cells        result
@@ -506,5 +506,9 @@ Not done and unchecked
   closure stayed as released.
 - The read clocks of the lane banks (about 8 mW a lane at the workload's read share) stay
   ungated, for the reason given above.
+- ABC's delay target (``ABC_CLOCK_PERIOD_IN_PS`` at 700 and 650 ps) left lane-gate-1's
+  netlist unchanged, since ORFS's speed script sets no delay target. The comment in
+  ``flow/common/synth.mk`` that credits the value with the faster carries was left as it
+  is.
 - The mutant at the write gate's test enable survives (verification notes, Mutants and
   coverage), since the locked bench cannot see a clock that runs when it need not.
