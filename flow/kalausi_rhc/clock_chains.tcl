@@ -405,6 +405,36 @@ proc tree_buffers {clock_name} {
   return [lmap entry [lsort -integer -decreasing -index 0 $buffers] {lindex $entry 1}]
 }
 
+# Tree sinks that lie across u_coarse from their driver, with both inside its width,
+# are driven through the nearer channel beside it by a chain of their own
+proc channel_tree_nets {clock_names} {
+  set block [ord::get_db_block]
+  set coarse [[$block findInst u_coarse] getBBox]
+  set west_channel [expr {([[[$block findInst u_lane0] getBBox] xMax] + [$coarse xMin]) / 2}]
+  set east_channel [expr {([$coarse xMax] + [[[$block findInst u_lane3] getBBox] xMin]) / 2}]
+  set count 0
+  foreach clock_name $clock_names {
+    foreach inst [tree_buffers $clock_name] {
+      set output [$inst findITerm Y]
+      set net [$output getNet]
+      lassign [pin_centre $output] driver_x driver_y
+      foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        lassign [pin_centre $iterm] sink_x sink_y
+        set inside [expr {min($driver_x, $sink_x) > [$coarse xMin] && max($driver_x, $sink_x) < [$coarse xMax]}]
+        set across [expr {min($driver_y, $sink_y) < [$coarse yMin] && max($driver_y, $sink_y) > [$coarse yMax]}]
+        if {!$inside || !$across} continue
+        set middle [expr {($driver_x + $sink_x) / 2}]
+        set channel [expr {abs($middle - $west_channel) < abs($middle - $east_channel) ? $west_channel : $east_channel}]
+        $iterm disconnect
+        build_clock_chain ${clock_name}_channel$count $net [list $driver_x $driver_y] [list $iterm] 80 0 0 $channel
+        incr count
+      }
+    }
+  }
+  return $count
+}
+
 # Leaf buffers that lie further than max_um from the centre of their registers are put
 # at that centre
 proc centre_tree_buffers {clock_names max_um} {

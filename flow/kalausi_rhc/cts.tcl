@@ -104,6 +104,17 @@ detailed_placement
 puts "clock: [centre_tree_buffers {clk phy_clk reg_clk} 30] leaf buffers moved to their registers"
 detailed_placement
 
+# CHANNEL ROUTES
+# The builder runs a tree net straight across u_coarse where its buffers lie north and
+# south of it, but the router takes such a net round the partition through a channel.
+# clknet_1_1_0_clk ran 277 um for a 150 um box and took 95.5 ps at FF where this stage's
+# estimate gave it 39.7 ps, so the reorder banks' data registers were clocked 62 ps later
+# than the tree had been balanced and its hold repaired for (whole-12). Such a sink is
+# driven through the nearer channel instead, by a chain that follows the router's path.
+# Legalization moves the builder's buffers off the partition first, so this comes after it.
+puts "clock: [channel_tree_nets {clk phy_clk reg_clk}] tree sinks driven round u_coarse"
+detailed_placement
+
 # LOCAL LEAVES
 # The builder gives the few ungated registers of each clock a tree of their own, whose
 # eight leaves each served registers up to 130 um apart. The two synchronizer stages at

@@ -18,11 +18,14 @@ estimate_parasitics -placement
 # then ran one gated net from the north of the centre column to the west channel through
 # two long-wire buffers (138.4 ps of clock slew at TT, top-final-5). Registers of one gate
 # are therefore grouped by place, within 40 um of the group's first register, and each
-# group away from the gate gets a clone of the gate at its centre. The builder then
-# balances every clone's short tree from the clock root.
+# group gets a gate at its centre: the original gate for the group nearest to it and a
+# clone for every other group. The builder then balances every gate's short tree from
+# the clock root. The original gate was first left where placement put it, and the hold
+# gate of g_reorder[3] stood 121 um north of its only group, across u_coarse (whole-12).
 set block [ord::get_db_block]
 set group_reach [expr {40 * [$block getDbUnitsPerMicron]}]
 set clones 0
+set moved 0
 foreach gate [$block getInsts] {
   if {![string match ICG* [[$gate getMaster] getName]]} continue
   set gated_net [[$gate findITerm GCLK] getNet]
@@ -51,7 +54,6 @@ foreach gate [$block getInsts] {
       lappend groups [list $x $y [list $sink]]
     }
   }
-  if {[llength $groups] < 2} continue
 
   # The group nearest the gate keeps it.
   lassign [$gate getLocation] gate_x gate_y
@@ -67,9 +69,21 @@ foreach gate [$block getInsts] {
   }
   set number 0
   for {set index 0} {$index < [llength $groups]} {incr index} {
-    if {$index == $nearest} continue
-    incr number
     set members [lindex $groups $index 2]
+    set sum_x 0
+    set sum_y 0
+    foreach sink $members {
+      lassign $sink x y iterm
+      incr sum_x $x
+      incr sum_y $y
+    }
+    set centre [list [expr {$sum_x / [llength $members]}] [expr {$sum_y / [llength $members]}]]
+    if {$index == $nearest} {
+      $gate setLocation {*}$centre
+      incr moved
+      continue
+    }
+    incr number
     set clone [odb::dbInst_create $block [$gate getMaster] [$gate getName]_group$number]
     set clone_net [odb::dbNet_create $block [$gated_net getName]_group$number]
     $clone_net setSigType [$gated_net getSigType]
@@ -77,21 +91,17 @@ foreach gate [$block getInsts] {
       [$clone findITerm $pin] connect [[$gate findITerm $pin] getNet]
     }
     [$clone findITerm GCLK] connect $clone_net
-    set sum_x 0
-    set sum_y 0
     foreach sink $members {
       lassign $sink x y iterm
       $iterm disconnect
       $iterm connect $clone_net
-      incr sum_x $x
-      incr sum_y $y
     }
-    $clone setLocation [expr {$sum_x / [llength $members]}] [expr {$sum_y / [llength $members]}]
+    $clone setLocation {*}$centre
     $clone setPlacementStatus PLACED
     incr clones
   }
 }
-puts "clock gates: $clones clones for groups of registers away from their gate"
+puts "clock gates: $moved gates moved to their nearest group, $clones clones for the other groups"
 global_connect
 estimate_parasitics -placement
 
