@@ -265,9 +265,10 @@ that shows them:
   step reads that set.
 - The test enable of a lane bank's write-clock gate stuck at 1. The gate then passes every edge
   of ``clk``, and the bank still writes only where its write enable is high, so only the power
-  figure shows it. A run that counts the gated clock's edges against the write enable would catch
-  it, but the bench and its cases are locked with the limits for the power work, so none was
-  added.
+  figure shows it. No port of the design carries the gated clock or anything that it changes,
+  and sign-off's bench rules let no bench, the extra benches included, look inside the design
+  under test, so no test that those rules allow can catch it. It stays a survivor. A test of
+  it would need the bench to count the bank's write-clock edges against its write enable.
 
 The coarse partition's own sign-off draws its mutants in ``rtl/coarse`` only and catches 26 of 30,
 and 17 of 20 in control logic. Its seven survivors cannot change any output either. Most of them

@@ -436,6 +436,143 @@ and the lane's output 23 ps later. Closing it needs the top's tree stage to boun
 repair buffers on the register branches, or its hold repair to see routed clock wires,
 rather than more hold buffers in the ECO.
 
+Closing the top
+---------------
+
+We first checked the clock gates. On whole-12's placed top four gates stood 80 to 177 um
+from their only or nearest group of registers, the hold gates of ``g_reorder[0]`` and
+``g_reorder[3]`` among them (137 um), because the clone step left the original gate where
+placement had put it. That was not the cause of the worst path. The tree builder itself
+moves a gate next to its registers, so that on the tree stage's database no register lay
+more than 38.3 um from its gate, and ``g_reorder[3]``'s write gate, which clocks the worst
+endpoint, had one group and stood at its centre. The detail placement stage now places
+every gate at its group anyway, the original as well as its copies (top-tree-1). Global
+route then read hold at FF of -65.0 ps, as before.
+
+The cause is the tree's upper net above that gate. The tree stage's own report gives the
+stage from ``clkbuf_1_1_0_clk``, north of ``u_coarse``, to the repair buffer south of it
+as 39.7 ps at FF, and the routed database as 95.5 ps, with 222.7 ps of slew::
+
+    tree stage   39.7  254.6 ^ wire3073/Y (BUFx16f_ASAP7_75t_SL)
+    routed       74.0  288.4 ^ wire3073/A (BUFx16f_ASAP7_75t_SL)   slew 222.7
+                 21.5  309.9 ^ wire3073/Y (BUFx16f_ASAP7_75t_SL)
+    [INFO GRT-0240] Net clknet_1_1_0_clk detailed route wire length: 276.68um
+            Layer M4   : 151.28um
+            Layer M5   : 125.14um
+
+The net's box is 25 by 125 um. Its straight path crosses ``u_coarse``, which is closed
+to the top's clocks below M7, and the wire lengths fit a detour east on M4 to the channel
+between ``u_coarse`` and the east lanes, down that channel on M5 and back west. The tree stage
+estimates wires from placement, so it balanced the tree and repaired hold for a branch
+that came out 55 ps later. Over the die the registers' latest clock at FF moved from
+378.7 ps at the tree stage to 432.0 ps after routing, and the skew from 52.7 to 111.6 ps
+(whole-12). In whole-9 the latest register came out earlier after routing than the tree
+stage had estimated (398.4 ps against 418.0 ps).
+
+Two changes followed, each run on whole-12's partitions in a scratch clone:
+
+- Hold is repaired again at global route, on global-route parasitics, with the tree
+  stage's margin of 15 ps (top-tree-2). Alone, it took hold at global route from -65.0
+  to -25.8 ps and stopped there (RSZ-0064), with 4,397 hold buffers after the ECO.
+- The tree stage drives any tree sink that lies across ``u_coarse`` from its driver,
+  with both inside the partition's width, through the nearer channel by a chain of its
+  own, so that the estimate follows the router's path (top-tree-3). One sink qualified,
+  the repair buffer above the reorder banks.
+
+Both are in the flow. In top-tree-3 the reorder banks' data registers came out 17 ps
+later on global routes than at the tree stage (76 ps in top-tree-1), and hold at global
+route before its repair read -6.5 ps::
+
+    top-tree-1  [INFO RSZ-0046] Found 554 endpoints with hold violations.
+                0 | 0 | 0 | 0 | +0.0% | -65.007 | -14606.869 | g_reorder[3].u_bank.write_data[9]$_DFF_P_/D
+    top-tree-3  [INFO RSZ-0046] Found 407 endpoints with hold violations.
+                0 | 0 | 0 | 0 | +0.0% |  -6.462 |    -38.910 | g_reorder[2].u_bank.hold_data[15]$_DFF_P_/D
+                final | 0 | 492 | 0 | +0.0% | 15.017 | 0.000 | g_edge[1].u_westward.middle_record[30]$_DFF_P_/D
+
+The routed ECO's shift pass then started from -35.1 ps. Its misses were register-port
+inputs and paths between the core and the domains behind the test clock muxes, which
+the register domain's test chain reached 17 ps after the core at FF; no path from a
+partition was among them. It added 1,224 hold
+buffers and reached its 20 ps margin.
+
+The judging figures, from the stage reports (hold at FF and setup at SS in the
+functional mode, placement parasitics after the tree, global-route parasitics before the
+new hold repair, the routing stage's SPEF after routing, and the ECO's own figures last):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - whole-9
+     - whole-12
+     - top-tree-1
+     - top-tree-2
+     - top-tree-3
+   * - Setup after the tree (ps)
+     - +32.4
+     - +30.9
+     - +22.8
+     - +22.8
+     - +24.7
+   * - Setup at global route (ps)
+     - +12.9
+     - +36.5
+     - +13.8
+     - +13.8
+     - +13.3
+   * - Hold at global route, before its repair (ps)
+     - -6.0
+     - -62.5
+     - -65.0
+     - -65.0
+     - -6.5
+   * - Reorder data registers' clock at FF, tree stage, mean and latest (ps)
+     - 348.4, 371.8
+     - 348.7, 357.1
+     - 344.6, 355.7
+     - 344.6, 355.7
+     - 362.4, 376.1
+   * - The same after routing (ps)
+     - 339.2, 362.8
+     - 376.6, 412.4
+     - -
+     - 364.6, 405.5
+     - 361.1, 376.8
+   * - Register clock skew at FF after routing (ps)
+     - 90.7
+     - 111.6
+     - -
+     - 101.1
+     - 57.6
+   * - Hold after routing (ps)
+     - -13.1
+     - -52.9
+     - -
+     - +2.2
+     - -0.5
+   * - Shift hold at the ECO's start (ps)
+     - -8.4
+     - -52.9
+     - -
+     - -10.9
+     - -35.1
+   * - ECO result, setup and hold (ps)
+     - +19.6, +14.2
+     - stopped
+     - -
+     - +29.1, +9.8
+     - +18.1, +12.4
+   * - Hold buffers after the ECO
+     - 3,260
+     - -
+     - -
+     - 4,397
+     - 3,223
+
+Each tree kept three long-wire repair buffers on ``clk`` and none on the other clocks.
+top-tree-1 was stopped after global route. Its figures at the tree stage equal
+top-tree-2's, which differs only from global route on.
+
 Before and after
 ----------------
 
