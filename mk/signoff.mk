@@ -66,8 +66,11 @@ signoff-step-scan-flush-rhc_lane: signoff-step-build-rhc_lane
 signoff-step-scan-flush-rhc_coarse: signoff-step-build-rhc_coarse
 signoff-step-scan-flush-kalausi_rhc signoff-step-flat-timing signoff-step-phy-interface \
   signoff-step-utilization signoff-step-slvt-share signoff-step-clock-skew \
-  signoff-step-serial-ports signoff-step-bad-cases: signoff-step-build-kalausi_rhc
+  signoff-step-serial-ports: signoff-step-build-kalausi_rhc
 signoff-step-phy-supply-ir signoff-step-top-ir: signoff-step-signoff-kalausi_rhc
+# The top's IR bad cases take the top's power from runs/signoff.csv, which the top's
+# sign-off run updates. Run before it, they read the previous build's figure.
+signoff-step-bad-cases: signoff-step-signoff-kalausi_rhc
 signoff-step-build-kalausi_rhc-eco: signoff-step-build-kalausi_rhc
 signoff-step-signoff-kalausi_rhc-eco: signoff-step-build-kalausi_rhc-eco signoff-step-signoff-rhc_lane \
   signoff-step-signoff-rhc_coarse

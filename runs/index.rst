@@ -610,3 +610,37 @@ the stage did not measure it.
      - -
      - -
      - ``power_recovery.rst``
+   * - top-tree-1
+     - kalausi_rhc
+     - whole-12's partitions in a scratch clone at 15d32bf with every clock gate at its
+       group of registers; global route, then stopped
+     - +13.8
+     - 0
+     - -65.0
+     - 0
+     - -
+     - 8,729 cells
+     - ``power_recovery.rst``
+   * - top-tree-2
+     - kalausi_rhc
+     - as top-tree-1, with hold repaired again at global route; routed and through the
+       ECO (shift hold -10.9 ps at its start), flow figures after the ECO
+     - +29.1
+     - 0
+     - +9.8
+     - 0
+     - 0
+     - 11,686 cells
+     - ``power_recovery.rst``
+   * - top-tree-3
+     - kalausi_rhc
+     - as top-tree-2, with the tree sinks across ``u_coarse`` driven through a channel;
+       through the ECO (shift hold -35.1 ps at its start, on register-port paths), flow
+       figures after the ECO; the two top sign-off runs were stopped before they ended
+     - +18.1
+     - 0
+     - +12.4
+     - 0
+     - 0
+     - 10,525 cells
+     - ``power_recovery.rst``
