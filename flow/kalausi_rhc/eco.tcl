@@ -74,6 +74,17 @@ if {$mode eq "func"} {
   puts "eco func: [add_repeaters slow BUFx12f_ASAP7_75t_L] repeaters"
 }
 
+# REGISTER PORT INPUTS
+# In shift mode the register port's input flops are clocked through the register domain's
+# test clock chain, which reached them 17 ps after the core at FF once routed, where the
+# tree stage had set it 11 ps ahead. Flat timing then takes the port inputs from a
+# reference register that the partitions' registers pull 12.1 ps earlier than the top's
+# own, and reg_addr[10] met hold by 5.7 ps here but missed by 6.4 ps in flat timing
+# (whole-13). The shift pass therefore repairs these inputs as if they came 20 ps early.
+if {$mode eq "shift"} {
+  set_input_delay {*}$::core -min -20 [get_ports {reg_req reg_write reg_addr[*] reg_wdata[*]}]
+}
+
 repair_timing -hold -hold_margin [dict get {shift 20 func 15} $mode] -setup_margin 25
 
 # The shift pass cannot see functional setup, and where an input fans out both to a
