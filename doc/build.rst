@@ -203,8 +203,10 @@ row stands.
 
 The partitions and the top's total take the power recorded by their last sign-off run in
 ``runs/signoff.csv``. Each 128x64 bank draws 3 mW and the PHY 56 mW, and the top's own
-cells draw the total less the blocks. In ``make signoff`` the step waits for the top's
-sign-off run. The report goes to ``build/checks/top_ir.txt``.
+cells draw the total less the blocks. In ``make signoff`` the step and the bad cases wait
+for the top's sign-off run, which updates that file, since with an earlier build's total
+the top's own cells can draw several times their power in the check's model. The report
+goes to ``build/checks/top_ir.txt``.
 
 Loop latency
 ~~~~~~~~~~~~

@@ -264,6 +264,6 @@ power work. One finding changed the RTL.
        since the bank read paths are the lane's critical internal paths. No port
        changes, so no budget moves.
      - Sign-off's power check on the lane's ``workload`` run (67.32 mW against
-       84.98 mW, whole-12), with the bench, mutants and equivalence in the same run. The
-       goal in both top configurations has no figure until the top on the new lanes
-       closes (``signoff/pending``)
+       84.98 mW, whole-12 and whole-13), with the bench, mutants and equivalence in the
+       same run, and the power goal of both top configurations (398.17 mW, at most
+       445 mW, whole-13)

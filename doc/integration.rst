@@ -7,13 +7,29 @@ banks and the transmit PHY ``tx_phy`` as a black box. The PHY sits on the die's 
 edge, the dose input enters on the north edge and the register port on the west edge.
 The partitions are hard blocks whose port budgets were set from the top's floorplan.
 
-This is release 1.1, commit eeae5d8 as built by the whole run whole-8 (``make signoff``
-from a clean clone), and every figure below comes from that run. Release 1.1 is release
-1.0's layout with a metal-only supply ECO on the top, which adds M7 straps and M8 bars
-over the partitions and changes no cell, connection, port or pin. The handed-off top is
-the ECO's. The design is not signed off. Both partitions give SIGNOFF PASS, and the top
-stays open on one item, the parasitics of the abutted serial nets, a fault of the check
-with the project's own stand-in passing. Run names are those of the run table.
+This is release 1.3, commit d6e7b04 as built by the whole run whole-13 (``make signoff``
+in a clean clone), and every figure below comes from that run unless it names another.
+The partitions of whole-13 were built at 15d32bf and their databases equal whole-12's.
+Releases 1.1 and 1.2 share one set of databases, and against them release 1.3 changes
+the following:
+
+- Each lane bank's write clock is gated by its write enable. A lane draws 67.32 mW on
+  the workload in whole-13 against 84.98 mW in whole-8, and the coarse partition's
+  33.74 mW is unchanged.
+- The top's clock tree stage drives the tree sinks that lie across ``u_coarse`` through
+  a channel, every top clock gate stands at its group of registers, and the top repairs
+  hold again at global route.
+- The top's routed ECO repairs hold on the register port's inputs in ``shift`` as if they
+  arrived 20 ps early.
+
+Ports, pins, floorplan, port budgets and the supply ECO of release 1.1 are unchanged in
+intent. The ECO is metal only. It adds M7 straps and M8 bars over the partitions and
+changes no cell, connection, port or pin, and it now runs on the rebuilt top. The
+handed-off top is the ECO's. The design is not signed off. Both partitions give SIGNOFF
+PASS, and the ECO's top stays open on one item, the parasitics of the abutted serial
+nets, a fault of the check with the project's own stand-in passing. The top before the
+ECO (configuration ``kalausi_rhc``) is open on those nets and on its static IR. Run names
+are those of the run table.
 
 The history, reorder and map SRAMs have only abstract views with one typical timing
 corner, used at all three corners with a 10% derate. Figures below that rest on them
@@ -22,24 +38,26 @@ are marked as estimates.
 Outline and pins
 ----------------
 
-The die is 455.328 by 236.790 um (aspect 1.92), with the core 2.16 um inside each
+The die is 454.464 by 236.520 um (aspect 1.92), with the core 2.16 um inside each
 edge. ``flow/kalausi_rhc/floorplan.tcl`` derives it from the partitions' abstracts, and
-``flow/kalausi_rhc/pins.tcl`` places the pins by region. The positions below are those
-of whole-8.
+``flow/kalausi_rhc/pins.tcl`` places the pins by region. The die is 0.864 um narrower
+and 0.270 um lower than release 1.1's, because the gated lane's abstract is 141.966 by
+111.240 um, 0.432 by 0.270 um smaller than before. The positions below are those of
+whole-13.
 
 ================  ===========  =========================  =========================
 instance          orientation  lower left (um)            upper right (um)
 ================  ===========  =========================  =========================
-``u_lane0``       R0           (2.160, 123.120)           (144.558, 234.630)
-``u_lane1``       R0           (2.160, 2.160)             (144.558, 113.670)
-``u_lane2``       MY           (310.716, 2.160)           (453.114, 113.670)
-``u_lane3``       MY           (310.716, 123.120)         (453.114, 234.630)
-``u_coarse``      R0           (154.512, 101.790)         (300.852, 188.190)
-``u_phy``         R0           (157.644, 0.000)           (297.644, 50.000)
-reorder banks     MY R0 MY R0  from (180.954, 58.080)     to (274.438, 91.680)
+``u_lane0``       R0           (2.160, 123.120)           (144.126, 234.360)
+``u_lane1``       R0           (2.160, 2.160)             (144.126, 113.400)
+``u_lane2``       MY           (310.284, 2.160)           (452.250, 113.400)
+``u_lane3``       MY           (310.284, 123.120)         (452.250, 234.360)
+``u_coarse``      R0           (154.080, 101.790)         (300.420, 188.190)
+``u_phy``         R0           (157.212, 0.000)           (297.212, 50.000)
+reorder banks     MY R0 MY R0  from (180.522, 58.080)     to (274.006, 91.680)
 ================  ===========  =========================  =========================
 
-The channel between lanes 0 and 1 is 9.45 um, and the channels beside ``u_coarse`` are
+The channel between lanes 0 and 1 is 9.72 um, and the channels beside ``u_coarse`` are
 9.95 um (west) and 9.86 um (east).
 
 =====================================  ======  ===============================================
@@ -51,8 +69,8 @@ ports                                  edge    where
 ``scan_*[5:4]``, ``scan_*[11:10]``     north   12 um at each end of the centre column, next
                                                to lanes 0 and 3
 ``reg_*`` (81 ports)                   west    in the channel between lanes 0 and 1 (y from
-                                               114.6 to 122.3 um), inputs on
-                                               M4 and outputs on M6
+                                               114.4 to 122.1 um), inputs and
+                                               outputs on M4
 ``tx_serial_p``, ``tx_serial_n``       south   on the PHY's own serial pins, on M5
 ``phy_refclk``, ``scan_*[7:6]``        south   between lane 1 and the PHY
 ``scan_*[9:8]``                        south   between the PHY and lane 2
@@ -61,7 +79,7 @@ ports                                  edge    where
 
 Each serial port is drawn over its PHY pin at the die edge and joins it by abutment,
 so the eight serial nets have no wire. Sign-off's parasitics check counts them
-as unrouted, and ``make eco-serial-ports`` stands in for it (eight of eight in whole-8).
+as unrouted, and ``make eco-serial-ports`` stands in for it (eight of eight in whole-13).
 
 Transmit PHY
 ------------
@@ -82,13 +100,13 @@ fall on M5 tracks. The link team's figures give the rest:
 The parallel pins (``phy_refclk``, ``pll_lock``, ``tx_data``, ``word_clk_out``,
 ``word_clk``) are on M5 along the PHY's north edge. ``make eco-phy-interface`` times
 ``tx_data`` against ``word_clk`` on the ECO's flat netlist with extracted parasitics. In
-whole-8 it read the following, as ``make phy-interface`` did on release 1.0's top.
+whole-13 it read the following, as ``make phy-interface`` did on the top before the ECO.
 
 ==========  ===========  ==========
 corner      setup slack  hold slack
 ==========  ===========  ==========
-SS          +598.8 ps    +104.4 ps
-FF          +717.9 ps    +41.9 ps
+SS          +610.9 ps    +96.4 ps
+FF          +726.0 ps    +38.4 ps
 ==========  ===========  ==========
 
 These paths run from the framer's output registers straight to the PHY's pins and pass
@@ -104,9 +122,9 @@ pins, and a VDD and a VSS strap stand on either side of the PHY's centre line. M
 carry the mesh down to the partitions' M6 pins.
 
 The supply ECO of release 1.1 strengthens the grid over the partitions. Each partition
-gets M7 straps of 0.544 um on its vertical centre line (three over lanes 0 and 1 and the
-coarse partition, one VDD strap over lanes 2 and 3, where a VSS strap of the mesh already
-lies on the line), and M8 bars of 1.6 um beside its pin strap pairs, 146 in all. The bars
+gets M7 straps of 0.544 um on its vertical centre line, and M8 bars of 1.6 um beside its
+pin strap pairs. In whole-13 the ECO added 13 straps (three over lanes 0 and 1 and the
+coarse partition, a VDD and a VSS strap over lanes 2 and 3) and 146 bars. The bars
 span their partition and meet every M7 and M9 strap of their net. Over the partitions
 M8 is therefore close to full, and no signal may use M8 or M9 there, as everywhere on
 the die.
@@ -116,28 +134,32 @@ is shared out. The level shares are locked in the limits files, and ``make phy-s
 holds the PHY's supply pins to the specification's 2%.
 
 =============================  =======  =============================================
-level                          share    measured in whole-8
+level                          share    measured in whole-13
 =============================  =======  =============================================
-``kalausi_rhc`` (own grid)     2%       1.54% VDD, 1.64% VSS (sign-off, ECO's top)
-``rhc_lane``                   1%       0.83%
+``kalausi_rhc`` (own grid)     2%       1.55% VDD, 1.61% VSS (sign-off, ECO's top)
+``rhc_lane``                   1%       0.68%
 ``rhc_coarse``                 1%       0.37%
 PHY supply pins (in the top)   2%       0.74% VDD, 0.86% VSS
 =============================  =======  =============================================
 
 Sign-off's IR check loads each partition at one node on each of its supply pin shapes,
-all on the block's centre line. On release 1.0's top it read 4.67% VDD and 5.06% VSS at
-the lanes, half of it in the M6 pin straps between the load point and the nearest M7
-strap. On the ECO's top the worst lane node reads 6.5 mV (VDD) and 7.8 mV (VSS), and the
-worst nodes of the die are the reorder banks. Release 1.0's top therefore misses the
-check's limit on its own database, and its configuration, ``kalausi_rhc``, keeps that
-miss as a pending row that the ECO mends. ``make top-ir``, which spreads each
-partition's current over its M6 straps, gives that row's figure (1.46% VDD and 1.72% VSS
-in whole-8) while the row stands.
+all on the block's centre line. On release 1.0's top in whole-8 it read 4.67% VDD and
+5.06% VSS at the lanes, half of it in the M6 pin straps between the load point and the
+nearest M7 strap. On the top before the ECO it reads 3.69% VDD at ``u_lane0`` and 3.99%
+VSS at ``u_lane1`` in whole-13, less because the gated lanes draw less. On the ECO's top
+the worst lane node reads 5.5 mV (VDD) and 5.2 mV (VSS), and the worst nodes of the die
+are the reorder banks. The top before the ECO therefore misses the check's limit on its
+own database, and its configuration, ``kalausi_rhc``, keeps that miss as a pending row
+that the ECO mends. ``make top-ir``, which spreads each partition's current over its M6
+straps, gives that row's figure (1.57% VDD and 1.78% VSS in whole-13, both worst at the
+top's own cells) while the row stands.
 
 For IR, each 128x64 bank draws 3 mW, each 256x64 bank 4 mW and the PHY 56 mW, all from
 the limits. The views carry no power. Each partition copy takes the total power of its
-own level's sign-off run in whole-8: 85.0 mW for each lane (measured on ``u_lane0`` in
-the top bench's workload) and 33.7 mW for the coarse partition.
+own level's sign-off run in whole-13: 67.3 mW for each lane (measured on ``u_lane0`` in
+the top bench's workload) and 33.7 mW for the coarse partition. These powers, and the
+drops above that rest on them, take the SRAMs' power from their typical-only views and
+are estimates.
 
 Partition port budgets
 ----------------------
@@ -169,14 +191,15 @@ shares is in the constraints notes.
 ===============  ===============  ================
 level            port skew        setup / hold
 ===============  ===============  ================
-``rhc_lane``     33.7 ps          +1.1 / +5.5 ps
+``rhc_lane``     22.3 ps          +4.8 / +5.6 ps
 ``rhc_coarse``   19.5 ps          +10.7 / +7.1 ps
-``kalausi_rhc``  26.1 ps          +0.5 / +17.4 ps
+``kalausi_rhc``  29.2 ps          +21.8 / +11.7 ps
 ===============  ===============  ================
 
 Setup is at SS and hold the worst of both modes and all corners, from the sign-off runs
-of whole-8, the top's from the ECO's configuration (26.0 ps of port skew on release
-1.0's top). The setup and hold figures rest on the SRAM views and are estimates.
+of whole-13, the top's from the ECO's configuration. The top before the ECO reads the
+same 29.2 ps of port skew, with setup at +22.2 ps and hold at +11.7 ps. The setup and
+hold figures rest on the SRAM views and are estimates.
 
 The top's own ports are timed from the specification's budgets in ``func``: 470 ps in and
 out for ``dose_valid``, ``dose_data``, ``dose_step`` and ``dose_ready``, 4 ns in and out
@@ -185,16 +208,16 @@ digital port gets 5 ns. ``phy_refclk`` and the serial ports are analog and carry
 digital timing.
 
 Flat timing across both levels on the ECO's top (``make eco-flat-timing``) is clean in
-both modes at both corners in whole-8. The figures are estimates, since paths through the
-banks rest on their typical-only views.
+both modes at both corners in whole-13. The figures are estimates, since paths through
+the banks rest on their typical-only views.
 
 ======  ======  ===========  ==========
 mode    corner  setup worst  hold worst
 ======  ======  ===========  ==========
-func    SS      +8.4 ps      +29.3 ps
-func    FF      +231.4 ps    +6.0 ps
-shift   SS      +732.6 ps    +25.3 ps
-shift   FF      +795.5 ps    +6.0 ps
+func    SS      +11.8 ps     +27.0 ps
+func    FF      +217.8 ps    +4.6 ps
+shift   SS      +660.3 ps    +27.0 ps
+shift   FF      +747.6 ps    +4.6 ps
 ======  ======  ===========  ==========
 
 Clocks
@@ -257,7 +280,7 @@ chains       owner         flops per chain  lock-up latches
 ===========  ============  ===============  ===============
 
 The counts are read from the chain report, ``scan_chains.txt``, that the stitch writes in
-each level's build folder, in whole-8.
+each level's build folder, in whole-13.
 
 - ``flow/common/scan_stitch.tcl`` stitches each partition after global placement. It
   splits the flops at their median height into two chains and walks each half in bands,
@@ -269,7 +292,7 @@ each level's build folder, in whole-8.
 - ``SDFH`` has only ``QN``, so each flop inverts and a bit leaves ``scan_out`` inverted
   once per flop of its chain. The latches add no cycle.
 
-In whole-8, ``make scan-flush-kalausi_rhc``, ``make eco-scan-flush``, ``make
+In whole-13, ``make scan-flush-kalausi_rhc``, ``make eco-scan-flush``, ``make
 scan-flush-rhc_lane`` and ``make scan-flush-rhc_coarse`` passed every chain of the three
 levels on their final netlists, the top's both before and after the ECO.
 
@@ -302,8 +325,8 @@ Hand-off set
 extraction, then copies the files below into ``build/handoff``, and fails on any missing file. It
 takes the partitions' routed views from ``build/<level>/abstract/``. The placed views in
 ``build/<level>/placed/``, which CI's top synthesis reads, are not handed off. In
-whole-8's build, run after ``make signoff`` as an invocation of its own, it found every
-view up to date and wrote 75 files, made from commit eeae5d8.
+whole-13's build, run after ``make signoff`` as an invocation of its own, it found every
+view up to date and wrote 75 files, made from commit d6e7b04.
 
 =================  ======================================================================
 folder             files

@@ -644,3 +644,15 @@ the stage did not measure it.
      - 0
      - 10,525 cells
      - ``power_recovery.rst``
+   * - top-tree-4
+     - kalausi_rhc
+     - top-tree-3's routed top in the same scratch clone, ECO again with the register port
+       inputs repaired 20 ps early in the shift pass, then flat timing: PASS in both modes
+       at both corners (shift FF hold +4.6 ps); flow figures after the ECO
+     - +18.3
+     - 0
+     - +11.7
+     - 0
+     - 0
+     - 10,613 cells
+     - ``power_recovery.rst``

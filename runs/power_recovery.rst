@@ -573,12 +573,38 @@ Each tree kept three long-wire repair buffers on ``clk`` and none on the other c
 top-tree-1 was stopped after global route. Its figures at the tree stage equal
 top-tree-2's, which differs only from global route on.
 
+The clean build with both changes (whole-13, below) reproduced top-tree-3 figure for
+figure. Its first two calls of ``make signoff`` were stopped before their top sign-off
+runs ended, after two failures. Flat timing failed on both tops in shift mode at FF on
+one register-port input::
+
+    flat shift fast setup worst    748.0 ps total        0.0 ps, hold worst     -6.4 ps total       -6.4 ps
+    Startpoint: reg_addr[10] (input port clocked by clk)
+    Endpoint: u_reg_port.cross_addr[10]$_DFF_P_
+
+In shift mode that flop is clocked through the register domain's test chain, which read
+11 ps ahead of the core at FF on global routes and 17 ps behind it once routed. Flat timing takes the port inputs from the register nearest the mean arrival of
+every register on ``clk``, the partitions' included, and that reference fell 12.1 ps
+before the top's own (327.2 against 339.3 ps), so the path that met hold by 5.7 ps in the
+ECO missed by 6.4 ps there. The ECO's shift pass now repairs the register port's inputs as
+if they came 20 ps early. On top-tree-3's routed top (top-tree-4) it added 88 hold
+buffers, and flat timing passed in both modes at both corners, shift at FF by 4.6 ps.
+
+The other failed step, the bad cases, had run before the top's sign-off run, and its
+spread-load IR case took the top's power from release 1.2's row in ``runs/signoff.csv``
+(468.9 mW) beside the gated lanes' 67.3 mW. The top's own cells then drew 98 mW in the
+check's model, and its worst node lay among them rather than at a lane (5.63% at a top
+cell, where the case expects a lane). Given 398.06 mW, the same case read 3.85% at
+``u_lane0``, as intended. ``make signoff`` now runs the bad cases after the top's sign-off
+run.
+
 Before and after
 ----------------
 
 The lane's table was printed by ``python3 scripts/power_breakdown.py --before <whole-9>
 --after <whole-12> --levels rhc_lane``. The coarse partition is checksum-equal between
-the two builds and every figure is unchanged. The top has only top-power-1's figure after the change.
+the two builds and every figure is unchanged, and whole-13's partitions are
+checksum-equal to whole-12's.
 
 .. table:: rhc_lane, whole-9 before and whole-12 after
 
@@ -631,11 +657,70 @@ The goal's item on ``power_mw`` passed in that run (at most 445 mW). Its other t
 had no figure, since only the power check ran. The figure lacks the routed ECO's hold
 buffers and is not a sign-off of the die.
 
+The top
+~~~~~~~
+
+whole-13 closed the top on the gated lanes. The released top's own sign-off run
+(``kalausi_rhc-eco``, with the ECO's hold buffers) reads 398.17 mW, and its goal item on
+``power_mw`` passes, as it does in its release run::
+
+    figures: ... power_mw=398.17 period_ns=0.941 setup_slack_ns=0.02179 hold_slack_ns=0.011695 ...
+    PASS  goals        7 of 7 items passed
+
+The power and cell rows of whole-9 and whole-13 come from ``python3
+scripts/power_breakdown.py --before <whole-9> --after <whole-13> --levels
+kalausi_rhc-eco``. whole-12's top had no ECO and no sign-off run, so its column gives the
+routed database before the ECO, its power from top-power-1 alone. The cell and clock rows
+come from each build's stage summary (``5_3_eco_summary.txt``, whole-12's
+``5_route_summary.txt``), at FF unless marked.
+
+========================================================  =========  =========  =========
+figure                                                    whole-9    whole-12   whole-13
+========================================================  =========  =========  =========
+die power (mW)                                            468.90     398.06     398.17
+partitions, own runs (mW)                                 373.66     303.03     303.03
+reorder banks, Liberty and configured (mW)                35.39      -          35.39
+PHY, configured (mW)                                      56.00      56.00      56.00
+top clock tree and clock gates (mW)                       2.03       -          2.00
+top flops (mW)                                            0.82       -          0.81
+top hold, port and repair buffers (mW)                    0.57       -          0.54
+top other logic (mW)                                      0.44       -          0.41
+top cells, no taps or fill                                10,667     8,575      10,613
+hold buffers                                              3,260      1,302      3,311
+clock tree buffers                                        463        465        470
+``clk`` registers, mean, earliest and latest (ps)         332.9,     362.4,     357.1,
+                                                          305.9,     320.4,     328.2,
+                                                          397.6      432.0      391.1
+``clk`` registers, spread (ps, SS in brackets)            91.8       111.6      62.9
+                                                          (100.8)    (142.5)    (86.8)
+``phy_clk`` registers, spread (ps)                        14.9       16.7       17.3
+reorder banks' write clocks, earliest to latest (ps)      243.0 to   240.4 to   258.1 to
+                                                          245.7      268.5      279.4
+lane clock pins, earliest to latest (ps)                  138.4 to   144.7 to   159.5 to
+                                                          150.1      175.3      182.4
+``u_coarse/clk`` (ps)                                     157.6      173.2      187.3
+``u_phy/word_clk`` (ps)                                   91.6       92.2       90.1
+worst setup at SS, sign-off (ps)                          +0.5       -          +21.8
+worst hold at FF, sign-off (ps)                           +17.4      -          +11.7
+========================================================  =========  =========  =========
+
+The top's tree is later as a whole in whole-13 (registers 24 ps later at FF than in
+whole-9), because the chain round ``u_coarse`` lengthens the south-east branch and the
+tree stage pads the rest towards it. The partitions' clock pins and the banks' write
+clocks follow the registers, as the tree stage targets them. The registers' spread fell
+from 91.8 to 62.9 ps. Sign-off's own skew figure, over every sink, rose from 100.9 to
+120.3 ps. The top's setup slack at sign-off rose from +0.5 to +21.8 ps.
+
 Not done and unchecked
 ----------------------
 
-- The top on the gated lanes is not closed, so the goal of 445 mW has only
-  top-power-1's figure, and neither top configuration has a sign-off run at c45c8cb.
+- The tree stage pads the register domain's test clock chain on placement parasitics, and
+  the routed chain came out 28 ps later at FF than its global-route estimate in whole-13.
+  The ECO's guard on the register port's inputs covers it, but the chain itself was not
+  changed.
+- top-tree-1 to top-tree-4 ran on whole-12's partitions in a scratch clone whose partition
+  folders were links to whole-12's build, and their own sign-off runs were stopped before
+  they ended. Only whole-13 is a clean build.
 - The flow levers above and OpenROAD's recovery were measured on copies of whole-9's
   databases, none placed or routed again.
 - The coarse partition's four RAMs (about 9.2 mW) and the top's reorder banks (about

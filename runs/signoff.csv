@@ -1,32 +1,32 @@
 name,figure,value
 kalausi_rhc,bench_flash_cycles,512
-kalausi_rhc,cell_area_um2,1566.94
-kalausi_rhc,core_area_um2,104846
-kalausi_rhc,die_area_um2,107817
+kalausi_rhc,cell_area_um2,1547.33
+kalausi_rhc,core_area_um2,104523
+kalausi_rhc,die_area_um2,107490
 kalausi_rhc,excepted_endpoints,376
 kalausi_rhc,exceptions,20
-kalausi_rhc,hold_slack_ns,0.017427
+kalausi_rhc,hold_slack_ns,0.011695
 kalausi_rhc,max_delays_ns,0.941
 kalausi_rhc,period_ns,0.941
-kalausi_rhc,power_mw,468.901
-kalausi_rhc,setup_slack_ns,0.000485
+kalausi_rhc,power_mw,398.174
+kalausi_rhc,setup_slack_ns,0.02219
 kalausi_rhc,synth_cells,5464
-kalausi_rhc,timed_endpoints,10208
-kalausi_rhc,wire_length_um,273309
+kalausi_rhc,timed_endpoints,10184
+kalausi_rhc,wire_length_um,261310
 kalausi_rhc-eco,bench_flash_cycles,512
-kalausi_rhc-eco,cell_area_um2,1566.94
-kalausi_rhc-eco,core_area_um2,104846
-kalausi_rhc-eco,die_area_um2,107817
+kalausi_rhc-eco,cell_area_um2,1547.33
+kalausi_rhc-eco,core_area_um2,104523
+kalausi_rhc-eco,die_area_um2,107490
 kalausi_rhc-eco,excepted_endpoints,376
 kalausi_rhc-eco,exceptions,20
-kalausi_rhc-eco,hold_slack_ns,0.017427
+kalausi_rhc-eco,hold_slack_ns,0.011695
 kalausi_rhc-eco,max_delays_ns,0.941
 kalausi_rhc-eco,period_ns,0.941
-kalausi_rhc-eco,power_mw,468.901
-kalausi_rhc-eco,setup_slack_ns,0.000463
+kalausi_rhc-eco,power_mw,398.174
+kalausi_rhc-eco,setup_slack_ns,0.02179
 kalausi_rhc-eco,synth_cells,5464
-kalausi_rhc-eco,timed_endpoints,10208
-kalausi_rhc-eco,wire_length_um,273309
+kalausi_rhc-eco,timed_endpoints,10184
+kalausi_rhc-eco,wire_length_um,261310
 rhc_coarse,bench_flash_cycles,512
 rhc_coarse,cell_area_um2,4699.64
 rhc_coarse,core_area_um2,12145.7
