@@ -656,3 +656,46 @@ the stage did not measure it.
      - 0
      - 10,613 cells
      - ``power_recovery.rst``
+   * - whole-13 (lane)
+     - rhc_lane
+     - release 1.3, clean clone built at 15d32bf, checksum-equal to whole-12, SIGNOFF
+       PASS, release PASS, 67.32 mW, IR 0.68%
+     - +4.8
+     - 0
+     - +5.6
+     - 0
+     - 0
+     - 7,855, 66.8%
+     - ``release_1_3.rst``
+   * - whole-13 (coarse)
+     - rhc_coarse
+     - SIGNOFF PASS, release PASS, checksum-equal to whole-9 and whole-12
+     - +10.7
+     - 0
+     - +7.1
+     - 0
+     - 0
+     - 4,700, 62.1%
+     - ``release_1_3.rst``
+   * - whole-13 (top)
+     - kalausi_rhc
+     - the top on the gated lanes at d6e7b04, SIGNOFF OPEN (ir and parasitics), flat
+       timing clean in both modes at both corners
+     - +22.2
+     - 0
+     - +11.7
+     - 0
+     - 0
+     - 1,547 um2 own cells
+     - ``release_1_3.rst``
+   * - whole-13 (ECO)
+     - kalausi_rhc-eco
+     - the released top, SIGNOFF OPEN (parasitics), 398.17 mW against the goal of
+       445 mW, IR 1.55% VDD, 1.61% VSS
+     - +21.8
+     - 0
+     - +11.7
+     - 0
+     - 0
+     - 1,547 um2 own cells
+     - ``release_1_3.rst``
