@@ -11,9 +11,8 @@ include mk/signoff.mk
 include mk/top_ir.mk
 include mk/latency.mk
 include mk/handoff.mk
-include mk/eco.mk
 
-.PHONY: ci ci-layout ci-place ci-checks bench early check-floorplan pictures eco-pictures excerpts clean
+.PHONY: ci ci-layout ci-place ci-checks bench early check-floorplan pictures excerpts clean
 
 # CI
 # The bench, the loop latency check and the reset check read only the RTL, so they run
@@ -80,12 +79,6 @@ pictures:
 	mkdir -p doc/images
 	for level in kalausi_rhc rhc_lane rhc_coarse; do \
 	  convert build/$$level/$(PICTURE_STAGE).png -resize 800x -colors 64 doc/images/$${level}_$(PICTURE_STAGE:3_%=%).png; \
-	done
-
-eco-pictures:
-	mkdir -p doc/images
-	for picture in 6_final 6_supply; do \
-	  convert $(ECO_DIR)/$$picture.png -resize 800x -colors 64 doc/images/kalausi_rhc_eco_$${picture#6_}.png; \
 	done
 
 # REPORT EXCERPTS

@@ -38,9 +38,6 @@ target               partitions                                  top
 ``views-``           routed views in ``abstract/``, one          none
                      session for each corner
 ``flat-extract``     none                                        extraction of all three final databases
-``eco``              none                                        the supply ECO of release 1.1 on the
-                                                                 final database, its GDS and, with
-                                                                 ``eco-extract``, its extraction
 ===================  ==========================================  ==========================================
 
 The top's synthesis reads the partitions' routed views, so they must exist before the
@@ -69,8 +66,6 @@ folder                           content
                                  database, and the SDC copy that wrote them
 ``build/kalausi_rhc/flat``       the three levels' extractions, and the flat timing and PHY
                                  interface reports
-``build/kalausi_rhc_eco``        the supply ECO's database, DEF, netlist, GDS, pictures and
-                                 figures, with its own ``flat/`` folder
 ``build/checks``                 reports and logs of our own checks, with the bad cases in
                                  ``bad/``
 ``build/dft``                    scan flush and reset check runs
@@ -125,8 +120,6 @@ step                           what it runs
 =============================  =========================================================
 ``build-<level>``              the partitions' ``views-`` targets and the top's
                                ``flat-extract``
-``build-kalausi_rhc-eco``      ``eco-extract``, the supply ECO on the top's final
-                               database
 ``signoff-<level>``            ``signoff run`` on the level's configuration
 ``scan-flush-<level>``         a shift simulation through every scan chain of the level
 ``reset-xcheck``               the four-state reset simulation
@@ -142,9 +135,6 @@ step                           what it runs
 ``serial-ports``               each ``tx_serial`` port's shape on its PHY pin
 ``top-ir``                     the top's static IR with spread partition loads
 ``bad-cases``                  our checks on damaged inputs from ``tests/cases``
-``<check>-eco``                the top's scan flush, flat timing, PHY interface, PHY
-                               supply IR and serial ports, run again on the ECO's
-                               database (``make eco-flat-timing`` and so on)
 =============================  =========================================================
 
 Each step is also a make target of its own. ``utilization``, ``slvt-share`` and
@@ -173,7 +163,8 @@ check                  damaged input                                         bad
 ``phy-supply-ir``      2.65% drop at the PHY's VDD pin, and no IR output     ``phy-supply-ir-bad``
 ``serial-ports``       one serial port moved off its PHY pin                 ``serial-ports-bad``
 ``top-ir``             the M8 to M9 vias over ``u_lane0`` removed, and the   ``top-ir-bad``
-                       partitions loaded at their pin centres
+                       M7 straps on the west lanes' centre line removed
+                       with the partitions loaded at their pin centres
 ``latency``            one more register before the requantizer              ``latency-bad``
 ``latency``            ``dose_ready`` held low two cycles with a word        ``latency-held``
                        waiting, without a drain
@@ -192,14 +183,9 @@ Top IR
 wires, the partitions' M6 supply straps from their routed abstracts and the blocks' pins,
 with ideal sources on the top's M9 pin shapes. Each partition's current enters its M6
 straps where the top's M7 straps cross them, where sign-off's IR check puts it at the
-centre of each of its pin shapes. The limit is the top's 2% share of the typical supply
-(0.70 V).
-
-The check serves only the configuration of release 1.0's top, ``kalausi_rhc``, whose
-database misses sign-off's IR limit, a miss that the supply ECO mends. Its pending row
-takes its figure from ``make top-ir``. On the ECO's configuration, ``kalausi_rhc-eco``,
-the check's own IR passes, and ``make top-ir`` gives no figure there. It stays while that
-row stands.
+centre of each of its pin shapes and ties those points together. The limit is the top's
+2% share of the typical supply (0.70 V). The two figures bound the partitions' real
+spread, so the top is held to both.
 
 The partitions and the top's total take the power recorded by their last sign-off run in
 ``runs/signoff.csv``. Each 128x64 bank draws 3 mW and the PHY 56 mW, and the top's own
@@ -244,7 +230,7 @@ cycle counted.
 Hand-off set
 ------------
 
-``make handoff`` builds the routed views of both partitions and the supply ECO's
+``make handoff`` builds the routed views of both partitions and the top's flat
 extraction, then runs ``make handoff-files``, which copies the set into ``build/handoff``. The
 set's own ``README.rst`` is written from ``mk/handoff_readme.rst``. It names the commit,
 the build folders and every file, and it marks the figures that rest on the SRAM views
@@ -254,7 +240,7 @@ as estimates.
 folder              files
 ==================  ======================================================================
 ``kalausi_rhc``     assembled GDS with both partitions, final netlist, SPEF for each
-                    corner, SDC for each mode, from the supply ECO's folder
+                    corner, SDC for each mode
 ``rhc_lane``        GDS, abstract LEF, Liberty (slow, typical, fast), final netlist, SPEF
                     for each corner, SDC for each mode, port budgets
 ``rhc_coarse``      as ``rhc_lane``

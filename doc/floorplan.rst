@@ -129,15 +129,34 @@ layer   width (um)  pitch (um)   role
 M1, M2  0.018       0.54         rails of the top's own rows
 M5      0.12        5.4          straps over the top's own rows (2.7 over the banks)
 M6      0.288       5.4          straps over the top's own rows
-M7      0.544       10.8         carries the mesh down to the partitions' M6 pins
-M8      1.6         21.6         mesh
-M9      1.6         21.6         mesh, and the chip's supply pins
+M7      0.544       10.8         carries the mesh down to the partitions' M6 pins, with
+                                 a strap group on each partition's centre line
+M8      1.6         5.4          mesh, one VSS and one VDD bar at the partitions'
+                                 pin-strap pitch
+M9      1.6         10.8         mesh, and the chip's supply pins
 ======  ==========  ===========  ======================================================
 
-- The partitions' supply pins are the M6 straps of their own grids, met by the M7 straps
-  above them (V6 arrays at a cut pitch of 0.078 um, which the default arrays break).
-- The PHY's supply pins are M8 bars across its body. The core's M8 straps stop at the
-  PHY, and the M9 straps over it land on the bars (V8 arrays at a cut pitch of
+- The partitions' supply pins are the M6 straps of their own grids, a VSS and a VDD strap
+  every 5.4 um across the whole partition, met by the M7 straps above them (V6 arrays at a
+  cut pitch of 0.078 um, which the default arrays break).
+- Sign-off's IR check draws a partition's current at the centre of each pin strap, and
+  the straps of one partition share that centre line. Each of the three centre lines (the
+  west lanes, the east lanes and the coarse partition) gets a VSS strap on it and a VDD
+  strap 0.704 um to either side, so that no load point reaches M7 over more than 0.44 um
+  of its pin strap. Closer VDD straps (0.096 um apart) are dropped by pdngen. The regular
+  pairs take the offset on the M7 track pitch that keeps them farthest from these groups
+  (0.72 um clear).
+- The M8 bars follow the pin straps' own 5.4 um pitch, so that the M7 strap over a load
+  point reaches a bar of its net within about a micron, instead of up to 10.8 um with
+  bars every 21.6 um. The lanes and the coarse partition put their pin pairs at different
+  heights, so the grid takes the phase whose farthest pin strap lies nearest a bar of its
+  net: 0.82 um, at the coarse partition.
+- A V7 array holds at most four of the 21 rows of cuts that fit a 1.6 um bar. ASAP7's deck
+  flags every V7 cut inside a bar wider than the cut (V7.M8.AUX.2, a rule that stock
+  blocks break too), and with four times the crossings full arrays would have raised
+  those markers fourfold.
+- The PHY's supply pins are M8 bars across its body. The core's M8 bars stop at the
+  PHY, and the M9 straps over it land on the pins (V8 arrays at a cut pitch of
   0.114 um).
 - The bank supply pins are M4 bars, met by the finer M5 straps of the bank grid.
 - M8 and M9 get a resistance (8.4 and 8.9 mOhm a square) in every timing session,

@@ -2,9 +2,9 @@
 # Each partition hands off its routed layout, the views written from it and its port
 # budgets. The top is the die, so it hands off its layout, netlist, parasitics and
 # constraints but no abstract or timing model, which could not carry the word clock that
-# starts inside the PHY. From release 1.1 on the top is the supply ECO's.
+# starts inside the PHY.
 HANDOFF_DIR ?= build/handoff
-HANDOFF_TOP_DIR ?= $(ECO_DIR)
+HANDOFF_TOP_DIR ?= $(TOP_DIR)
 HANDOFF_LANE_DIR ?= $(rhc_lane_DIR)
 HANDOFF_COARSE_DIR ?= $(rhc_coarse_DIR)
 HANDOFF_MODELS := models/fakeregfile_128x64.sv models/fakeram_256x64.sv
@@ -13,7 +13,7 @@ HANDOFF_SOURCES = rtl models tb/tx_phy_model.sv views constraints scripts/port_b
 
 .PHONY: handoff handoff-files handoff-bad
 
-handoff: views-rhc_lane views-rhc_coarse eco-extract
+handoff: views-rhc_lane views-rhc_coarse flat-extract
 	$(MAKE) --no-print-directory handoff-files
 
 # Every file is copied where it exists, and each missing one is named before the target

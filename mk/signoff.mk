@@ -21,11 +21,6 @@ STEP.signoff-rhc_coarse = $(SIGNOFF) run signoff/rhc_coarse.toml -j $(SIGNOFF_JO
   --out $(SIGNOFF_DIR)/rhc_coarse --record
 STEP.signoff-kalausi_rhc = $(SIGNOFF) run signoff/kalausi_rhc.toml -j $(SIGNOFF_JOBS) \
   --out $(SIGNOFF_DIR)/kalausi_rhc --record
-# The supply ECO of release 1.1 starts from the top's final database. Its own sign-off
-# configuration is a variant of the top's, and the top's own layout checks run on it too.
-STEP.build-kalausi_rhc-eco = $(MAKE) eco-extract
-STEP.signoff-kalausi_rhc-eco = $(SIGNOFF) run signoff/kalausi_rhc-eco.toml -j $(SIGNOFF_JOBS) \
-  --out $(SIGNOFF_DIR)/kalausi_rhc-eco --record
 STEP.scan-flush-rhc_lane = $(MAKE) scan-flush-rhc_lane
 STEP.scan-flush-rhc_coarse = $(MAKE) scan-flush-rhc_coarse
 STEP.scan-flush-kalausi_rhc = $(MAKE) scan-flush-kalausi_rhc
@@ -43,18 +38,12 @@ STEP.serial-ports = $(MAKE) serial-ports
 # The top's IR under spread partition loads reads the recorded sign-off power of every level.
 STEP.top-ir = $(MAKE) top-ir
 STEP.bad-cases = $(MAKE) -k bad-cases
-STEP.scan-flush-kalausi_rhc-eco = $(MAKE) eco-scan-flush
-STEP.flat-timing-eco = $(MAKE) eco-flat-timing
-STEP.phy-interface-eco = $(MAKE) eco-phy-interface
-STEP.phy-supply-ir-eco = $(MAKE) eco-phy-supply-ir
-STEP.serial-ports-eco = $(MAKE) eco-serial-ports
 
-SIGNOFF_STEPS := build-rhc_lane build-rhc_coarse build-kalausi_rhc build-kalausi_rhc-eco \
-  signoff-rhc_lane signoff-rhc_coarse signoff-kalausi_rhc signoff-kalausi_rhc-eco \
+SIGNOFF_STEPS := build-rhc_lane build-rhc_coarse build-kalausi_rhc \
+  signoff-rhc_lane signoff-rhc_coarse signoff-kalausi_rhc \
   scan-flush-rhc_lane scan-flush-rhc_coarse scan-flush-kalausi_rhc reset-xcheck latency \
   flat-timing phy-interface utilization slvt-share clock-skew phy-supply-ir serial-ports top-ir \
-  bad-cases scan-flush-kalausi_rhc-eco flat-timing-eco phy-interface-eco phy-supply-ir-eco \
-  serial-ports-eco
+  bad-cases
 SIGNOFF_STEP_TARGETS := $(addprefix signoff-step-,$(SIGNOFF_STEPS))
 
 signoff-step-build-kalausi_rhc: signoff-step-build-rhc_lane signoff-step-build-rhc_coarse
@@ -71,12 +60,6 @@ signoff-step-phy-supply-ir signoff-step-top-ir: signoff-step-signoff-kalausi_rhc
 # The top's IR bad cases take the top's power from runs/signoff.csv, which the top's
 # sign-off run updates. Run before it, they read the previous build's figure.
 signoff-step-bad-cases: signoff-step-signoff-kalausi_rhc
-signoff-step-build-kalausi_rhc-eco: signoff-step-build-kalausi_rhc
-signoff-step-signoff-kalausi_rhc-eco: signoff-step-build-kalausi_rhc-eco signoff-step-signoff-rhc_lane \
-  signoff-step-signoff-rhc_coarse
-signoff-step-scan-flush-kalausi_rhc-eco signoff-step-flat-timing-eco signoff-step-phy-interface-eco \
-  signoff-step-serial-ports-eco: signoff-step-build-kalausi_rhc-eco
-signoff-step-phy-supply-ir-eco: signoff-step-signoff-kalausi_rhc-eco
 
 # A step records its exit status, its time and its last line. A sign-off run passes only
 # on SIGNOFF PASS, since OPEN also exits with 0.

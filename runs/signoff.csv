@@ -13,20 +13,6 @@ kalausi_rhc,setup_slack_ns,0.02219
 kalausi_rhc,synth_cells,5464
 kalausi_rhc,timed_endpoints,10184
 kalausi_rhc,wire_length_um,261310
-kalausi_rhc-eco,bench_flash_cycles,512
-kalausi_rhc-eco,cell_area_um2,1547.33
-kalausi_rhc-eco,core_area_um2,104523
-kalausi_rhc-eco,die_area_um2,107490
-kalausi_rhc-eco,excepted_endpoints,376
-kalausi_rhc-eco,exceptions,20
-kalausi_rhc-eco,hold_slack_ns,0.011695
-kalausi_rhc-eco,max_delays_ns,0.941
-kalausi_rhc-eco,period_ns,0.941
-kalausi_rhc-eco,power_mw,398.174
-kalausi_rhc-eco,setup_slack_ns,0.02179
-kalausi_rhc-eco,synth_cells,5464
-kalausi_rhc-eco,timed_endpoints,10184
-kalausi_rhc-eco,wire_length_um,261310
 rhc_coarse,bench_flash_cycles,512
 rhc_coarse,cell_area_um2,4699.64
 rhc_coarse,core_area_um2,12145.7

@@ -11,7 +11,7 @@ from pathlib import Path
 REPOSITORY = Path(__file__).resolve().parent.parent
 
 # The partitions come first, the released top last
-LEVELS = ["rhc_lane", "rhc_coarse", "kalausi_rhc-eco"]
+LEVELS = ["rhc_lane", "rhc_coarse", "kalausi_rhc"]
 
 FIGURES = [
     ("power_mw", "Total"),
