@@ -150,10 +150,10 @@ Second review
        leaves the top open.
      - the top's sign-off IR run, which loads each partition at the centres of its pin
        shapes. On release 1.0 it reads VDD 4.67% and VSS 5.06% (whole-5), and ``make
-       top-ir`` stands in with each partition's load spread over its M6 straps. The
-       supply ECO of release 1.1 adds M7 straps on each partition's centre line and M8
-       bars beside its pin straps, and the sign-off IR run of the ECO's configuration
-       reads VDD 1.54% and VSS 1.64% (top-eco-1, and release 1.1's run whole-8)
+       top-ir`` gives a second figure with each partition's load spread over its M6
+       straps. Releases 1.1 to 1.3 mended it with a supply ECO. From release 1.4 the
+       top's grid lays M7 straps on each partition's centre line and M8 bars at the
+       pin-strap pitch, and the run reads VDD 1.17% and VSS 1.11% (whole-14)
 
 Changes after the reviews
 -------------------------

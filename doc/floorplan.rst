@@ -149,8 +149,9 @@ M9      1.6         10.8         mesh, and the chip's supply pins
 - The M8 bars follow the pin straps' own 5.4 um pitch, so that the M7 strap over a load
   point reaches a bar of its net within about a micron, instead of up to 10.8 um with
   bars every 21.6 um. The lanes and the coarse partition put their pin pairs at different
-  heights, so the grid takes the phase whose farthest pin strap lies nearest a bar of its
-  net: 0.82 um, at the coarse partition.
+  heights, so the grid takes the starting net and offset whose farthest pin strap lies
+  nearest a bar of its net: 0.82 um, at a lane. The first and last VDD bars reach into the margin between
+  core and die.
 - A V7 array holds at most four of the 21 rows of cuts that fit a 1.6 um bar. ASAP7's deck
   flags every V7 cut inside a bar wider than the cut (V7.M8.AUX.2, a rule that stock
   blocks break too), and with four times the crossings full arrays would have raised

@@ -7,29 +7,18 @@ banks and the transmit PHY ``tx_phy`` as a black box. The PHY sits on the die's 
 edge, the dose input enters on the north edge and the register port on the west edge.
 The partitions are hard blocks whose port budgets were set from the top's floorplan.
 
-This is release 1.3, commit d6e7b04 as built by the whole run whole-13 (``make signoff``
-in a clean clone), and every figure below comes from that run unless it names another.
-The partitions of whole-13 were built at 15d32bf and their databases equal whole-12's.
-Releases 1.1 and 1.2 share one set of databases, and against them release 1.3 changes
-the following:
+This is release 1.4, commit aa1834a as built by the whole run whole-14 (one call of
+``make signoff`` in a clean clone with an empty build folder), and every figure below
+comes from that run unless it names another. The partitions of whole-14 are
+checksum-equal to whole-13's. Against release 1.3 this release changes the top's power
+grid alone. The grid stage now lays M7 straps on each partition's centre line and M8
+bars at the partitions' pin-strap pitch, which release 1.3 added with a supply ECO on
+the final database. The ECO is gone, and the handed-off top is the one that the flow
+builds.
 
-- Each lane bank's write clock is gated by its write enable. A lane draws 67.32 mW on
-  the workload in whole-13 against 84.98 mW in whole-8, and the coarse partition's
-  33.74 mW is unchanged.
-- The top's clock tree stage drives the tree sinks that lie across ``u_coarse`` through
-  a channel, every top clock gate stands at its group of registers, and the top repairs
-  hold again at global route.
-- The top's routed ECO repairs hold on the register port's inputs in ``shift`` as if they
-  arrived 20 ps early.
-
-Ports, pins, floorplan, port budgets and the supply ECO of release 1.1 are unchanged in
-intent. The ECO is metal only. It adds M7 straps and M8 bars over the partitions and
-changes no cell, connection, port or pin, and it now runs on the rebuilt top. The
-handed-off top is the ECO's. The design is not signed off. Both partitions give SIGNOFF
-PASS, and the ECO's top stays open on one item, the parasitics of the abutted serial
-nets, a fault of the check with the project's own stand-in passing. The top before the
-ECO (configuration ``kalausi_rhc``) is open on those nets and on its static IR. Run names
-are those of the run table.
+The design is not signed off. Both partitions give SIGNOFF PASS, and the top stays open
+on one item, the parasitics of the abutted serial nets, a fault of the check with the
+project's own stand-in passing. Run names are those of the run table.
 
 The history, reorder and map SRAMs have only abstract views with one typical timing
 corner, used at all three corners with a 10% derate. Figures below that rest on them
@@ -43,7 +32,7 @@ edge. ``flow/kalausi_rhc/floorplan.tcl`` derives it from the partitions' abstrac
 ``flow/kalausi_rhc/pins.tcl`` places the pins by region. The die is 0.864 um narrower
 and 0.270 um lower than release 1.1's, because the gated lane's abstract is 141.966 by
 111.240 um, 0.432 by 0.270 um smaller than before. The positions below are those of
-whole-13.
+whole-14.
 
 ================  ===========  =========================  =========================
 instance          orientation  lower left (um)            upper right (um)
@@ -79,7 +68,7 @@ ports                                  edge    where
 
 Each serial port is drawn over its PHY pin at the die edge and joins it by abutment,
 so the eight serial nets have no wire. Sign-off's parasitics check counts them
-as unrouted, and ``make eco-serial-ports`` stands in for it (eight of eight in whole-13).
+as unrouted, and ``make serial-ports`` stands in for it (eight of eight in whole-14).
 
 Transmit PHY
 ------------
@@ -98,15 +87,15 @@ fall on M5 tracks. The link team's figures give the rest:
 - ``tx_data[39:0]`` needs 55 ps setup and 25 ps hold to the rising ``word_clk``.
 
 The parallel pins (``phy_refclk``, ``pll_lock``, ``tx_data``, ``word_clk_out``,
-``word_clk``) are on M5 along the PHY's north edge. ``make eco-phy-interface`` times
-``tx_data`` against ``word_clk`` on the ECO's flat netlist with extracted parasitics. In
-whole-13 it read the following, as ``make phy-interface`` did on the top before the ECO.
+``word_clk``) are on M5 along the PHY's north edge. ``make phy-interface`` times
+``tx_data`` against ``word_clk`` on the top's flat netlist with extracted parasitics. In
+whole-14 it read the following.
 
 ==========  ===========  ==========
 corner      setup slack  hold slack
 ==========  ===========  ==========
-SS          +610.9 ps    +96.4 ps
-FF          +726.0 ps    +38.4 ps
+SS          +605.1 ps    +96.7 ps
+FF          +723.3 ps    +38.7 ps
 ==========  ===========  ==========
 
 These paths run from the framer's output registers straight to the PHY's pins and pass
@@ -116,47 +105,44 @@ Power and IR drop
 -----------------
 
 The partitions use M1 to M6, with their supply pins on the M6 straps of their own
-grids. The top routes signals on M1 to M7 and builds its mesh on M8 (1.6 um on a
-21.6 um pitch) and M9 (1.6 um on a 10.8 um pitch). The M9 straps are the die's supply
-pins, and a VDD and a VSS strap stand on either side of the PHY's centre line. M7 straps
-carry the mesh down to the partitions' M6 pins.
+grids, a VSS and a VDD strap every 5.4 um across the whole partition. The top routes
+signals on M1 to M7 and builds its mesh on M8 (1.6 um bars, a VDD and a VSS bar every
+5.4 um) and M9 (1.6 um on a 10.8 um pitch). The M9 straps are the die's supply pins, and
+a VDD and a VSS strap stand on either side of the PHY's centre line. M7 straps carry the
+mesh down to the partitions' M6 pins, in pairs every 10.8 um and in a group of three
+(a VSS strap with a VDD strap 0.704 um to either side) on each partition's vertical
+centre line. The M8 bars follow the partitions' pin-strap pitch, so every one of the 200
+pin straps has a bar of its net within 0.823 um. M8 is therefore more than half full
+over the whole die, and no signal may use M8 or M9, as before.
 
-The supply ECO of release 1.1 strengthens the grid over the partitions. Each partition
-gets M7 straps of 0.544 um on its vertical centre line, and M8 bars of 1.6 um beside its
-pin strap pairs. In whole-13 the ECO added 13 straps (three over lanes 0 and 1 and the
-coarse partition, a VDD and a VSS strap over lanes 2 and 3) and 146 bars. The bars
-span their partition and meet every M7 and M9 strap of their net. Over the partitions
-M8 is therefore close to full, and no signal may use M8 or M9 there, as everywhere on
-the die.
+Releases 1.1 to 1.3 added this structure to every build's final database with a supply
+ECO. From release 1.4 the top's own grid stage lays it before placement, and the ECO is
+gone.
 
 The static drop of a rail adds up over the levels, so the specification's 3% per rail
 is shared out. The level shares are locked in the limits files, and ``make phy-supply-ir``
 holds the PHY's supply pins to the specification's 2%.
 
 =============================  =======  =============================================
-level                          share    measured in whole-13
+level                          share    measured in whole-14
 =============================  =======  =============================================
-``kalausi_rhc`` (own grid)     2%       1.55% VDD, 1.61% VSS (sign-off, ECO's top)
+``kalausi_rhc`` (own grid)     2%       1.17% VDD, 1.11% VSS (sign-off)
 ``rhc_lane``                   1%       0.68%
 ``rhc_coarse``                 1%       0.37%
 PHY supply pins (in the top)   2%       0.74% VDD, 0.86% VSS
 =============================  =======  =============================================
 
 Sign-off's IR check loads each partition at one node on each of its supply pin shapes,
-all on the block's centre line. On release 1.0's top in whole-8 it read 4.67% VDD and
-5.06% VSS at the lanes, half of it in the M6 pin straps between the load point and the
-nearest M7 strap. On the top before the ECO it reads 3.69% VDD at ``u_lane0`` and 3.99%
-VSS at ``u_lane1`` in whole-13, less because the gated lanes draw less. On the ECO's top
-the worst lane node reads 5.5 mV (VDD) and 5.2 mV (VSS), and the worst nodes of the die
-are the reorder banks. The top before the ECO therefore misses the check's limit on its
-own database, and its configuration, ``kalausi_rhc``, keeps that miss as a pending row
-that the ECO mends. ``make top-ir``, which spreads each partition's current over its M6
-straps, gives that row's figure (1.57% VDD and 1.78% VSS in whole-13, both worst at the
-top's own cells) while the row stands.
+all on the block's centre line, and ties those nodes together. On release 1.0's grid it
+read 3.69% VDD and 3.99% VSS at the lanes in whole-13. Half of such a drop lay in the M6
+pin straps between the load point and the nearest M7 strap (whole-5). With the
+centre-line groups and the 5.4 um bars the worst nodes of the die are the reorder banks.
+``make top-ir``, which spreads each partition's current over its M6 straps, gives 1.36%
+VDD and 1.33% VSS, both worst at the top's own cells.
 
 For IR, each 128x64 bank draws 3 mW, each 256x64 bank 4 mW and the PHY 56 mW, all from
 the limits. The views carry no power. Each partition copy takes the total power of its
-own level's sign-off run in whole-13: 67.3 mW for each lane (measured on ``u_lane0`` in
+own level's sign-off run in whole-14: 67.3 mW for each lane (measured on ``u_lane0`` in
 the top bench's workload) and 33.7 mW for the coarse partition. These powers, and the
 drops above that rest on them, take the SRAMs' power from their typical-only views and
 are estimates.
@@ -193,13 +179,11 @@ level            port skew        setup / hold
 ===============  ===============  ================
 ``rhc_lane``     22.3 ps          +4.8 / +5.6 ps
 ``rhc_coarse``   19.5 ps          +10.7 / +7.1 ps
-``kalausi_rhc``  29.2 ps          +21.8 / +11.7 ps
+``kalausi_rhc``  30.0 ps          +11.4 / +4.6 ps
 ===============  ===============  ================
 
 Setup is at SS and hold the worst of both modes and all corners, from the sign-off runs
-of whole-13, the top's from the ECO's configuration. The top before the ECO reads the
-same 29.2 ps of port skew, with setup at +22.2 ps and hold at +11.7 ps. The setup and
-hold figures rest on the SRAM views and are estimates.
+of whole-14. The setup and hold figures rest on the SRAM views and are estimates.
 
 The top's own ports are timed from the specification's budgets in ``func``: 470 ps in and
 out for ``dose_valid``, ``dose_data``, ``dose_step`` and ``dose_ready``, 4 ns in and out
@@ -207,17 +191,17 @@ of ``reg_clk`` for the register port, and 470 ps for the scan ports. In ``shift`
 digital port gets 5 ns. ``phy_refclk`` and the serial ports are analog and carry no
 digital timing.
 
-Flat timing across both levels on the ECO's top (``make eco-flat-timing``) is clean in
-both modes at both corners in whole-13. The figures are estimates, since paths through
+Flat timing across both levels (``make flat-timing``) is clean in both modes at both
+corners in whole-14. The figures are estimates, since paths through
 the banks rest on their typical-only views.
 
 ======  ======  ===========  ==========
 mode    corner  setup worst  hold worst
 ======  ======  ===========  ==========
-func    SS      +11.8 ps     +27.0 ps
-func    FF      +217.8 ps    +4.6 ps
-shift   SS      +660.3 ps    +27.0 ps
-shift   FF      +747.6 ps    +4.6 ps
+func    SS      +5.7 ps      +26.7 ps
+func    FF      +206.7 ps    +4.6 ps
+shift   SS      +663.5 ps    +26.7 ps
+shift   FF      +750.4 ps    +4.6 ps
 ======  ======  ===========  ==========
 
 Clocks
@@ -280,7 +264,7 @@ chains       owner         flops per chain  lock-up latches
 ===========  ============  ===============  ===============
 
 The counts are read from the chain report, ``scan_chains.txt``, that the stitch writes in
-each level's build folder, in whole-13.
+each level's build folder, in whole-14.
 
 - ``flow/common/scan_stitch.tcl`` stitches each partition after global placement. It
   splits the flops at their median height into two chains and walks each half in bands,
@@ -292,9 +276,8 @@ each level's build folder, in whole-13.
 - ``SDFH`` has only ``QN``, so each flop inverts and a bit leaves ``scan_out`` inverted
   once per flop of its chain. The latches add no cycle.
 
-In whole-13, ``make scan-flush-kalausi_rhc``, ``make eco-scan-flush``, ``make
-scan-flush-rhc_lane`` and ``make scan-flush-rhc_coarse`` passed every chain of the three
-levels on their final netlists, the top's both before and after the ECO.
+In whole-14, ``make scan-flush-kalausi_rhc``, ``make scan-flush-rhc_lane`` and ``make
+scan-flush-rhc_coarse`` passed every chain of the three levels on their final netlists.
 
 What the views leave out
 ------------------------
@@ -321,12 +304,12 @@ What the views leave out
 Hand-off set
 ------------
 
-``make handoff`` builds the routed views of both partitions and the supply ECO's
+``make handoff`` builds the routed views of both partitions and the top's flat
 extraction, then copies the files below into ``build/handoff``, and fails on any missing file. It
 takes the partitions' routed views from ``build/<level>/abstract/``. The placed views in
 ``build/<level>/placed/``, which CI's top synthesis reads, are not handed off. In
-whole-13's build, run after ``make signoff`` as an invocation of its own, it found every
-view up to date and wrote 75 files, made from commit d6e7b04.
+whole-14's build, run after ``make signoff`` as an invocation of its own, it found every
+view up to date and wrote 75 files, made from commit aa1834a.
 
 =================  ======================================================================
 folder             files
@@ -336,7 +319,7 @@ folder             files
                    mode, written from the SDCs by ``scripts/port_budgets.tcl``
 ``rhc_coarse``     as ``rhc_lane``
 ``kalausi_rhc``    assembled GDS with both partitions, final netlist, SPEF for each corner,
-                   SDC (``func``, ``shift``), all of the supply ECO's top
+                   SDC (``func``, ``shift``)
 ``tx_phy``         LEF, Liberty (ss, tt, ff) and the simulation model
 ``rtl``            the RTL and the SRAM simulation models that the testbench uses
 =================  ======================================================================

@@ -371,8 +371,8 @@ top bits      partition   depth
 11:10         u_lane3     5
 ============  ==========  =====
 
-Results on the final netlists of whole-8 (``make scan-flush-LEVEL``, and ``make
-eco-scan-flush`` for the ECO's top, which reads the same):
+Results on the final netlists of whole-8 (``make scan-flush-LEVEL``). In whole-14 every
+chain passed again, with the top's two chains at the same lengths:
 
 ============  ======  ============  ===========  ==============  ======
 level         chain   length        inverting    bits compared   result

@@ -699,3 +699,60 @@ the stage did not measure it.
      - 0
      - 1,547 um2 own cells
      - ``release_1_3.rst``
+   * - top-grid-1
+     - kalausi_rhc
+     - whole-13's partitions in a scratch clone, a first version of the grid stage (VSS
+       bars first, every bar inside the core); routed and through the ECO, then sign-off's
+       ``ir`` item alone: VDD 1.17%, VSS 1.12%; flow figures after the ECO
+     - +16.3
+     - 0
+     - +6.0
+     - 0
+     - 0
+     - 10,798 cells
+     - ``top_grid.rst``
+   * - top-grid-2
+     - kalausi_rhc
+     - as top-grid-1 with the grid of aa1834a, whose bars reach every pin strap within
+       0.823 um; top sign-off OPEN on the serial-net parasitics alone (27 passed), IR
+       1.17% VDD, 1.11% VSS, flat timing clean in both modes at both corners
+     - +11.4
+     - 0
+     - +4.6
+     - 0
+     - 0
+     - 10,741 cells
+     - ``top_grid.rst``
+   * - whole-14 (lane)
+     - rhc_lane
+     - release 1.4, one call of ``make signoff`` in a clean clone at aa1834a,
+       checksum-equal to whole-13, SIGNOFF PASS, release PASS, 67.32 mW, IR 0.68%
+     - +4.8
+     - 0
+     - +5.6
+     - 0
+     - 0
+     - 7,855, 66.8%
+     - ``release_1_4.rst``
+   * - whole-14 (coarse)
+     - rhc_coarse
+     - SIGNOFF PASS, release PASS, checksum-equal to whole-13
+     - +10.7
+     - 0
+     - +7.1
+     - 0
+     - 0
+     - 4,700, 62.1%
+     - ``release_1_4.rst``
+   * - whole-14 (top)
+     - kalausi_rhc
+     - the released top, with the partition straps in its own grid and no ECO; SIGNOFF
+       OPEN (parasitics), IR 1.17% VDD, 1.11% VSS, 398.19 mW, flat timing clean in both
+       modes at both corners; checksum-equal to top-grid-2
+     - +11.4
+     - 0
+     - +4.6
+     - 0
+     - 0
+     - 1,556 um2 own cells
+     - ``release_1_4.rst``

@@ -1,18 +1,18 @@
 name,figure,value
 kalausi_rhc,bench_flash_cycles,512
-kalausi_rhc,cell_area_um2,1547.33
+kalausi_rhc,cell_area_um2,1555.64
 kalausi_rhc,core_area_um2,104523
 kalausi_rhc,die_area_um2,107490
 kalausi_rhc,excepted_endpoints,376
 kalausi_rhc,exceptions,20
-kalausi_rhc,hold_slack_ns,0.011695
+kalausi_rhc,hold_slack_ns,0.004587
 kalausi_rhc,max_delays_ns,0.941
 kalausi_rhc,period_ns,0.941
-kalausi_rhc,power_mw,398.174
-kalausi_rhc,setup_slack_ns,0.02219
+kalausi_rhc,power_mw,398.185
+kalausi_rhc,setup_slack_ns,0.011417
 kalausi_rhc,synth_cells,5464
 kalausi_rhc,timed_endpoints,10184
-kalausi_rhc,wire_length_um,261310
+kalausi_rhc,wire_length_um,261467
 rhc_coarse,bench_flash_cycles,512
 rhc_coarse,cell_area_um2,4699.64
 rhc_coarse,core_area_um2,12145.7
