@@ -30,6 +30,39 @@ scan-flush-bad:
 	grep -E '^chain 6 carries scan_in\[8\] after 4 edges' $(DFT_DIR)/scan_bad.log
 	grep -E '^chain 8 carries scan_in\[6\] after 3 edges' $(DFT_DIR)/scan_bad.log
 
+# SCAN LINK HOLD
+# Hold buffers by class and stage, and the scan links after the tree, before and after its
+# hold repair, of the builds in SCAN_HOLD_DIR (build by default). The top reads the
+# partitions' views from the same folder.
+SCAN_HOLD_DIR ?= build
+rhc_lane_HOLD_STAGES := 4_cts 5_1_grt 5_eco
+rhc_coarse_HOLD_STAGES := 4_cts 5_1_grt
+kalausi_rhc_HOLD_STAGES := 4_cts 5_1_grt 5_3_eco_shift 5_3_eco
+SCAN_HOLD_OPENROAD := timeout 1200 openroad -no_init -no_splash -threads $(or $(CHECK_THREADS),2) -exit
+KIT_NLDM := $(FLOW_HOME)/platforms/asap7/lib/NLDM
+rhc_lane_HOLD_LIBS := $(KIT_NLDM)/fakeregfile_128x64.lib
+rhc_coarse_HOLD_LIBS := $(KIT_NLDM)/fakeram_256x64.lib
+kalausi_rhc_HOLD_LIBS := $(KIT_NLDM)/fakeregfile_128x64.lib \
+  $(SCAN_HOLD_DIR)/rhc_lane/abstract/rhc_lane_fast.lib \
+  $(SCAN_HOLD_DIR)/rhc_coarse/abstract/rhc_coarse_fast.lib views/tx_phy_ff.lib
+
+define scan_hold_rule
+scan-hold-$(1):
+	mkdir -p $(SCAN_HOLD_DIR)/scan_hold
+	for mode in shift func; do \
+	  env LEVEL=$(1) MODE=$$$$mode DATABASE=$(SCAN_HOLD_DIR)/$(1)/4_cts.odb \
+	    FINAL=$(SCAN_HOLD_DIR)/$(1)/6_final.odb \
+	    STAGES="$$(foreach stage,$$($(1)_HOLD_STAGES),$(SCAN_HOLD_DIR)/$(1)/$$(stage).odb)" \
+	    CLOCK_LIBS="$$($(1)_HOLD_LIBS)" REPORT_DIR=$(SCAN_HOLD_DIR)/scan_hold FLOW_HOME=$(FLOW_HOME) \
+	    $(SCAN_HOLD_OPENROAD) scripts/scan_hold.tcl > $(SCAN_HOLD_DIR)/scan_hold/$(1)_$$$$mode.log 2>&1 \
+	    || { tail -n 5 $(SCAN_HOLD_DIR)/scan_hold/$(1)_$$$$mode.log; exit 1; }; \
+	  grep '^scan hold' $(SCAN_HOLD_DIR)/scan_hold/$(1)_$$$$mode.log; \
+	done
+endef
+$(foreach level,$(DFT_LEVELS),$(eval $(call scan_hold_rule,$(level))))
+
+scan-hold: $(addprefix scan-hold-,$(DFT_LEVELS))
+
 # RESET X CHECK
 reset-xcheck:
 	tclsh scripts/reset_xcheck/reset_xcheck.tcl . $(DFT_DIR)/reset_xcheck
