@@ -55,8 +55,8 @@ Build folders
 folder                           content
 ===============================  ============================================================
 ``build/<level>``                each stage's database and stamp, the final ``6_final.odb``,
-                                 ``.def``, ``.v`` and ``.gds``, ``scan_chains.txt`` and the
-                                 layout pictures
+                                 ``.def``, ``.v`` and ``.gds``, ``scan_chains.txt`` and
+                                 ``scan_chains_tree.txt``, and the layout pictures
 ``build/<level>/logs``           one log for each stage
 ``build/<level>/reports``        the flow's own reports
 ``build/<level>/orfs``           ORFS's work folder for synthesis
@@ -226,6 +226,19 @@ where slot B is still inside its last block. ``latency-late`` is one lane alone
 (``tests/cases/latency_late``) fed a step with a source gap of one or two cycles between
 rows 0 and 1 of the first block. Both runs must read 13 cycles, and 14 and 15 with every
 cycle counted.
+
+Scan link hold
+~~~~~~~~~~~~~~
+
+``make scan-hold`` counts each level's hold buffers in its final database by what they
+protect (a scan input, a register's data or clock gate input, a bank input, a port, or
+a mix) and by the stage that first holds them, and reads the scan links of the tree
+stage's database at FF in ``shift``: how many cross between clock gates or leaf
+buffers, their clock skew, their hold slack and span, before and after that stage's
+hold repair. Hold WNS, TNS and failing endpoints at FF come from the same database in
+both modes. ``SCAN_HOLD_DIR`` points it at another build folder, and the reports go to
+``scan_hold/`` there. It is a record of the build, not a check, and is not part of
+``make signoff``.
 
 Hand-off set
 ------------

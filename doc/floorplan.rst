@@ -182,6 +182,11 @@ chains on ``scan_in[1:0]`` and ``scan_out[1:0]``:
 - No chain ends on the first stage of a synchronizer.
 - ``build/kalausi_rhc/scan_chains.txt`` lists every chain in order.
 
+The tree stage walks each run of a chain again once the trees are built, as in the
+partitions (below). A run is the stretch of one domain between a port and a lockup
+latch, so the latches, the domains and the chain ends stay where the stitch put them.
+Each latch follows the last flop of its run and takes that flop's clock.
+
 Placement
 ~~~~~~~~~
 
@@ -393,6 +398,22 @@ After global placement the flops are stitched into two chains on ``scan_in[1:0]`
   inverted once for each flop of its chain.
 - The tie cell that held ``scan_out`` low in the RTL is removed.
 - ``build/<level>/scan_chains.txt`` lists each chain in order.
+
+The order by location joins flops whose clock paths part near the root, and with the 5%
+derates the unshared part of the two paths takes most of the link's hold slack. In
+whole-14 the lane's links within one leaf had 21.1 ps of hold slack at FF before
+repair, and its links across clock gates 6.1 ps, so the 15 ps repair margin put a
+buffer on 4,329 of those 4,896 links. The tree stage (``flow/common/scan_order.tcl``)
+therefore walks each chain again after the tree is built and before hold repair:
+
+- The flops of a chain are taken depth first through the tree, gate by gate and leaf
+  by leaf, and at each branch the nearest subtree (by the centre of its flops) or flop
+  comes next.
+- Each chain keeps its flops, its length and its ports. Only the ``SI`` links move,
+  and buffers that fed only an old link are removed.
+- A synchronizer's first stage stays right ahead of its second stage.
+- ``build/<level>/scan_chains_tree.txt`` lists each chain in its new order, and the
+  scan flush of the routed database reads it.
 
 Placement
 ~~~~~~~~~

@@ -264,11 +264,15 @@ chains       owner         flops per chain  lock-up latches
 ===========  ============  ===============  ===============
 
 The counts are read from the chain report, ``scan_chains.txt``, that the stitch writes in
-each level's build folder, in whole-14.
+each level's build folder, in whole-14. The tree stage keeps every chain's flops and
+ports and changes only their order, which it writes to ``scan_chains_tree.txt``.
 
 - ``flow/common/scan_stitch.tcl`` stitches each partition after global placement. It
   splits the flops at their median height into two chains and walks each half in bands,
   keeping each synchronizer's first stage right ahead of its second stage.
+- ``flow/common/scan_order.tcl`` walks each chain, or each run of one domain at the
+  top, again after the clock tree is built, depth first through the tree, so that the
+  flops of one leaf and one clock gate follow one another.
 - ``flow/kalausi_rhc/scan_stitch.tcl`` stitches the top. Both chains start and end on
   ``clk`` flops, which split evenly between them. Chain 0 carries the ``reg_clk`` flops
   in its middle and chain 1 the ``phy_clk`` flops. A negative-level latch

@@ -318,7 +318,7 @@ Scan and reset checks
 ---------------------
 
 Every flop is an ``SDFH`` scan flop, stitched by location into two chains at each level
-after global placement. ``SDFH`` has only ``QN``, so every flop inverts the bit it
+after global placement and put in the order of its clock tree once the tree is built. ``SDFH`` has only ``QN``, so every flop inverts the bit it
 shifts, and a chain of n flops inverts n times. The lockup latches where a top chain
 changes clock domain are transparent while the clock is low, so they add no cycle.
 Sign-off does not trace the chains and has no four-state reset check, so two short

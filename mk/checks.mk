@@ -4,17 +4,19 @@ DFT_DIR := build/dft
 DFT_LEVELS := rhc_lane rhc_coarse kalausi_rhc
 DFT_OPENROAD := timeout 1200 openroad -no_init -exit
 
-.PHONY: dft-checks reset-xcheck reset-xcheck-bad scan-flush-bad $(addprefix scan-flush-,$(DFT_LEVELS))
+.PHONY: dft-checks reset-xcheck reset-xcheck-bad scan-flush-bad $(addprefix scan-flush-,$(DFT_LEVELS)) \
+  scan-hold $(addprefix scan-hold-,$(DFT_LEVELS))
 
 dft-checks: $(addprefix scan-flush-,$(DFT_LEVELS)) reset-xcheck
 
 # SCAN FLUSH
-# The routed database is flushed where there is one, else the placed one. SCAN_DATABASE
-# names another.
+# The routed database is flushed with the order that the tree stage gave its chains,
+# else the placed one with the stitch's order. SCAN_DATABASE names another.
 define scan_flush_rule
 scan-flush-$(1):
 	env LEVEL=$(1) DATABASE=$$(or $$(SCAN_DATABASE),$$(firstword $$(wildcard $$($(1)_DIR)/6_final.odb) $$($(1)_DIR)/3_place.odb)) \
-	  CHAINS=$$($(1)_DIR)/scan_chains.txt WORK=$(DFT_DIR)/$(1) FLOW_HOME=$(FLOW_HOME) \
+	  CHAINS=$$(if $$(wildcard $$($(1)_DIR)/6_final.odb),$$($(1)_DIR)/scan_chains_tree.txt,$$($(1)_DIR)/scan_chains.txt) \
+	  WORK=$(DFT_DIR)/$(1) FLOW_HOME=$(FLOW_HOME) \
 	  $(DFT_OPENROAD) scripts/scan_flush/scan_flush.tcl
 endef
 $(foreach level,$(DFT_LEVELS),$(eval $(call scan_flush_rule,$(level))))

@@ -123,8 +123,9 @@ abstract-$(1): place-$(1)
 # CLOCK TREE
 cts-$(1): place-$(1)
 	$$(STAGE) $$($(1)_DIR) 4_cts \
-	  "$$($(1)_DIR)/3_3_repair.stamp $$($(1)_SDC) flow/common/corners.tcl flow/common/cts.tcl" \
-	  "$$($(1)_DIR)/4_cts.odb" \
+	  "$$($(1)_DIR)/3_3_repair.stamp $$($(1)_SDC) flow/common/corners.tcl flow/common/cts.tcl \
+	   flow/common/scan_order.tcl" \
+	  "$$($(1)_DIR)/4_cts.odb $$($(1)_DIR)/scan_chains_tree.txt" \
 	  $$($(1)_ENV) $(OPENROAD) flow/common/cts.tcl
 
 # ROUTING

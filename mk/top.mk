@@ -96,8 +96,8 @@ TOP_TIMING_INPUTS := $(TOP_FLOW)/corners.tcl $(TOP_FLOW)/stage_report.tcl $(TOP_
 cts-$(TOP): place-$(TOP)
 	$(TOP_STAGE) 4_cts \
 	  "$(TOP_DIR)/3_3_detail_place.stamp $(TOP_FLOW)/cts.tcl $(TOP_FLOW)/clock_chains.tcl \
-	   $(TOP_TIMING_INPUTS)" \
-	  "$(TOP_DIR)/4_cts.odb" $(TOP_OPENROAD) $(TOP_FLOW)/cts.tcl
+	   flow/common/scan_order.tcl $(TOP_TIMING_INPUTS)" \
+	  "$(TOP_DIR)/4_cts.odb $(TOP_DIR)/scan_chains_tree.txt" $(TOP_OPENROAD) $(TOP_FLOW)/cts.tcl
 
 # ROUTING
 route-$(TOP): cts-$(TOP)

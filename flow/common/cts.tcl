@@ -218,6 +218,8 @@ if {$ungated_root ne "NULL"} {
   }
 }
 
+source $common_dir/scan_order.tcl
+
 # CONSTRAINTS AFTER THE TREE
 # The port budgets count from the registers' mean arrival, which exists only now.
 # scan_en and test_mode are left free during repair, so that the shift paths between

@@ -313,6 +313,8 @@ foreach {mux_name clock_name} {u_clocking.u_phy_clock_mux.u_mux phy_clk u_clocki
 }
 detailed_placement
 
+source flow/common/scan_order.tcl
+
 # TIMING AFTER THE TREE
 # Port budgets count from the mean clock arrival at the registers, so the constraints
 # are read again now that the trees are built. scan_en stays free, as in placement, so

@@ -45,7 +45,10 @@ if {$mode eq "func"} {
 # latest register port flops (reg_addr[7] to u_reg_port.cross_addr[7], -29.4 ps at the
 # slow corner with a margin of 10). A margin of 40 ps in the shift pass asked for hold
 # buffers on 2,561 endpoints, most of them scan links, and stopped at the buffer limit
-# (RSZ-0060, top-final-3), so the shift pass keeps 20 ps.
+# (RSZ-0060, top-final-3), so the ports keep 20 ps. Paths between the top's own
+# registers get the flow's 15 ps, as in the functional pass. A scan link within one leaf
+# has about 23 ps of hold at FF once routed, and a margin of 20 ps put a buffer on 547
+# of 1,513 such links (scan-tree-1).
 set before {}
 foreach inst [$block getInsts] {
   dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getPlacementStatus]]
@@ -80,12 +83,15 @@ if {$mode eq "func"} {
 # tree stage had set it 11 ps ahead. Flat timing then takes the port inputs from a
 # reference register that the partitions' registers pull 12.1 ps earlier than the top's
 # own, and reg_addr[10] met hold by 5.7 ps here but missed by 6.4 ps in flat timing
-# (whole-13). The shift pass therefore repairs these inputs as if they came 20 ps early.
+# (whole-13). The shift pass therefore repairs these inputs as if they came 20 ps earlier
+# than the other ports, which keep their 20 ps through 5 ps on top of the margin.
 if {$mode eq "shift"} {
-  set_input_delay {*}$::core -min -20 [get_ports {reg_req reg_write reg_addr[*] reg_wdata[*]}]
+  set_input_delay {*}$::core -min -5 $::inputs
+  set_output_delay {*}$::core -min -5 $::digital_outputs
+  set_input_delay {*}$::core -min -25 [get_ports {reg_req reg_write reg_addr[*] reg_wdata[*]}]
 }
 
-repair_timing -hold -hold_margin [dict get {shift 20 func 15} $mode] -setup_margin 25
+repair_timing -hold -hold_margin 15 -setup_margin 25
 
 # The shift pass cannot see functional setup, and where an input fans out both to a
 # register that needs hold in shift and to a clock gate's enable, its buffers delayed
