@@ -162,6 +162,9 @@ proc scan_links {flops} {
 }
 proc link_census {links label} {
   set count 0
+  set kinds {}
+  set short {}
+  set slack_sums {}
   set length 0.0
   set gate_crossings 0
   set leaf_crossings 0
@@ -185,6 +188,7 @@ proc link_census {links label} {
     set crosses_leaf [expr {[leaf_of $capture] ne [leaf_of $launch]}]
     incr gate_crossings $crosses_gate
     incr leaf_crossings $crosses_leaf
+    set kind [expr {$crosses_gate ? "across gates" : ($crosses_leaf ? "across leaves of one gate" : "within a leaf")}]
     set skew [expr {[clock_arrival $capture] - [clock_arrival $launch]}]
     lappend skews $skew
     if {$skew > 0.0} {
@@ -196,7 +200,10 @@ proc link_census {links label} {
     }
     if {$slack < 15.0} {
       incr margin
+      dict incr short $kind
     }
+    dict incr kinds $kind
+    dict set slack_sums $kind [expr {([dict exists $slack_sums $kind] ? [dict get $slack_sums $kind] : 0.0) + $slack}]
   }
   set skews [lsort -real $skews]
   set positive 0.0
@@ -213,6 +220,12 @@ proc link_census {links label} {
     $label $later $mean_later [lindex $skews end]]
   say [format "%s: %d links below 0 ps of hold at SI, %d below the flow's 15 ps margin" \
     $label $failing $margin]
+  foreach kind {"within a leaf" "across leaves of one gate" "across gates"} {
+    if {![dict exists $kinds $kind]} continue
+    set below [expr {[dict exists $short $kind] ? [dict get $short $kind] : 0}]
+    say [format "%s: %d links %s, mean hold %.1f ps, %d below 15 ps" $label [dict get $kinds $kind] \
+      $kind [expr {[dict get $slack_sums $kind] / [dict get $kinds $kind]}] $below]
+  }
 }
 
 # HOLD BUFFERS BY CLASS AND STAGE

@@ -312,6 +312,45 @@ dict for {chain entry} $scan_chains {
 }
 puts "scan order: leaf changes along the chains $before_total before, $after_total after"
 
+# LONG LINKS
+# A level may set scan_order_buffer_span (um). A link longer than that then gets a buffer
+# of its own at the launching register, so that its wire hangs on a net of two pins rather
+# than on the register's functional net.
+set long_links 0
+if {[info exists scan_order_buffer_span]} {
+  set limit [expr {$scan_order_buffer_span * [$block getDbUnitsPerMicron]}]
+  set buffer_master [[ord::get_db] findMaster BUFx12f_ASAP7_75t_L]
+  dict for {chain order} $scan_orders {
+    set loads {}
+    foreach launch [lrange $order 0 end-1] capture [lrange $order 1 end] {
+      lappend loads [list $launch [$capture findITerm SI]]
+    }
+    set tail_load [scan_order_tail_load [lindex $order end]]
+    if {[string match *dbITerm $tail_load]} {
+      lappend loads [list [lindex $order end] $tail_load]
+    }
+    foreach entry $loads {
+      lassign $entry launch load
+      if {[$load getNet] ne [[$launch findITerm QN] getNet]} continue
+      lassign [$launch getLocation] x y
+      lassign [[$load getInst] getLocation] load_x load_y
+      if {abs($load_x - $x) + abs($load_y - $y) <= $limit} continue
+      set source_net [$load getNet]
+      set name "scan_link_buffer_$long_links"
+      set buffer [odb::dbInst_create $block $buffer_master $name]
+      set branch [odb::dbNet_create $block ${name}_net]
+      $load disconnect
+      [$buffer findITerm A] connect $source_net
+      [$buffer findITerm Y] connect $branch
+      $load connect $branch
+      $buffer setLocation $x $y
+      $buffer setPlacementStatus PLACED
+      incr long_links
+    }
+  }
+  puts "scan order: $long_links links longer than $scan_order_buffer_span um buffered"
+}
+
 # Buffers that fed only the old links now drive nothing.
 set removed 0
 set found 1
@@ -332,7 +371,7 @@ while {$found} {
   }
 }
 puts "scan order: $removed buffers left without loads removed"
-if {$moved_latches} {
+if {$moved_latches || $long_links} {
   detailed_placement
 }
 

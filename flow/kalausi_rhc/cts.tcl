@@ -313,6 +313,13 @@ foreach {mux_name clock_name} {u_clocking.u_phy_clock_mux.u_mux phy_clk u_clocki
 }
 detailed_placement
 
+# SCAN ORDER
+# A link across the die hangs a long wire on a functional net, which the placement's
+# electrical repair never saw and the ECO's repeaters, made for nets of two pins, cannot
+# take. In whole-15 two such links (165 um and 141 um from an SDFHx4) came out at 660 and
+# 470 ps of slew at sign-off, against 320. A link longer than 50 um therefore gets a
+# buffer of its own.
+set scan_order_buffer_span 50
 source flow/common/scan_order.tcl
 
 # TIMING AFTER THE TREE
