@@ -111,14 +111,16 @@ route-$(TOP): cts-$(TOP)
 # ECO
 # Slew, hold and setup misses left after detailed routing are repaired on the routed
 # database, which stays as it is, so that the stage can run again from it. A shift pass
-# places its hold buffers first, and the functional pass then sizes drivers, adds
-# repeaters, repairs, routes and reports.
+# places its hold buffers first, the functional pass then sizes drivers, adds repeaters,
+# repairs, routes and reports, and a hold pass on its extraction mends what is left.
 eco-$(TOP): route-$(TOP)
 	$(TOP_STAGE) 5_3_eco \
 	  "$(TOP_DIR)/5_2_detail_route.stamp $(TOP_FLOW)/eco.tcl flow/common/eco.sh \
 	   flow/common/size_drivers.tcl flow/common/repeaters.tcl $(TOP_SHIFT_SDC) $(TOP_TIMING_INPUTS)" \
 	  "$(TOP_DIR)/5_3_eco.odb" \
-	  sh -c 'env ECO_MODE=shift $(TOP_OPENROAD) $(TOP_FLOW)/eco.tcl && sh flow/common/eco.sh env ECO_MODE=func $(TOP_OPENROAD) $(TOP_FLOW)/eco.tcl'
+	  sh -c 'env ECO_MODE=shift $(TOP_OPENROAD) $(TOP_FLOW)/eco.tcl && \
+	    sh flow/common/eco.sh env ECO_MODE=func $(TOP_OPENROAD) $(TOP_FLOW)/eco.tcl && \
+	    sh flow/common/eco.sh env ECO_MODE=hold $(TOP_OPENROAD) $(TOP_FLOW)/eco.tcl'
 
 # FINAL LAYOUT
 # The GDS takes each partition's final layout as its cell. The banks and the PHY have

@@ -2,10 +2,10 @@ set build_dir $::env(TOP_DIR)
 set report_dir $build_dir/reports
 file mkdir $report_dir
 set mode $::env(ECO_MODE)
-read_db $build_dir/[dict get {shift 5_route.odb func 5_3_eco_shift.odb} $mode]
+read_db $build_dir/[dict get {shift 5_route.odb func 5_3_eco_shift.odb hold 5_3_eco.odb} $mode]
 source [file dirname [info script]]/corners.tcl
 set ::clock_tree_built 1
-read_sdc [dict get [list shift $::env(TOP_SHIFT_SDC) func $::env(TOP_FUNC_SDC)] $mode]
+read_sdc [dict get [list shift $::env(TOP_SHIFT_SDC) func $::env(TOP_FUNC_SDC) hold $::env(TOP_FUNC_SDC)] $mode]
 set_propagated_clock [all_clocks]
 set_routing_layers -signal M2-M7 -clock M4-M7
 set block [ord::get_db_block]
@@ -14,22 +14,28 @@ set block [ord::get_db_block]
 # The shift pass runs first, on the routed database, and the functional pass then
 # repairs, routes and reports the whole ECO. scan_en stays free in the functional pass,
 # as in the tree and routing stages, so that the scan links are repaired as well.
+# A hold pass then reads the functional pass's own extraction and mends what is still
+# short. The functional pass repairs against the routing stage's parasitics, and in
+# scan-tree-2 one lane output into an edge pipe register came out of it at -0.6 ps of
+# hold at FF, which the stage report and sign-off both read.
 
 # PARASITICS
 # Extraction drops the router's patches from the database in memory, so the routing
-# stage's own SPEF is read, into both corners. The nets of the shift pass are not in it
-# and are taken without wire, which reads their hold short.
+# stage's own SPEF is read, into both corners, and the hold pass reads the functional
+# pass's. The nets of the shift pass are not in the routing stage's SPEF and are taken
+# without wire, which reads their hold short.
+set parasitics [expr {$mode eq "hold" ? "5_3_eco.spef" : "5_route.spef"}]
 foreach corner {slow fast} {
-  read_spef -corner $corner $report_dir/5_route.spef
+  read_spef -corner $corner $report_dir/$parasitics
 }
-if {$mode eq "func"} {
+if {$mode in {func hold}} {
   set_case_analysis 0 [get_ports scan_en]
 }
 foreach {corner side} {slow max fast min} {
   puts [format "eco %s: before, %s %s worst %.1f ps" $mode $corner $side \
     [sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene $corner] $side]]]
 }
-if {$mode eq "func"} {
+if {$mode in {func hold}} {
   unset_case_analysis [get_ports scan_en]
 }
 
@@ -91,7 +97,8 @@ if {$mode eq "shift"} {
   set_input_delay {*}$::core -min -25 [get_ports {reg_req reg_write reg_addr[*] reg_wdata[*]}]
 }
 
-repair_timing -hold -hold_margin 15 -setup_margin 25
+# The hold pass reads routed wires, so it keeps 5 ps only, for the wires of its own buffers.
+repair_timing -hold -hold_margin [expr {$mode eq "hold" ? 5 : 15}] -setup_margin 25
 
 # The shift pass cannot see functional setup, and where an input fans out both to a
 # register that needs hold in shift and to a clock gate's enable, its buffers delayed
@@ -152,7 +159,7 @@ puts "eco $mode: $added cells added, $changed changed, [dict size $touched] nets
 # The router can stop with DRT-1231 at a pin that the ECO did not touch. flow/common/eco.sh
 # then runs the functional pass again with those pins listed, and their nets lose their
 # wires as well.
-if {$mode eq "func" && [info exists ::env(ECO_CLEAR_PINS)]} {
+if {$mode in {func hold} && [info exists ::env(ECO_CLEAR_PINS)]} {
   foreach pin_name [split [string trim $::env(ECO_CLEAR_PINS)]] {
     set iterm [$block findITerm $pin_name]
     if {$iterm eq "NULL"} {
@@ -165,7 +172,7 @@ if {$mode eq "func" && [info exists ::env(ECO_CLEAR_PINS)]} {
     if {$wire ne "NULL"} {
       odb::dbWire_destroy $wire
     }
-    puts "eco func: wires of [[$iterm getNet] getName] destroyed for $pin_name"
+    puts "eco $mode: wires of [[$iterm getNet] getName] destroyed for $pin_name"
   }
 }
 global_route -end_incremental -congestion_report_file $report_dir/5_3_eco_${mode}_congestion.rpt
