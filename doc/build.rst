@@ -28,11 +28,12 @@ target               partitions                                  top
 ``place-``           global placement, scan stitch, repair,      global placement, scan stitch, detailed
                      report                                      placement
 ``abstract-``        placed views in ``placed/``                 none
-``cts-``             clock tree                                  clock tree
+``cts-``             clock tree, scan chains in tree order       clock tree, scan chains in tree order
 ``route-``           global and detailed routing, and for the    global and detailed routing
                      lane an extraction and a setup ECO
 ``eco-``             none                                        hold ECO in ``shift``, then ``func`` with
-                                                                 driver sizing and repeaters for slew
+                                                                 driver sizing and repeaters for slew,
+                                                                 then hold on its own extraction
 ``final-``           fill, GDS, final report                     finish, netlist and the GDS with both
                                                                  partitions' layouts
 ``views-``           routed views in ``abstract/``, one          none

@@ -185,7 +185,9 @@ chains on ``scan_in[1:0]`` and ``scan_out[1:0]``:
 The tree stage walks each run of a chain again once the trees are built, as in the
 partitions (below). A run is the stretch of one domain between a port and a lockup
 latch, so the latches, the domains and the chain ends stay where the stitch put them.
-Each latch follows the last flop of its run and takes that flop's clock.
+Each latch follows the last flop of its run and takes that flop's clock. A link longer than
+50 um gets a ``BUFx12f`` at its launching flop, because the top repairs slew at
+placement, before the walk, and its ECO adds repeaters only on nets of two pins.
 
 Placement
 ~~~~~~~~~

@@ -756,3 +756,126 @@ the stage did not measure it.
      - 0
      - 1,556 um2 own cells
      - ``release_1_4.rst``
+   * - scan-tree-1 (lane)
+     - rhc_lane
+     - whole-14's placed lane with the tree stage of bf201ae (chains walked in tree
+       order), routed, setup ECO and fill; flow's final report; 2,015 hold buffers
+       after global route, 652 on scan links (whole-14 7,209 and 5,646)
+     - +11.5
+     - 0
+     - +9.2
+     - 0
+     - 0
+     - 7,482, 64.4%
+     - ``scan_order.rst``
+   * - scan-tree-1 (coarse)
+     - rhc_coarse
+     - as the lane, through global route; 759 hold buffers, 207 on scan links (whole-14
+       3,168 and 2,566)
+     - +3.1
+     - 0
+     - +14.9
+     - 0
+     - -
+     - -
+     - ``scan_order.rst``
+   * - scan-tree-1 (top)
+     - kalausi_rhc
+     - whole-14's partition views, bf201ae's tree stage and ECO, through the final
+       database and flat timing with whole-14's partitions (clean in both modes at both
+       corners); 1,837 hold buffers, 75 on scan links (whole-14 3,441 and 1,396); a
+       first ECO with 20 ps in its shift pass added 1,267 cells there, 528 with 15 ps
+     - +26.2
+     - 0
+     - +13.0
+     - 0
+     - 0
+     - 9,130 cells
+     - ``scan_order.rst``
+   * - whole-15 (lane)
+     - rhc_lane
+     - clean clone at bf201ae, one call of ``make signoff``; checksum-equal to
+       scan-tree-1's lane; SIGNOFF PASS, release PASS, 67.23 mW; 2,015 hold buffers
+     - +11.5
+     - 0
+     - +9.2
+     - 0
+     - 0
+     - 7,482, 64.4%
+     - ``scan_order.rst``
+   * - whole-15 (coarse)
+     - rhc_coarse
+     - SIGNOFF PASS, release PASS; 759 hold buffers
+     - +11.1
+     - 0
+     - +7.3
+     - 0
+     - 0
+     - 4,536, 60.8%
+     - ``scan_order.rst``
+   * - whole-15 (top)
+     - kalausi_rhc
+     - SIGNOFF FAIL: slew at two scan inputs fed by long links (660 and 470 ps), and the
+       serial nets' parasitics; flat timing clean; 2,817 hold buffers, 96 on scan links
+     - +33.1
+     - 0
+     - +11.7
+     - 0
+     - 0
+     - 1,519 um2 own cells
+     - ``scan_order.rst``
+   * - scan-tree-2
+     - kalausi_rhc
+     - 25fd597's top (scan links over 50 um buffered) on whole-15's partitions in a scratch
+       folder; sign-off's electrical item passed, its slack item failed on one hold
+       endpoint at -0.6 ps; after the new ECO hold pass (2 buffers) both passed
+     - +35.6
+     - 0
+     - +7.3
+     - 0
+     - 0
+     - 10,278 cells
+     - ``scan_order.rst``
+   * - whole-16
+     - all
+     - clean clone at 25fd597, stopped during the partition builds once scan-tree-2 showed
+       the hold miss
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - ``scan_order.rst``
+   * - whole-17 (lane)
+     - rhc_lane
+     - release 1.5, one call of ``make signoff`` in a clean clone at 2010801,
+       checksum-equal to whole-15, SIGNOFF PASS, release PASS, 67.23 mW, IR 0.66%
+     - +11.5
+     - 0
+     - +9.2
+     - 0
+     - 0
+     - 7,482, 64.4%
+     - ``release_1_5.rst``
+   * - whole-17 (coarse)
+     - rhc_coarse
+     - SIGNOFF PASS, release PASS, checksum-equal to whole-15
+     - +11.1
+     - 0
+     - +7.3
+     - 0
+     - 0
+     - 4,536, 60.8%
+     - ``release_1_5.rst``
+   * - whole-17 (top)
+     - kalausi_rhc
+     - the released top; SIGNOFF OPEN (parasitics), IR 1.17%, 397.99 mW, flat timing
+       clean in both modes at both corners; 2,908 hold buffers, 91 on scan links
+     - +35.6
+     - 0
+     - +7.3
+     - 0
+     - 0
+     - 1,532 um2 own cells
+     - ``release_1_5.rst``
