@@ -870,8 +870,9 @@ the stage did not measure it.
      - ``release_1_5.rst``
    * - whole-17 (top)
      - kalausi_rhc
-     - the released top; SIGNOFF OPEN (parasitics), IR 1.17%, 397.99 mW, flat timing
-       clean in both modes at both corners; 2,908 hold buffers, 91 on scan links
+     - the released top; SIGNOFF OPEN (parasitics), release run 28 passed and failed on
+       parasitics alone, IR 1.17%, 397.99 mW; flat timing misses hold at FF by 2.9 ps
+       (func) and 3.1 ps (shift) on top input ports; 2,908 hold buffers, 91 on scan links
      - +35.6
      - 0
      - +7.3

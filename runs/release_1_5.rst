@@ -64,12 +64,14 @@ The sign-off runs of ``make signoff`` ended::
 
 The failed steps are the top's sign-off run, which counts as failed on SIGNOFF OPEN, and
 flat timing, which misses hold at FF by 2.9 ps in ``func`` and 3.1 ps in ``shift`` on
-the top's input ports (``runs/scan_order.rst``). The partitions' release runs ended::
+the top's input ports (``runs/scan_order.rst``). The release runs ended::
 
     SIGNOFF PASS rhc_lane: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, goals, faults
     SIGNOFF PASS rhc_coarse: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, goals, faults
+    SIGNOFF FAIL kalausi_rhc (not signed off): 28 passed; failed: parasitics; not applicable: lock, frozen, antenna, rebuilt, faults
 
-The top's release run was still running when this record was written.
+The top's release run failed on the serial nets' parasitics alone, and its record check
+passed (16 of 16 items).
 
 The top passes its static IR and all three goals::
 
