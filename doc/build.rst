@@ -31,9 +31,12 @@ target               partitions                                  top
 ``cts-``             clock tree, scan chains in tree order       clock tree, scan chains in tree order
 ``route-``           global and detailed routing, and for the    global and detailed routing
                      lane an extraction and a setup ECO
+``reference-``       none                                        flat timing's port reference, measured on
+                                                                 the routed top and the final partitions
 ``eco-``             none                                        hold ECO in ``shift``, then ``func`` with
                                                                  driver sizing and repeaters for slew,
-                                                                 then hold on its own extraction
+                                                                 then hold in ``shift`` and in ``func``,
+                                                                 each on the extraction before it
 ``final-``           fill, GDS, final report                     finish, netlist and the GDS with both
                                                                  partitions' layouts
 ``views-``           routed views in ``abstract/``, one          none
@@ -237,9 +240,26 @@ a mix) and by the stage that first holds them, and reads the scan links of the t
 stage's database at FF in ``shift``: how many cross between clock gates or leaf
 buffers, their clock skew, their hold slack and span, before and after that stage's
 hold repair. Hold WNS, TNS and failing endpoints at FF come from the same database in
-both modes. ``SCAN_HOLD_DIR`` points it at another build folder, and the reports go to
+both modes. Clock wires are estimated on M5, as the tree stages estimate them. Before
+release 1.6 the query took the platform's clock wire figure, and its hold before and
+after the tree's repair in the records of releases 1.5 and earlier reads 40 to 130 ps
+worse than the tree stage saw (``runs/top_clock_reference.rst`` restates whole-14's and
+whole-17's). ``SCAN_HOLD_DIR`` points it at another build folder, and the reports go to
 ``scan_hold/`` there. It is a record of the build, not a check, and is not part of
 ``make signoff``.
+
+Port reference
+~~~~~~~~~~~~~~
+
+The constraints count the port budgets from the register nearest the mean clock
+arrival. At the top, where the partitions are blocks, that mean is over the top's own
+registers, and in flat timing it is over every register of the die. The stage
+``5_3_reference`` (``make reference-kalausi_rhc``) writes the routed top's netlist and
+reads it with both partitions' final netlists and extractions in ``sta``, once for
+each mode and corner, as flat timing does. It writes the flat reference register and
+its early and late arrival, and the mean arrival of the top's and the partitions'
+registers, to ``reports/flat_reference.txt``. The ECO repairs the port inputs from
+whichever reference comes earlier at FF, and reports their hold from both.
 
 Hand-off set
 ------------

@@ -223,6 +223,16 @@ shift  ``clk``      port ``clk``                   all flops                    
 ``test_mode`` is 1. The top's ``phy_clk`` tree returns the word clock to
 ``u_phy/word_clk``. The partitions have the one clock ``clk`` in both modes.
 
+The top's tree is balanced at FF, where hold is judged. Each partition's ``clk`` pin is
+driven by a chain of its own, padded until the partition's registers are clocked 30 ps
+after the top's registers at FF by the tree stage's estimate. The partitions' outputs
+into the top's pipeline registers then need far fewer hold buffers, and the top's outputs
+into the partitions keep over 20 ps of hold. At SS the partitions' registers come later
+still, which their outputs' setup slack covers. An integrator who rebuilds the top's
+tree must keep this offset, or the hold of the partition ports must be repaired again.
+In ``shift`` the registers behind the test clock muxes are clocked with the core
+registers at FF.
+
 Resets
 ------
 

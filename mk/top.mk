@@ -47,7 +47,8 @@ TOP_YOSYS_NETLIST := $(TOP_DIR)/orfs/results/asap7/$(TOP)/base/1_2_yosys.v
 
 TOP_OPENROAD := openroad -no_init -no_splash -threads $(TOP_THREADS) -exit
 
-.PHONY: synth-$(TOP) floorplan-$(TOP) place-$(TOP) cts-$(TOP) route-$(TOP) eco-$(TOP) final-$(TOP) flat-timing
+.PHONY: synth-$(TOP) floorplan-$(TOP) place-$(TOP) cts-$(TOP) route-$(TOP) reference-$(TOP) eco-$(TOP) final-$(TOP) \
+  flat-timing
 
 # SYNTHESIS
 # ORFS's do-yosys does not wait for do-yosys-canonicalize when a job slot is free, so the
@@ -108,18 +109,47 @@ route-$(TOP): cts-$(TOP)
 	  "$(TOP_DIR)/5_1_global_route.stamp $(TOP_FLOW)/detail_route.tcl $(TOP_TIMING_INPUTS)" \
 	  "$(TOP_DIR)/5_route.odb" $(TOP_OPENROAD) $(TOP_FLOW)/detail_route.tcl
 
+# FLAT REFERENCE
+# Flat timing counts the port budgets from the register nearest the mean clock arrival
+# of the whole die. Its early and late arrival in each mode and corner are read from the
+# routed top and the final partitions, for the ECO's port repair. The partitions are
+# extracted here as for flat timing, which then finds them up to date.
+FLAT_DIR ?= $(TOP_DIR)/flat
+FLAT_LANE_DIR ?= build/rhc_lane
+FLAT_COARSE_DIR ?= build/rhc_coarse
+
+define extract_partitions
+	$(TOP_STAGE) 7_extract_lane "$(FLAT_LANE_DIR)/6_final.odb $(TOP_FLOW)/extract.tcl" \
+	  "$(FLAT_DIR)/rhc_lane.spef" env EXTRACT_ODB=$(FLAT_LANE_DIR)/6_final.odb \
+	  EXTRACT_SPEF=$(FLAT_DIR)/rhc_lane.spef $(TOP_OPENROAD) $(TOP_FLOW)/extract.tcl
+	$(TOP_STAGE) 7_extract_coarse "$(FLAT_COARSE_DIR)/6_final.odb $(TOP_FLOW)/extract.tcl" \
+	  "$(FLAT_DIR)/rhc_coarse.spef" env EXTRACT_ODB=$(FLAT_COARSE_DIR)/6_final.odb \
+	  EXTRACT_SPEF=$(FLAT_DIR)/rhc_coarse.spef $(TOP_OPENROAD) $(TOP_FLOW)/extract.tcl
+endef
+
+reference-$(TOP): route-$(TOP)
+	$(extract_partitions)
+	$(TOP_STAGE) 5_3_reference \
+	  "$(TOP_DIR)/5_2_detail_route.stamp $(TOP_DIR)/7_extract_lane.stamp $(TOP_DIR)/7_extract_coarse.stamp \
+	   $(FLAT_LANE_DIR)/6_final.v $(FLAT_COARSE_DIR)/6_final.v $(TOP_FLOW)/flat_reference.sh \
+	   $(TOP_FLOW)/flat_reference.tcl scripts/kit_liberty.tcl $(TOP_FUNC_SDC) $(TOP_SHIFT_SDC)" \
+	  "$(TOP_DIR)/reports/flat_reference.txt" \
+	  sh $(TOP_FLOW)/flat_reference.sh $(TOP_DIR) $(FLAT_DIR) $(FLAT_LANE_DIR) $(FLAT_COARSE_DIR) 2
+
 # ECO
 # Slew, hold and setup misses left after detailed routing are repaired on the routed
 # database, which stays as it is, so that the stage can run again from it. A shift pass
 # places its hold buffers first, the functional pass then sizes drivers, adds repeaters,
-# repairs, routes and reports, and a hold pass on its extraction mends what is left.
-eco-$(TOP): route-$(TOP)
+# repairs, routes and reports, and two hold passes, shift mode first, each on the
+# extraction of the pass before, mend what is left.
+eco-$(TOP): reference-$(TOP)
 	$(TOP_STAGE) 5_3_eco \
-	  "$(TOP_DIR)/5_2_detail_route.stamp $(TOP_FLOW)/eco.tcl flow/common/eco.sh \
+	  "$(TOP_DIR)/5_3_reference.stamp $(TOP_FLOW)/eco.tcl $(TOP_FLOW)/port_reference.tcl flow/common/eco.sh \
 	   flow/common/size_drivers.tcl flow/common/repeaters.tcl $(TOP_SHIFT_SDC) $(TOP_TIMING_INPUTS)" \
 	  "$(TOP_DIR)/5_3_eco.odb" \
 	  sh -c 'env ECO_MODE=shift $(TOP_OPENROAD) $(TOP_FLOW)/eco.tcl && \
 	    sh flow/common/eco.sh env ECO_MODE=func $(TOP_OPENROAD) $(TOP_FLOW)/eco.tcl && \
+	    sh flow/common/eco.sh env ECO_MODE=hold_shift $(TOP_OPENROAD) $(TOP_FLOW)/eco.tcl && \
 	    sh flow/common/eco.sh env ECO_MODE=hold $(TOP_OPENROAD) $(TOP_FLOW)/eco.tcl'
 
 # FINAL LAYOUT
@@ -146,9 +176,6 @@ final-$(TOP): eco-$(TOP)
 # Each level's final database is extracted with the platform's rules, and sta reads the
 # three netlists as one hierarchy, once for each mode and corner. The bad case, a
 # shorter core period, must fail.
-FLAT_DIR ?= $(TOP_DIR)/flat
-FLAT_LANE_DIR ?= build/rhc_lane
-FLAT_COARSE_DIR ?= build/rhc_coarse
 FLAT_STA := sta -no_init -no_splash -threads $(TOP_THREADS) -exit
 FLAT_ENV = env FLAT_REPORT_DIR=$(FLAT_DIR) FLAT_TOP_NETLIST=$(TOP_DIR)/6_final.v \
   FLAT_LANE_NETLIST=$(FLAT_LANE_DIR)/6_final.v FLAT_COARSE_NETLIST=$(FLAT_COARSE_DIR)/6_final.v \
@@ -161,12 +188,7 @@ flat-extract: final-$(TOP)
 	$(TOP_STAGE) 7_extract_top "$(TOP_DIR)/6_1_finish.stamp $(TOP_FLOW)/extract.tcl" \
 	  "$(FLAT_DIR)/kalausi_rhc.spef" env EXTRACT_ODB=$(TOP_DIR)/6_final.odb \
 	  EXTRACT_SPEF=$(FLAT_DIR)/kalausi_rhc.spef $(TOP_OPENROAD) $(TOP_FLOW)/extract.tcl
-	$(TOP_STAGE) 7_extract_lane "$(FLAT_LANE_DIR)/6_final.odb $(TOP_FLOW)/extract.tcl" \
-	  "$(FLAT_DIR)/rhc_lane.spef" env EXTRACT_ODB=$(FLAT_LANE_DIR)/6_final.odb \
-	  EXTRACT_SPEF=$(FLAT_DIR)/rhc_lane.spef $(TOP_OPENROAD) $(TOP_FLOW)/extract.tcl
-	$(TOP_STAGE) 7_extract_coarse "$(FLAT_COARSE_DIR)/6_final.odb $(TOP_FLOW)/extract.tcl" \
-	  "$(FLAT_DIR)/rhc_coarse.spef" env EXTRACT_ODB=$(FLAT_COARSE_DIR)/6_final.odb \
-	  EXTRACT_SPEF=$(FLAT_DIR)/rhc_coarse.spef $(TOP_OPENROAD) $(TOP_FLOW)/extract.tcl
+	$(extract_partitions)
 
 flat-timing: flat-extract
 	status=0; \

@@ -1,7 +1,10 @@
 # LIBERTY
 # One corner per session. The macros and partitions come as the listed views.
 set corner_tag [dict get {slow SS fast FF} $corner]
-source $platform/liberty_suppressions.tcl
+# sta alone has no message filter
+if {[info commands suppress_message] ne ""} {
+  source $platform/liberty_suppressions.tcl
+}
 foreach tag {L R SL} {
   foreach group {AO INVBUF OA SIMPLE} {
     foreach file [glob $platform/lib/NLDM/asap7sc7p5t_${group}_${tag}VT_${corner_tag}_nldm_*.lib*] {

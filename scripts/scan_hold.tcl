@@ -15,6 +15,10 @@ set ::clock_tree_built 1
 read_sdc constraints/$level.$mode.sdc
 set_propagated_clock [all_clocks]
 source $platform/setRC.tcl
+# The tree stages estimate clock wires on M5, not with the platform's 51 ohm/um. With the
+# platform's figure this check read the top's hold before repair 130 ps worse than the
+# tree stage saw it (whole-17, -191.4 ps against -58.1 ps).
+set_wire_rc -clock -layer M5
 estimate_parasitics -placement
 set block [ord::get_db_block]
 set report [open $report_dir/scan_hold_${level}_$mode.txt w]

@@ -103,31 +103,32 @@ proc pad_clock_chain {chain_var} {
   set chain [list $name $pad $count]
 }
 
-# Mean of early and late clock arrival at a pin, slow corner, in ps
-proc clock_arrival_ps {pin_name clock_name} {
+# Mean of early and late clock arrival at a pin, in ps
+proc clock_arrival_ps {pin_name clock_name {corner slow}} {
   estimate_parasitics -placement
   sta::worst_slack_cmd max
   set vertex [lindex [[get_pins $pin_name] vertices] 0]
   set arrivals [::clock_arrival::at_vertex $vertex rise]
-  return [expr {[dict get $arrivals $clock_name slow] * 1e12}]
+  return [expr {[dict get $arrivals $clock_name $corner] * 1e12}]
 }
 
-proc register_latency_ps {clock_name} {
+proc register_latency_ps {clock_name {corner slow}} {
   estimate_parasitics -placement
   lassign [::clock_arrival::measure $clock_name] name pins means
-  return [expr {[dict get $means slow] * 1e12}]
+  return [expr {[dict get $means $corner] * 1e12}]
 }
 
-# Pad a chain until its sink pin is clocked no earlier than the target
-proc pad_to_target {chain_var sink_pin clock_name target_ps} {
+# Pad a chain until its sink pin is clocked no earlier than the target, within half a
+# delay buffer (8 ps at SS)
+proc pad_to_target {chain_var sink_pin clock_name target_ps {corner slow} {tolerance_ps 8}} {
   upvar $chain_var chain
-  set arrival [clock_arrival_ps $sink_pin $clock_name]
-  while {$arrival < $target_ps - 8 && [lindex $chain 2] < 24} {
+  set arrival [clock_arrival_ps $sink_pin $clock_name $corner]
+  while {$arrival < $target_ps - $tolerance_ps && [lindex $chain 2] < 24} {
     pad_clock_chain chain
-    set arrival [clock_arrival_ps $sink_pin $clock_name]
+    set arrival [clock_arrival_ps $sink_pin $clock_name $corner]
   }
-  puts [format "clock: %-28s %2d delay buffers, %s at %.1f ps, target %.1f ps" \
-    [lindex $chain 0] [lindex $chain 2] $sink_pin $arrival $target_ps]
+  puts [format "clock: %-28s %2d delay buffers, %s at %.1f ps, target %.1f ps (%s)" \
+    [lindex $chain 0] [lindex $chain 2] $sink_pin $arrival $target_ps $corner]
   return $arrival
 }
 
@@ -174,15 +175,15 @@ proc shift_offset_ps {mux_name clock_name} {
   return $offset
 }
 
-# Register clock pins of a clock, as odb terminals with their slow-corner arrival in ps
-proc register_arrivals {clock_name} {
+# Register clock pins of a clock, as odb terminals with their arrival in ps
+proc register_arrivals {clock_name {corner slow}} {
   estimate_parasitics -placement
   lassign [::clock_arrival::measure $clock_name] name pins means
   set arrivals {}
   dict for {pin corners} $pins {
     set inst [sta::sta_to_db_inst [$pin instance]]
     if {![string match SDF* [[$inst getMaster] getName]]} continue
-    dict set arrivals [$inst findITerm [get_property $pin lib_pin_name]] [expr {[dict get $corners slow] * 1e12}]
+    dict set arrivals [$inst findITerm [get_property $pin lib_pin_name]] [expr {[dict get $corners $corner] * 1e12}]
   }
   return $arrivals
 }
@@ -266,8 +267,8 @@ proc local_leaf_buffers {clock_names span_um bucket_um} {
 # is short of the target, less what the cells above it took, so that a clock gate is
 # delayed ahead of its gated tree and not inside it, which would leave its gating check
 # early. A flop on a net that also feeds tree cells takes its own buffers.
-proc balance_register_tree {clock_name step_ps} {
-  set arrivals [register_arrivals $clock_name]
+proc balance_register_tree {clock_name step_ps {corner slow}} {
+  set arrivals [register_arrivals $clock_name $corner]
   set target [percentile [dict values $arrivals] 0.95]
   set below {}
   set parent {}

@@ -128,11 +128,17 @@ detailed_placement
 # BALANCE
 # Gated and ungated branches came out 130 ps apart at the slow corner, which took some
 # 2,000 hold buffers. Early branches are delayed towards the rest of their clock in
-# steps of one BUFx4 (about 26 ps), twice, since a buffer's delay depends on its load
-# and on where legalization puts it.
+# steps of one BUFx4 (about 15 ps at FF), twice, since a buffer's delay depends on its
+# load and on where legalization puts it. The arrivals are read at FF, where hold is
+# judged. A branch behind long wires speeds up less from SS to FF than one of delay
+# buffers, so a tree balanced at SS kept 56 ps of skew at FF. Balanced at FF it kept
+# 28 ps, and 114 ps at SS, where the setup repair that follows met every path
+# (top-tree-6).
+set balance_corner fast
+set balance_step [dict get {slow 26 fast 15} $balance_corner]
 foreach pass {1 2} {
   foreach clock_name {clk phy_clk reg_clk} {
-    puts "clock: $clock_name balanced with [balance_register_tree $clock_name 26] delay buffers"
+    puts "clock: $clock_name balanced with [balance_register_tree $clock_name $balance_step $balance_corner] delay buffers"
   }
   detailed_placement
 }
@@ -190,11 +196,23 @@ detailed_placement
 # unbuilt, driven as early as the chain allows and reported.
 set half_period 470
 set insertion {}
+set fast_insertion {}
 foreach partition $partitions {
   set master [[[$block findInst $partition] getMaster] getName]
   set view [lsearch -inline -glob $::env(TOP_BLOCK_LIBS) */${master}_slow.lib]
   dict set insertion $partition [view_insertion_ps $view]
+  set view [lsearch -inline -glob $::env(TOP_BLOCK_FAST_LIBS) */${master}_fast.lib]
+  dict set fast_insertion $partition [view_insertion_ps $view]
 }
+
+# The partitions' registers are set later than the top's, at FF, where hold is judged.
+# In whole-17 their chains were padded at SS and the lanes came out 8 ps before the top's
+# registers at FF, since the chains' BUFx12 stages speed up more from SS to FF than the
+# register tree does. Before hold repair, 593 lane outputs into the edge pipes and the
+# reorder banks' data registers had less than 60 ps of hold at FF (worst -31.9 ps),
+# while no top output into a partition had less than 54 ps and no lane output less than
+# 120 ps of setup at SS. A lag of 30 ps at FF leaves the partition inputs over 20 ps.
+set partition_lag 30
 
 # The banks need 55 ps of hold (50 ps and the 10% derate of their typical-only view)
 # and the PHY 25 ps, so their clock pins are reached 60 ps ahead of their registers.
@@ -259,11 +277,16 @@ if {$shortfall > 8} {
 }
 
 # CHAIN DELAYS
+set clk_fast_latency [register_latency_ps clk fast]
 foreach key [dict keys $chains] {
   set chain [dict get $chains $key]
   if {[string match u_* $key]} {
-    set target [expr {$clk_latency - [dict get $insertion $key]}]
-    pad_to_target chain [pin_of $key] clk $target
+    if {[dict get $insertion $key] > $half_period} {
+      pad_to_target chain [pin_of $key] clk [expr {$clk_latency - [dict get $insertion $key]}]
+      continue
+    }
+    set target [expr {$clk_fast_latency - [dict get $fast_insertion $key] + $partition_lag}]
+    pad_to_target chain [pin_of $key] clk $target fast 8
   } elseif {[string match write* $key]} {
     pad_to_target chain $bank_pin($key) clk [expr {$clk_latency - $write_lead}]
   } elseif {[string match read* $key]} {
@@ -276,8 +299,9 @@ foreach key [dict keys $chains] {
 # TEST CLOCK DRIVERS
 # Each mux's B1 input gets a chain from the trunk of the clk register tree, which the
 # core registers share, and the chain is padded until the registers behind the mux are
-# clocked with the core registers in shift mode. Both trees scale alike between the
-# corners, so the slow corner sets the pads and the fast one is reported. The trunk
+# clocked with the core registers in shift mode. Shift mode runs at 100 MHz, so only its
+# hold counts, and the pads are set at FF. Set at SS in whole-17, the registers behind
+# both muxes came out 14 to 16 ps before the core at FF. The trunk
 # lies above u_coarse and both muxes below it, so each chain runs down the channel
 # between u_coarse and the lanes on the side of its mux. Across u_lane0, a stage was
 # more than 100 rows from a free row and could not be legalized.
@@ -294,7 +318,7 @@ foreach {mux_name clock_name} {u_clocking.u_phy_clock_mux.u_mux phy_clk u_clocki
   set offset [shift_offset_ps $mux_name $clock_name]
   # A chain that is late from the trunk starts further up the delay line instead.
   set taps [lrange [trunk_taps $trunk_net $clk_net] 1 end]
-  while {[dict get $offset slow] > 12 && [llength $taps] > 0} {
+  while {[dict get $offset fast] > 8 && [llength $taps] > 0} {
     set input [[lindex $chain 1] findITerm A]
     $input disconnect
     $input connect [lindex $taps 0]
@@ -302,7 +326,7 @@ foreach {mux_name clock_name} {u_clocking.u_phy_clock_mux.u_mux phy_clk u_clocki
     estimate_parasitics -placement
     set offset [shift_offset_ps $mux_name $clock_name]
   }
-  while {[dict get $offset slow] < -8 && [lindex $chain 2] < 24} {
+  while {[dict get $offset fast] < -8 && [lindex $chain 2] < 24} {
     pad_clock_chain chain
     detailed_placement
     estimate_parasitics -placement

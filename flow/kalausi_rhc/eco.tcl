@@ -2,10 +2,11 @@ set build_dir $::env(TOP_DIR)
 set report_dir $build_dir/reports
 file mkdir $report_dir
 set mode $::env(ECO_MODE)
-read_db $build_dir/[dict get {shift 5_route.odb func 5_3_eco_shift.odb hold 5_3_eco.odb} $mode]
+read_db $build_dir/[dict get {shift 5_route.odb func 5_3_eco_shift.odb hold_shift 5_3_eco.odb hold 5_3_eco.odb} $mode]
 source [file dirname [info script]]/corners.tcl
 set ::clock_tree_built 1
-read_sdc [dict get [list shift $::env(TOP_SHIFT_SDC) func $::env(TOP_FUNC_SDC) hold $::env(TOP_FUNC_SDC)] $mode]
+set timing_mode [expr {$mode in {shift hold_shift} ? "shift" : "func"}]
+read_sdc [dict get [list shift $::env(TOP_SHIFT_SDC) func $::env(TOP_FUNC_SDC)] $timing_mode]
 set_propagated_clock [all_clocks]
 set_routing_layers -signal M2-M7 -clock M4-M7
 set block [ord::get_db_block]
@@ -14,28 +15,46 @@ set block [ord::get_db_block]
 # The shift pass runs first, on the routed database, and the functional pass then
 # repairs, routes and reports the whole ECO. scan_en stays free in the functional pass,
 # as in the tree and routing stages, so that the scan links are repaired as well.
-# A hold pass then reads the functional pass's own extraction and mends what is still
-# short. The functional pass repairs against the routing stage's parasitics, and in
-# scan-tree-2 one lane output into an edge pipe register came out of it at -0.6 ps of
-# hold at FF, which the stage report and sign-off both read.
+# Two hold passes, shift mode first, then read the previous pass's own extraction and
+# mend what is still short. The functional pass repairs against the routing stage's
+# parasitics, and in scan-tree-2 one lane output into an edge pipe register came out of
+# it at -0.6 ps of hold at FF, which the stage report and sign-off both read. In
+# whole-17 scan_in[1] came out of the shift pass at -3.1 ps in flat timing.
+set hold_pass [expr {$mode in {hold hold_shift}}]
 
 # PARASITICS
 # Extraction drops the router's patches from the database in memory, so the routing
 # stage's own SPEF is read, into both corners, and the hold pass reads the functional
 # pass's. The nets of the shift pass are not in the routing stage's SPEF and are taken
 # without wire, which reads their hold short.
-set parasitics [expr {$mode eq "hold" ? "5_3_eco.spef" : "5_route.spef"}]
+set parasitics [expr {$hold_pass ? "5_3_eco.spef" : "5_route.spef"}]
 foreach corner {slow fast} {
   read_spef -corner $corner $report_dir/$parasitics
 }
-if {$mode in {func hold}} {
+
+# PORT REFERENCE
+# The constraints count the port budgets from the register nearest the mean clock
+# arrival. Here that is the mean of the top's own registers, but in flat timing it is the
+# mean of every register on the die, which the partitions' registers set. The routing
+# stage's flat reference query measured that register's arrival in each mode and corner,
+# and each budget is counted from whichever reference makes it the harder to meet, so
+# that both the top's sign-off and flat timing see the repaired paths. In top-tree-6 the
+# partitions came 5.5 ps after the top's registers at FF and 48 ps after them at SS, and
+# dose_valid into u_dose.u_step_gate met setup by 26.9 ps here but missed it by 45.9 ps
+# in flat timing.
+source [file dirname [info script]]/port_reference.tcl
+set reference_offsets [set_reference_budgets $timing_mode $report_dir/flat_reference.txt]
+puts [format "eco %s: flat reference from the top's, early FF %+.1f ps, late SS %+.1f ps, early SS %+.1f ps, late FF %+.1f ps" \
+  $mode {*}[lmap key {fast,min slow,max slow,min fast,max} {dict get $reference_offsets $key}]]
+
+if {$timing_mode eq "func"} {
   set_case_analysis 0 [get_ports scan_en]
 }
 foreach {corner side} {slow max fast min} {
   puts [format "eco %s: before, %s %s worst %.1f ps" $mode $corner $side \
     [sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene $corner] $side]]]
 }
-if {$mode in {func hold}} {
+if {$timing_mode eq "func"} {
   unset_case_analysis [get_ports scan_en]
 }
 
@@ -45,16 +64,10 @@ if {$mode in {func hold}} {
 # which the routed hold came out below the repair's estimate, and the few ps by which
 # flat timing reads hold inside the partitions worse than their views. Shift mode runs
 # at 10 ns, so only its hold is repaired, and the paths that it touches are scan links,
-# crossings and port inputs, with most of a core period of functional setup slack. In
-# shift mode the port inputs count from the mean arrival of every register on clk, and
-# in flat timing the partitions' registers pulled that reference about 50 ps before the
-# latest register port flops (reg_addr[7] to u_reg_port.cross_addr[7], -29.4 ps at the
-# slow corner with a margin of 10). A margin of 40 ps in the shift pass asked for hold
-# buffers on 2,561 endpoints, most of them scan links, and stopped at the buffer limit
-# (RSZ-0060, top-final-3), so the ports keep 20 ps. Paths between the top's own
-# registers get the flow's 15 ps, as in the functional pass. A scan link within one leaf
-# has about 23 ps of hold at FF once routed, and a margin of 20 ps put a buffer on 547
-# of 1,513 such links (scan-tree-1).
+# crossings and port inputs, with most of a core period of functional setup slack. Every
+# path gets the flow's 15 ps, port budgets counted as above. A
+# scan link within one leaf has about 23 ps of hold at FF once routed, and a margin of
+# 20 ps put a buffer on 547 of 1,513 such links (scan-tree-1).
 set before {}
 foreach inst [$block getInsts] {
   dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getPlacementStatus]]
@@ -83,22 +96,8 @@ if {$mode eq "func"} {
   puts "eco func: [add_repeaters slow BUFx12f_ASAP7_75t_L] repeaters"
 }
 
-# REGISTER PORT INPUTS
-# In shift mode the register port's input flops are clocked through the register domain's
-# test clock chain, which reached them 17 ps after the core at FF once routed, where the
-# tree stage had set it 11 ps ahead. Flat timing then takes the port inputs from a
-# reference register that the partitions' registers pull 12.1 ps earlier than the top's
-# own, and reg_addr[10] met hold by 5.7 ps here but missed by 6.4 ps in flat timing
-# (whole-13). The shift pass therefore repairs these inputs as if they came 20 ps earlier
-# than the other ports, which keep their 20 ps through 5 ps on top of the margin.
-if {$mode eq "shift"} {
-  set_input_delay {*}$::core -min -5 $::inputs
-  set_output_delay {*}$::core -min -5 $::digital_outputs
-  set_input_delay {*}$::core -min -25 [get_ports {reg_req reg_write reg_addr[*] reg_wdata[*]}]
-}
-
 # The hold pass reads routed wires, so it keeps 5 ps only, for the wires of its own buffers.
-repair_timing -hold -hold_margin [expr {$mode eq "hold" ? 5 : 15}] -setup_margin 25
+repair_timing -hold -hold_margin [expr {$hold_pass ? 5 : 15}] -setup_margin 25
 
 # The shift pass cannot see functional setup, and where an input fans out both to a
 # register that needs hold in shift and to a clock gate's enable, its buffers delayed
@@ -159,7 +158,7 @@ puts "eco $mode: $added cells added, $changed changed, [dict size $touched] nets
 # The router can stop with DRT-1231 at a pin that the ECO did not touch. flow/common/eco.sh
 # then runs the functional pass again with those pins listed, and their nets lose their
 # wires as well.
-if {$mode in {func hold} && [info exists ::env(ECO_CLEAR_PINS)]} {
+if {$mode ne "shift" && [info exists ::env(ECO_CLEAR_PINS)]} {
   foreach pin_name [split [string trim $::env(ECO_CLEAR_PINS)]] {
     set iterm [$block findITerm $pin_name]
     if {$iterm eq "NULL"} {
@@ -184,12 +183,15 @@ if {$mode eq "shift"} {
 }
 
 # DETAILED ROUTE
-# The nets of both passes are routed here.
-detailed_route -output_drc $report_dir/5_3_eco_drc.rpt -droute_end_iter 64 -verbose 1
-check_antennas -report_file $report_dir/5_3_eco_antenna.rpt
-global_connect
-
-write_db $build_dir/5_3_eco.odb
+# The nets of both passes are routed here. A hold pass that changed nothing leaves the
+# database and its extraction as they are.
+set rerouted [expr {!$hold_pass || $added + $changed > 0}]
+if {$rerouted} {
+  detailed_route -output_drc $report_dir/5_3_eco_drc.rpt -droute_end_iter 64 -verbose 1
+  check_antennas -report_file $report_dir/5_3_eco_antenna.rpt
+  global_connect
+  write_db $build_dir/5_3_eco.odb
+}
 
 set markers 0
 if {[file exists $report_dir/5_3_eco_drc.rpt]} {
@@ -200,14 +202,43 @@ if {[file exists $report_dir/5_3_eco_drc.rpt]} {
 puts "eco: $markers markers"
 
 # TIMING AFTER THE ECO
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(FLOW_HOME)/platforms/asap7/rcx_patterns.rules
-write_spef $report_dir/5_3_eco.spef
-foreach corner {slow fast} {
-  read_spef -corner $corner $report_dir/5_3_eco.spef
+if {$rerouted} {
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $::env(FLOW_HOME)/platforms/asap7/rcx_patterns.rules
+  write_spef $report_dir/5_3_eco.spef
+  foreach corner {slow fast} {
+    read_spef -corner $corner $report_dir/5_3_eco.spef
+  }
 }
-set stage 5_3_eco
-source [file dirname [info script]]/stage_report.tcl
+if {$timing_mode eq "func"} {
+  set stage 5_3_eco
+  source [file dirname [info script]]/stage_report.tcl
+} else {
+  # Shift mode runs at 10 ns, so its report gives the worst slacks and the hold paths.
+  set stage 5_3_eco_shift_mode
+  set summary [open $report_dir/${stage}_summary.txt w]
+  foreach {corner side check} {slow max setup fast min hold} {
+    set scene [sta::find_scene $corner]
+    puts $summary [format "%-5s %-4s worst %8.1f ps, total negative %10.1f ps" $check $corner \
+      [sta::time_sta_ui [sta::worst_slack_scene $scene $side]] \
+      [sta::time_sta_ui [sta::total_negative_slack_scene_cmd $scene $side]]]
+  }
+  close $summary
+  report_checks -path_delay min -scenes fast -group_path_count 10 -fields {slew cap fanout} \
+    -format full_clock_expanded -digits 1 > $report_dir/${stage}_hold.txt
+}
+# PORT INPUTS
+# Hold of the port inputs at FF as the top's sign-off counts it and as flat timing does
+set summary [open $report_dir/${stage}_summary.txt a]
+set reference_inputs [lindex [reference_ports $timing_mode input] 0]
+foreach {reference offset} [list top 0.0 flat [dict get $reference_offsets fast,min]] {
+  set_input_delay {*}$::core -min $offset $reference_inputs
+  lassign [port_input_hold $timing_mode] port_slack port_endpoint
+  puts $summary [format "ports fast hold worst %8.1f ps at %s, from the %s reference (%+.1f ps)" \
+    $port_slack $port_endpoint $reference $offset]
+}
+close $summary
+puts [exec cat $report_dir/${stage}_summary.txt]
 if {$markers > 0} {
   error "eco: $markers markers left, see $report_dir/5_3_eco_drc.rpt"
 }
