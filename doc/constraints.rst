@@ -64,6 +64,14 @@ Every minimum delay is 0. The scan ports are also timed in ``func`` because the 
 scan flops keep an unconditional setup check on ``SI`` whatever ``SE`` holds. In
 ``shift`` every port gets half the 10 ns period on the outside.
 
+The mean depends on which registers the timer sees. In the top's own analyses the
+partitions are blocks, so the mean is that of the top's 1,423 registers on ``clk``. In
+flat timing it is that of every register of the die, which the partitions' 32,567 set.
+The two references lay 14 to 72 ps apart in top-tree-6, depending on the mode and corner.
+The constraints keep the one budget, and the top's ECO repairs each port path from
+whichever reference makes the budget the harder to meet, as measured on the routed top
+(``5_3_reference`` in the build notes).
+
 ``phy_refclk``, ``tx_serial_p`` and ``tx_serial_n`` run straight between the package
 and the PHY. They get no driver, load or delay and are listed as analog ports.
 

@@ -880,3 +880,37 @@ the stage did not measure it.
      - 0
      - 1,532 um2 own cells
      - ``release_1_5.rst``
+   * - top-tree-5
+     - kalausi_rhc
+     - whole-17's placed top and partitions in a scratch folder; partitions' chains padded
+       30 ps after the top's registers at FF, test clock chains set at FF, tree balanced
+       at SS; routed
+     - +39.0
+     - 0
+     - +9.4
+     - 0
+     - 0
+     - 1,159 hold buffers after global route
+     - ``top_clock_reference.rst``
+   * - top-tree-6
+     - kalausi_rhc
+     - as top-tree-5 with the tree balanced at FF, taken to the ECO with the flat reference
+       and to flat timing, which passed in both modes and corners once every port budget
+       counted from the harder reference
+     - +22.5
+     - 0
+     - +9.0
+     - 0
+     - 0
+     - 8,683 cells, 1,291 hold buffers
+     - ``top_clock_reference.rst``
+   * - top-tree-7
+     - kalausi_rhc
+     - as top-tree-6 with a lag of 15 ps, stopped during detailed routing
+     - +13.3
+     - 0
+     - +15.0
+     - 0
+     - -
+     - 1,077 hold buffers after global route
+     - ``top_clock_reference.rst``
