@@ -16,6 +16,11 @@ bars at the partitions' pin-strap pitch, which release 1.3 added with a supply E
 the final database. The ECO is gone, and the handed-off top is the one that the flow
 builds.
 
+Release 1.6 (commit 55f7b32, whole run whole-18) changes the top's clock tree and routed
+ECO alone, and its partitions are checksum-equal to release 1.5's (whole-17).
+The timing, port skew and flat timing figures below are whole-18's. The other figures
+are whole-14's, and the README and the release record give whole-18's.
+
 The design is not signed off. Both partitions give SIGNOFF PASS, and the top stays open
 on one item, the parasitics of the abutted serial nets, a fault of the check with the
 project's own stand-in passing. Run names are those of the run table.
@@ -177,13 +182,13 @@ shares is in the constraints notes.
 ===============  ===============  ================
 level            port skew        setup / hold
 ===============  ===============  ================
-``rhc_lane``     22.3 ps          +4.8 / +5.6 ps
-``rhc_coarse``   19.5 ps          +10.7 / +7.1 ps
-``kalausi_rhc``  30.0 ps          +11.4 / +4.6 ps
+``rhc_lane``     16.8 ps          +11.5 / +9.2 ps
+``rhc_coarse``   20.1 ps          +11.1 / +7.3 ps
+``kalausi_rhc``  37.5 ps          +54.0 / +8.6 ps
 ===============  ===============  ================
 
 Setup is at SS and hold the worst of both modes and all corners, from the sign-off runs
-of whole-14. The setup and hold figures rest on the SRAM views and are estimates.
+of whole-18 (release 1.6). The limit on port skew is 47.05 ps. The setup and hold figures rest on the SRAM views and are estimates.
 
 The top's own ports are timed from the specification's budgets in ``func``: 470 ps in and
 out for ``dose_valid``, ``dose_data``, ``dose_step`` and ``dose_ready``, 4 ns in and out
@@ -192,17 +197,23 @@ digital port gets 5 ns. ``phy_refclk`` and the serial ports are analog and carry
 digital timing.
 
 Flat timing across both levels (``make flat-timing``) is clean in both modes at both
-corners in whole-14. The figures are estimates, since paths through
+corners in whole-18. The figures are estimates, since paths through
 the banks rest on their typical-only views.
 
 ======  ======  ===========  ==========
 mode    corner  setup worst  hold worst
 ======  ======  ===========  ==========
-func    SS      +5.7 ps      +26.7 ps
-func    FF      +206.7 ps    +4.6 ps
-shift   SS      +663.5 ps    +26.7 ps
-shift   FF      +750.4 ps    +4.6 ps
+func    SS      +11.5 ps     +20.4 ps
+func    FF      +230.0 ps    +7.7 ps
+shift   SS      +680.4 ps    +20.4 ps
+shift   FF      +764.5 ps    +7.7 ps
 ======  ======  ===========  ==========
+
+The top's constraints count its port budgets from the register nearest the mean clock
+arrival of its own registers, and flat timing from the one nearest the mean of every
+register of the die. The top's ECO repairs each port path from whichever of the two
+makes the budget the harder to meet. An integrator who times the die with other
+partitions must keep both references in view.
 
 Clocks
 ------

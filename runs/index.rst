@@ -914,3 +914,37 @@ the stage did not measure it.
      - -
      - 1,077 hold buffers after global route
      - ``top_clock_reference.rst``
+   * - whole-18 (lane)
+     - rhc_lane
+     - release 1.6, clean clone, partitions built at 1f28cef by ``make views``, then one
+       call of ``make signoff`` after a fast-forward to 55f7b32; checksum-equal to
+       whole-17, SIGNOFF PASS, release PASS
+     - +11.5
+     - 0
+     - +9.2
+     - 0
+     - 0
+     - 7,482, 64.4%
+     - ``release_1_6.rst``
+   * - whole-18 (coarse)
+     - rhc_coarse
+     - SIGNOFF PASS, release PASS, checksum-equal to whole-17
+     - +11.1
+     - 0
+     - +7.3
+     - 0
+     - 0
+     - 4,536, 60.8%
+     - ``release_1_6.rst``
+   * - whole-18 (top)
+     - kalausi_rhc
+     - the released top, checksum-equal to top-tree-6; SIGNOFF OPEN (parasitics), flat
+       timing clean in both modes and corners, IR 1.17%, 398.04 mW; 1,291 hold buffers,
+       393 on register and clock-gate inputs
+     - +54.0
+     - 0
+     - +8.6
+     - 0
+     - 0
+     - 1,417 um2 own cells
+     - ``release_1_6.rst``

@@ -1,18 +1,18 @@
 name,figure,value
 kalausi_rhc,bench_flash_cycles,512
-kalausi_rhc,cell_area_um2,1532.42
+kalausi_rhc,cell_area_um2,1416.86
 kalausi_rhc,core_area_um2,104523
 kalausi_rhc,die_area_um2,107490
 kalausi_rhc,excepted_endpoints,380
 kalausi_rhc,exceptions,20
-kalausi_rhc,hold_slack_ns,0.007302
+kalausi_rhc,hold_slack_ns,0.008562
 kalausi_rhc,max_delays_ns,0.941
 kalausi_rhc,period_ns,0.941
-kalausi_rhc,power_mw,397.988
-kalausi_rhc,setup_slack_ns,0.035636
+kalausi_rhc,power_mw,398.039
+kalausi_rhc,setup_slack_ns,0.054004
 kalausi_rhc,synth_cells,5464
 kalausi_rhc,timed_endpoints,10196
-kalausi_rhc,wire_length_um,272315
+kalausi_rhc,wire_length_um,270226
 rhc_coarse,bench_flash_cycles,512
 rhc_coarse,cell_area_um2,4535.77
 rhc_coarse,core_area_um2,12145.7

@@ -92,7 +92,7 @@ top-tree-7 at FF with 15 ps.
 =================================  ============  ============  ============  ============
                                    whole-17      top-tree-5    top-tree-6    top-tree-7
 =================================  ============  ============  ============  ============
-tree stage hold buffers            1,361         781           455           497
+tree stage hold buffers            1,361         781           619           661
 hold buffers after global route    2,051         1,159         784           1,077
 clk skew at FF / SS, tree stage    56.0 / 57.6   56.0 / 57.6   27.8 / 113.8  -
 setup at SS, tree stage            +24.6         +24.6         +0.3          +0.3
@@ -125,3 +125,115 @@ to +22.9 ps, and flat timing passed::
 top-tree-6 ended with 1,291 hold buffers. Its first ECO (inputs' hold alone from the
 flat reference) classed them as 393 on register and clock-gate inputs, 784 on ports and
 77 on scan links.
+
+whole-18
+--------
+
+whole-18 (``runs/release_1_6.rst``) built the top at 55f7b32 with the new tree stage and
+ECO, on partitions checksum-equal to whole-17's. Its top is checksum-equal to
+top-tree-6's from the tree stage to ``6_final.odb``, so the trial's figures above are
+whole-18's. The ECO log reads::
+
+    eco func: flat reference from the top's, early FF +17.1 ps, late SS +71.9 ps, early SS +62.1 ps, late FF +19.0 ps
+    eco func: before, slow max worst -24.3 ps
+    ports fast hold worst      9.0 ps at u_dose.dose_ready$_SDFF_PN0_/D, from the top reference (+0.0 ps)
+    ports fast hold worst     26.4 ps at u_dose.dose_ready$_SDFF_PN0_/D, from the flat reference (+17.3 ps)
+
+The flat reference now lies after the top's own at both corners, so the port inputs'
+hold counts from the top's reference and their setup from the flat one. The fixed
+offsets are replaced by these measured figures, and the register port's guard is no
+longer needed: reg_clk's reference is the same at both levels, and in ``shift`` the
+register port inputs count from the measured core reference like every other input.
+
+===================================  ==========  ============  ===========
+top                                  whole-14    whole-17      whole-18
+===================================  ==========  ============  ===========
+hold buffers                         3,441       2,908         1,291
+on register and clock-gate inputs    968         1,698         393
+on ports                             811         857           784
+on scan links                        1,396       91            77
+tree stage hold buffers              1,507       1,361         619
+cells (no taps or fill)              10,741      10,278        8,683
+flat hold at FF, func / shift (ps)   +4.6        -2.9 / -3.1   +7.7 / +7.7
+===================================  ==========  ============  ===========
+
+Hold buffers are counted by ``make scan-hold`` (whole-18's top: 28 at the tree stage,
+102 at global route and 263 in the ECO's shift pass on register and clock-gate inputs).
+The tree stage count is the stage report's count of hold buffers. In top-tree-6, top-tree-7
+and whole-18 it is larger than the repair's own log line (455 and 497 inserted), which was
+not traced further.
+
+Port inputs at FF, the ECO's report against flat timing on the same database (flat
+figures from a ``find_timing_paths -from`` query run by hand on top-tree-6's final
+database with both partitions, which is whole-18's):
+
+======  ============================  ===========  =========================
+mode    ECO report, flat reference    flat timing  endpoint
+======  ============================  ===========  =========================
+func    +26.4 ps                      +26.6 ps     ``u_dose.dose_ready``
+shift   +26.6 ps                      +26.8 ps     ``u_dose.dose_ready``
+======  ============================  ===========  =========================
+
+The top's own sign-off reads the same endpoint at +9.0 ps in ``func``, from its own
+reference.
+
+Against the issue's targets:
+
+- Flat timing is clean in both modes at both corners. The worst hold at FF is +7.7 ps
+  inside the lanes, the worst setup at SS +11.5 ps inside the lanes, as in whole-17.
+- The hold buffers on register and clock-gate inputs are 393, under 850.
+- Hold before the tree's repair is **not** back to whole-14's. With the flow's clock
+  wires it reads -52.8 ps in ``func`` and -50.2 ps in ``shift`` (128 and 162 failing
+  endpoints, TNS -4.4 and -5.5 ns) against whole-14's -38.5 and -37.5 ps (321 and 353,
+  -4.6 and -5.4 ns). With the platform's clock wire figure, as the issue measured, it
+  reads -137.0 ps in both modes (589 and 621 endpoints) against whole-14's -115.2 ps. The
+  worst endpoints are dose inputs into ``u_dose``. An input's hold counts from the
+  reference register's early clock arrival with no common clock path credit, so the 5%
+  derates of both clock paths count in full, and they grow with the tree's insertion
+  delay (371 ps at FF against whole-14's 360 ps). Those endpoints are repaired as port
+  paths. No run tried to win this figure back.
+
+Sign-off slacks that fell by more than 2 ps against whole-17 (ps):
+
+=======================  =========  =========  ====================================================
+item                     whole-17   whole-18   path and cause
+=======================  =========  =========  ====================================================
+output setup, func SS    +169.8     +117.7     ``u_lane3/scan_out[0]`` to ``scan_out[10]``: the
+                                               partitions are now clocked 48 ps after the top's
+                                               registers at SS, and the output counts from the
+                                               top's reference
+hold, func and shift SS  +36.2      +20.4      ``g_edge[1].u_westward.out_record[9]`` to
+                                               ``g_reorder[1].u_bank.write_data[19]``: the tree is
+                                               balanced at FF, and its skew at SS rose from 57.6
+                                               to 113.8 ps at the tree stage
+pulse width, func SS     +342.8     +334.2     ``u_reorder_control.reorder_wait`` clock pin, deeper
+                                               tree at SS
+output setup, func TT    +229.9     +223.8     ``u_lane2/scan_out[0]`` to ``scan_out[8]``, as above
+hold, func and shift TT  +21.7      +18.6      ``u_dose.in_data[14]`` to ``u_dose.in_advance[5]``
+                                               (``SI``), skew at TT
+setup, shift SS          +691.1     +680.4     ``rst_n`` to ``u_clocking.u_phy_reset_sync.stage1``,
+                                               bounded to 941 ps: the ECO's repeater on the reset's
+                                               detour is 12 ps slower (``repeater_54409``, 86.9 ps)
+output setup, shift SS   +4,700.7   +4,654.6   ``u_lane3/scan_out[0]`` to ``scan_out[10]``, as above
+pulse width, shift SS    +4,872.3   +4,863.7   as in func
+=======================  =========  =========  ====================================================
+
+Setup at SS rose from +35.6 to +54.0 ps and hold at FF from +7.3 to +8.6 ps. The port
+skew at the top's port registers rose from 27.2 to 37.5 ps at SS (limit 47.05 ps), at
+``u_reorder_control.half_step1[14]``, for the same reason as the SS hold. The top IR
+with spread partition loads rose from 1.241% / 1.348% to 1.302% / 1.420% at the same
+point, which was not traced further. Sign-off's own IR, the PHY figures, power and
+DRC and LVS held.
+
+Left open
+---------
+
+- Hold before the tree's repair, above.
+- The partition lag is set from the views' insertion estimate at the tree stage, and
+  routing moved the partitions about 25 ps earlier against the top than the stage estimated
+  (30 ps meant, 5.5 ps measured). The reference stage measures the result, but the
+  tree stage does not read it back.
+- The flat reference query repeats the netlist and parasitics reading of flat timing's
+  script, which stays as it is.
+- The SS skew of the top's tree doubled. Its setup slack rose, but the port skew margin
+  at SS fell from 19.9 to 9.5 ps.
