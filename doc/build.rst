@@ -244,7 +244,7 @@ both modes. Clock wires are estimated on M5, as the tree stages estimate them. B
 release 1.6 the query took the platform's clock wire figure, and the top's hold before
 the tree's repair in the records of releases 1.5 and earlier reads 78 to 133 ps worse
 than the tree stage saw (``runs/top_clock_reference.rst`` restates whole-14's and
-whole-17's). The partitions' figures in those records were not measured again. ``SCAN_HOLD_DIR`` points it at another build folder, and the reports go to
+whole-17's, and the partitions' of whole-18, which equal whole-17's). ``SCAN_HOLD_DIR`` points it at another build folder, and the reports go to
 ``scan_hold/`` there. It is a record of the build, not a check, and is not part of
 ``make signoff``.
 

@@ -145,8 +145,6 @@ Left unchecked
   judge the markers of the rules that stock blocks break too.
 - The lock check is not applicable in the clone, because no locked limits lie beside it.
   It passes in the project's own checkout.
-- The partitions' ``make scan-hold`` figures were not measured again with the corrected
-  clock wire estimate.
 - The port-input comparison between the ECO's report and flat timing comes from a query
   run by hand, not from a make target.
 - The mutant at a lane bank write gate's test enable survives in the top's mutant set,

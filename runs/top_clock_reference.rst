@@ -52,7 +52,9 @@ whole-17, platform figure             -191.4 ps, 763   -191.4 ps, 771
 whole-17, M5                          -58.1 ps, 350    -52.1 ps, 369
 ====================================  ===============  ===============
 
-The second figure is the count of failing endpoints. Grouped by start and end, whole-17's
+The second figure is the count of failing endpoints. The partitions of whole-17, read
+again in whole-18's build with M5, give -32.6 ps (lane, 284 endpoints) and -13.8 ps
+(coarse, 122) in both modes, and their hold buffer classes are unchanged. Grouped by start and end, whole-17's
 474 endpoints with less than 15 ps of hold before the tree's repair in ``func`` were
 mostly partition outputs into the top: 110 lane outputs into the edge pipes (worst
 -27.7 ps) and 129 into the reorder banks' data registers (worst -31.9 ps). Next came 84
@@ -216,14 +218,20 @@ setup, shift SS          +691.1     +680.4     ``rst_n`` to ``u_clocking.u_phy_r
                                                detour is 12 ps slower (``repeater_54409``, 86.9 ps)
 output setup, shift SS   +4,700.7   +4,654.6   ``u_lane3/scan_out[0]`` to ``scan_out[10]``, as above
 pulse width, shift SS    +4,872.3   +4,863.7   as in func
+PHY interface setup SS   +632.0     +625.8     ``u_framer.tx_data[39]`` to ``u_phy/tx_data[39]``
+                                               (``make phy-interface``): clock 0.9 ps later,
+                                               clock-to-output 3.2 ps and wire 2.4 ps slower
+                                               after the ECO's routing
 =======================  =========  =========  ====================================================
 
 Setup at SS rose from +35.6 to +54.0 ps and hold at FF from +7.3 to +8.6 ps. The port
 skew at the top's port registers rose from 27.2 to 37.5 ps at SS (limit 47.05 ps), at
 ``u_reorder_control.half_step1[14]``, for the same reason as the SS hold. The top IR
 with spread partition loads rose from 1.241% / 1.348% to 1.302% / 1.420% at the same
-point, which was not traced further. Sign-off's own IR, the PHY figures, power and
-DRC and LVS held.
+point, which was not traced further. The top's SLVT share rose from 2.1% to 2.5%
+(217 of 8,683 cells against 214 of 10,278), since the cells that went were RVT hold
+buffers (RVT cells 6,889 to 5,269). Sign-off's own IR, the PHY supply-pin IR, the PHY hold, power, clock slew and DRC
+and LVS held.
 
 Left open
 ---------
