@@ -938,9 +938,10 @@ the stage did not measure it.
      - ``release_1_6.rst``
    * - whole-18 (top)
      - kalausi_rhc
-     - the released top, checksum-equal to top-tree-6; SIGNOFF OPEN (parasitics), flat
-       timing clean in both modes and corners, IR 1.17%, 398.04 mW; 1,291 hold buffers,
-       393 on register and clock-gate inputs
+     - the released top, checksum-equal to top-tree-6; SIGNOFF OPEN (parasitics), release
+       run 28 passed and failed on parasitics alone, flat timing clean in both modes and
+       corners, IR 1.17%, 398.04 mW; 1,291 hold buffers, 393 on register and clock-gate
+       inputs
      - +54.0
      - 0
      - +8.6

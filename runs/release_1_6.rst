@@ -61,8 +61,10 @@ timing passes in both modes at both corners. The release runs ended::
 
     SIGNOFF PASS rhc_lane: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, goals, faults
     SIGNOFF PASS rhc_coarse: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, goals, faults
+    SIGNOFF FAIL kalausi_rhc (not signed off): 28 passed; failed: parasitics; not applicable: lock, frozen, antenna, rebuilt, faults
 
-The top's release run had not ended when this record was written.
+The top's release run failed on the serial nets' parasitics alone, and its record check
+passed (16 of 16 items).
 
 The top passes its static IR and all three goals::
 
