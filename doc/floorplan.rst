@@ -446,3 +446,85 @@ The lane's worst path starts at the read data of bank 1 (240 ps after the clock,
 the bank's typical-only view) and runs through 22 cells of the stamp difference and
 time bin to ``u_slot_a.u_window.term_bin[15]``. These figures rest on the abstract SRAM
 models and are estimates.
+
+Spare cells
+-----------
+
+Every level carries spare gates for a fix made in metal alone once the masks exist.
+The spares stage (``flow/common/spares.tcl``) runs after global placement and the scan
+stitch at each level. It places clusters of spares by query, legalizes them with the
+rest of the design, and fixes them. Each spare is ``dont_touch`` (the flops from the
+clock tree stage on, since the tree builder must move their clock pins), so repair,
+resizing and hold repair leave it alone. The fill goes round them like any placed cell.
+Every input is tied to a tie cell of the spare's own cluster and no output is
+connected. Instances are named ``spare_<cluster>_<cell>_<n>``, so ``spare_*`` finds every
+spare of a level and its tie cells, and the tie nets are ``spare_<cluster>_low`` and
+``spare_<cluster>_high``.
+
+Mix
+~~~
+
+A cluster holds the gates of one whole fix of the kinds that this design's control
+logic would need:
+
+==========================================  ==============================================
+fix                                         spares
+==========================================  ==============================================
+inverted decode term                        one inverter
+added decode term or gated enable           NAND2 or NOR2 with an inverter, or one
+                                            AOI22 or OAI22 for a term into an AND-OR
+changed constant or reset value             a pin moved to the other tie net, or an
+                                            inverter ahead of the flop
+compare of four bits (address, state)       four XOR or XNOR, two NAND2 and one NOR2
+new state bit (a flag, a held enable)       one scan flop
+long detour after the fix                   one buffer
+==========================================  ==============================================
+
+So each cluster is two ``INVx2``, one ``BUFx2``, three ``NAND2x1``, two ``NOR2x1``, one
+``AOI22x1``, one ``OAI22x1``, two ``XOR2x1``, two ``XNOR2x1``, one ``SDFHx1``, and one
+``TIEHIx1`` and one ``TIELOx1``: 17 cells. All are RVT, the threshold of about two
+thirds of every level's cells, and none is SLVT. The inputs of the NAND-type gates and
+of the flop go to the low tie net and those of the NOR-type gates to the high one, so
+both nets carry loads and a constant of either value is at hand.
+
+The spare flop is a scan flop with its clock on the level's core clock tree, its data,
+scan input and scan enable tied low, and its output open. It is on no chain, so a fix
+that uses it also links it into a chain in metal (its ``SI`` and ``SE`` pins are there
+for that). A flop that is clocked and tied is timed as a constant endpoint, so the
+constraints stay complete, and the scan flush and the other checks see no change.
+
+Pitch
+~~~~~
+
+A fix reconnects a net through a spare, so it adds up to twice the distance from the
+cell to the nearest cluster in wire, plus one gate. With the platform's wire estimate
+(0.032 kOhm and 0.173 fF per um) and a ``NAND2x1`` at the slow corner (6.4 ps per fF), a
+60 um detour adds 10.4 fF, about 67 ps of gate delay and 10 ps in the wire, and about
+97 ps with the gate's own delay. That is a tenth of the 941 ps period, which the
+control paths that such fixes touch can give up. So no cell should be more than
+about 30 um from a cluster along the wires' axes, and the clusters go on a 30 um pitch.
+
+Each level is cut into 30 um tiles from the core's corner. A tile holding enough cells
+(300 in the partitions, 60 in the sparse top) gets a cluster at the centroid of its
+cells, or at the nearest of its cells outside the keep-outs. Tiles that banks mostly
+cover hold fewer cells and are served by their neighbours. The control logic then gets
+more clusters on a 15 um pitch wherever enough of its cells fall in one tile and no
+cluster lies within 7.5 um:
+
+===========  ==============================================================  ==========
+level        control logic (instance patterns)                               cells/tile
+===========  ==============================================================  ==========
+rhc_lane     issue and write control (``u_issue``, ``u_banks``), forwarding  90
+             (``u_slot_?.u_window``, ``*match*``, ``stage_valid``,
+             ``north_row``, ``record_*``)
+rhc_coarse   sweep control (``u_sequencer``, ``u_map``)                      20
+kalausi_rhc  register port (``u_reg_port``, ``u_registers``), reorder        20
+             control (``u_reorder_control``), framer (``u_framer``)
+===========  ==============================================================  ==========
+
+No cluster centre lies within 4 um of a bank (its 2 um halo and 2 um more), and at
+the top none lies within 12 um of a partition or the PHY, which keeps the clusters out
+of the channels (at most 10 um wide) and the PHY's 8 um halo. Legalization keeps them
+off the tap columns. The register port's registers sit in the channel between lanes 0
+and 1, near their pins, so at the top the largest distance is set by them. They run
+on ``reg_clk`` at 10 ns with 4 ns budgets, where a detour of a few hundred um fits.

@@ -22,6 +22,9 @@ rhc_lane_FLOORPLAN := CORE_UTILIZATION=56 CORE_ASPECT=0.78 CORE_HEIGHT= CORE_MAR
   PAIR_GAP=20 PORT_COLUMN=12
 rhc_lane_PLACE := PLACE_DENSITY=0.65 PORT_REGISTERS_AT_PINS=1
 rhc_lane_REPAIR := REPAIR_SLEW_MARGIN=15
+rhc_lane_SPARES := SPARE_PITCH=30 SPARE_MIN_CELLS=300 SPARE_CONTROL_PITCH=15 SPARE_CONTROL_MIN_CELLS=90 \
+  SPARE_CONTROL="u_issue.* u_banks.* u_slot_?.u_window.* u_slot_?.*match* u_slot_?.stage_valid* \
+  u_slot_?.north_row* u_slot_?.record_*"
 
 # A level whose ECO is set gets a setup ECO on its routed database before it is finished.
 rhc_lane_ECO := setup
@@ -31,6 +34,14 @@ rhc_coarse_SOURCE := coarse
 rhc_coarse_MACROS := fakeram_256x64
 rhc_coarse_FLOORPLAN := CORE_UTILIZATION=56 CORE_ASPECT= CORE_HEIGHT=84.24 CORE_MARGIN=1.08
 rhc_coarse_PLACE := PLACE_DENSITY=0.55
+rhc_coarse_SPARES := SPARE_PITCH=30 SPARE_MIN_CELLS=300 SPARE_CONTROL_PITCH=15 SPARE_CONTROL_MIN_CELLS=20 \
+  SPARE_CONTROL="u_sequencer.* u_map.*"
+
+# SPARES
+# Both partitions take spare flops on their core clock, and every macro keeps its halo
+# and 2 um more clear of cluster centres. The pitch and counts are derived in the
+# floorplan notes.
+SPARE_COMMON := SPARE_CLOCK=clk SPARE_MACRO_KEEPOUT=4 SPARE_BLOCK_KEEPOUT=
 
 define partition_rules
 $(1)_DIR ?= build/$(1)
@@ -93,12 +104,17 @@ place-$(1): floorplan-$(1)
 	  "$$($(1)_DIR)/3_1_global_place.stamp $$($(1)_KIT) flow/common/scan_stitch.tcl" \
 	  "$$($(1)_DIR)/3_2_scan.odb $$($(1)_DIR)/scan_chains.txt" \
 	  $$($(1)_ENV) $(OPENROAD) flow/common/scan_stitch.tcl
-	$$(STAGE) $$($(1)_DIR) 3_3_repair \
-	  "$$($(1)_DIR)/3_2_scan.stamp $$($(1)_SDC) $$($(1)_KIT) flow/common/repair.tcl" \
+	$$(STAGE) $$($(1)_DIR) 3_3_spares \
+	  "$$($(1)_DIR)/3_2_scan.stamp flow/common/spares.tcl" \
+	  "$$($(1)_DIR)/3_3_spares.odb" \
+	  $$($(1)_ENV) $(SPARE_COMMON) $$($(1)_SPARES) SPARE_INPUT=$$($(1)_DIR)/3_2_scan.odb \
+	  SPARE_OUTPUT=$$($(1)_DIR)/3_3_spares.odb $(OPENROAD) flow/common/spares.tcl
+	$$(STAGE) $$($(1)_DIR) 3_4_repair \
+	  "$$($(1)_DIR)/3_3_spares.stamp $$($(1)_SDC) $$($(1)_KIT) flow/common/repair.tcl" \
 	  "$$($(1)_DIR)/3_place.odb" \
 	  $$($(1)_ENV) $$($(1)_REPAIR) $(OPENROAD) flow/common/repair.tcl
-	$$(STAGE) $$($(1)_DIR) 3_4_report \
-	  "$$($(1)_DIR)/3_3_repair.stamp $$($(1)_SDC) $$($(1)_KIT) flow/common/report.tcl" \
+	$$(STAGE) $$($(1)_DIR) 3_5_report \
+	  "$$($(1)_DIR)/3_4_repair.stamp $$($(1)_SDC) $$($(1)_KIT) flow/common/report.tcl" \
 	  "$$($(1)_DIR)/reports/summary.txt $$($(1)_DIR)/3_place.png" \
 	  $$($(1)_ENV) $(OPENROAD) flow/common/report.tcl
 
@@ -108,22 +124,22 @@ place-$(1): floorplan-$(1)
 # writes a file that another stage also writes.
 abstract-$(1): place-$(1)
 	$$(STAGE) $$($(1)_DIR) 4_abstract_slow \
-	  "$$($(1)_DIR)/3_3_repair.stamp $$($(1)_SDC) $$($(1)_KIT) flow/common/abstract.tcl" \
+	  "$$($(1)_DIR)/3_4_repair.stamp $$($(1)_SDC) $$($(1)_KIT) flow/common/abstract.tcl" \
 	  "$$($(1)_DIR)/placed/$(1).lef $$($(1)_DIR)/placed/$(1)_slow.lib" \
 	  $$($(1)_ENV) VIEW_CORNER=slow $(OPENROAD) flow/common/abstract.tcl
 	$$(STAGE) $$($(1)_DIR) 4_abstract_fast \
-	  "$$($(1)_DIR)/3_3_repair.stamp $$($(1)_SDC) $$($(1)_KIT) flow/common/abstract.tcl" \
+	  "$$($(1)_DIR)/3_4_repair.stamp $$($(1)_SDC) $$($(1)_KIT) flow/common/abstract.tcl" \
 	  "$$($(1)_DIR)/placed/$(1)_fast.lib" \
 	  $$($(1)_ENV) VIEW_CORNER=fast $(OPENROAD) flow/common/abstract.tcl
 	$$(STAGE) $$($(1)_DIR) 4_abstract_typical \
-	  "$$($(1)_DIR)/3_3_repair.stamp $$($(1)_SDC) $$($(1)_KIT) flow/common/abstract.tcl" \
+	  "$$($(1)_DIR)/3_4_repair.stamp $$($(1)_SDC) $$($(1)_KIT) flow/common/abstract.tcl" \
 	  "$$($(1)_DIR)/placed/$(1)_typical.lib" \
 	  $$($(1)_ENV) VIEW_CORNER=typical $(OPENROAD) flow/common/abstract.tcl
 
 # CLOCK TREE
 cts-$(1): place-$(1)
 	$$(STAGE) $$($(1)_DIR) 4_cts \
-	  "$$($(1)_DIR)/3_3_repair.stamp $$($(1)_SDC) flow/common/corners.tcl flow/common/cts.tcl \
+	  "$$($(1)_DIR)/3_4_repair.stamp $$($(1)_SDC) flow/common/corners.tcl flow/common/cts.tcl \
 	   flow/common/scan_order.tcl" \
 	  "$$($(1)_DIR)/4_cts.odb $$($(1)_DIR)/scan_chains_tree.txt" \
 	  $$($(1)_ENV) $(OPENROAD) flow/common/cts.tcl

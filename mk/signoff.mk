@@ -33,6 +33,7 @@ STEP.phy-interface = $(MAKE) -o flat-extract phy-interface
 STEP.utilization = $(MAKE) -k utilization
 STEP.slvt-share = $(MAKE) -k slvt-share
 STEP.clock-skew = $(MAKE) -k clock-skew
+STEP.spares = $(MAKE) -k spares
 STEP.phy-supply-ir = $(MAKE) phy-supply-ir
 STEP.serial-ports = $(MAKE) serial-ports
 # The top's IR under spread partition loads reads the recorded sign-off power of every level.
@@ -42,8 +43,8 @@ STEP.bad-cases = $(MAKE) -k bad-cases
 SIGNOFF_STEPS := build-rhc_lane build-rhc_coarse build-kalausi_rhc \
   signoff-rhc_lane signoff-rhc_coarse signoff-kalausi_rhc \
   scan-flush-rhc_lane scan-flush-rhc_coarse scan-flush-kalausi_rhc reset-xcheck latency \
-  flat-timing phy-interface utilization slvt-share clock-skew phy-supply-ir serial-ports top-ir \
-  bad-cases
+  flat-timing phy-interface utilization slvt-share clock-skew spares phy-supply-ir serial-ports \
+  top-ir bad-cases
 SIGNOFF_STEP_TARGETS := $(addprefix signoff-step-,$(SIGNOFF_STEPS))
 
 signoff-step-build-kalausi_rhc: signoff-step-build-rhc_lane signoff-step-build-rhc_coarse
@@ -54,7 +55,7 @@ signoff-step-signoff-kalausi_rhc: signoff-step-build-kalausi_rhc signoff-step-si
 signoff-step-scan-flush-rhc_lane: signoff-step-build-rhc_lane
 signoff-step-scan-flush-rhc_coarse: signoff-step-build-rhc_coarse
 signoff-step-scan-flush-kalausi_rhc signoff-step-flat-timing signoff-step-phy-interface \
-  signoff-step-utilization signoff-step-slvt-share signoff-step-clock-skew \
+  signoff-step-utilization signoff-step-slvt-share signoff-step-clock-skew signoff-step-spares \
   signoff-step-serial-ports: signoff-step-build-kalausi_rhc
 signoff-step-phy-supply-ir signoff-step-top-ir: signoff-step-signoff-kalausi_rhc
 # The top's IR bad cases take the top's power from runs/signoff.csv, which the top's
@@ -105,7 +106,8 @@ CHECK_LEVELS := $(PARTITIONS) $(TOP)
 $(TOP)_DIR = $(TOP_DIR)
 
 .PHONY: utilization slvt-share clock-skew phy-supply-ir serial-ports bad-cases serial-ports-bad \
-  utilization-bad slvt-share-bad clock-skew-bad phy-supply-ir-bad \
+  utilization-bad slvt-share-bad clock-skew-bad phy-supply-ir-bad spares spares-bad \
+  $(addprefix spares-,$(CHECK_LEVELS)) \
   $(addprefix utilization-,$(PARTITIONS)) $(addprefix slvt-share-,$(CHECK_LEVELS)) \
   $(addprefix clock-skew-,$(CHECK_LEVELS))
 
@@ -171,6 +173,35 @@ $(foreach level,$(CHECK_LEVELS),$(eval $(call clock_skew_rule,$(level))))
 
 clock-skew: $(addprefix clock-skew-,$(CHECK_LEVELS))
 
+# SPARES
+# Each level's spare cells on its final database, or on SPARES_STAGE's. The report goes
+# to CHECK_DIR/spares_LEVEL.txt.
+SPARES_STAGE ?= 6_final
+
+define spares_rule
+spares-$(1):
+	mkdir -p $$(CHECK_DIR)
+	env LEVEL=$(1) DATABASE=$$($(1)_DIR)/$$(SPARES_STAGE).odb SDC_FILE=constraints/$(1).func.sdc \
+	  FLOW_HOME=$(FLOW_HOME) $$(CHECK_OPENROAD) scripts/spares.tcl > $$(CHECK_DIR)/spares_$(1).log 2>&1 || \
+	  { grep -E '^(spares|  |PASS|FAIL)' $$(CHECK_DIR)/spares_$(1).log || tail -n 5 $$(CHECK_DIR)/spares_$(1).log; exit 1; }
+	grep -E '^(spares|  |PASS)' $$(CHECK_DIR)/spares_$(1).log | tee $$(CHECK_DIR)/spares_$(1).txt
+endef
+$(foreach level,$(CHECK_LEVELS),$(eval $(call spares_rule,$(level))))
+
+spares: $(addprefix spares-,$(CHECK_LEVELS))
+
+# The lane with one spare input left floating and one spare output driving a net, and the
+# lane with its spares removed
+spares-bad:
+	mkdir -p $(CHECK_DIR)/bad
+	! env LEVEL=rhc_lane DATABASE=$(rhc_lane_DIR)/$(SPARES_STAGE).odb DAMAGE=tests/cases/spares_bad/damage.tcl \
+	  SDC_FILE=$(rhc_lane_SDC) FLOW_HOME=$(FLOW_HOME) $(CHECK_OPENROAD) scripts/spares.tcl > $(CHECK_DIR)/bad/spares.log 2>&1
+	grep '^FAIL  spare_c00_nand2x1_1/A is floating' $(CHECK_DIR)/bad/spares.log
+	grep '^FAIL  spare_c01_invx2_1/Y drives net ' $(CHECK_DIR)/bad/spares.log
+	! env LEVEL=rhc_lane DATABASE=$(rhc_lane_DIR)/$(SPARES_STAGE).odb DAMAGE=tests/cases/spares_none/damage.tcl \
+	  SDC_FILE=$(rhc_lane_SDC) FLOW_HOME=$(FLOW_HOME) $(CHECK_OPENROAD) scripts/spares.tcl > $(CHECK_DIR)/bad/spares_none.log 2>&1
+	grep '^FAIL  rhc_lane: no spare cells' $(CHECK_DIR)/bad/spares_none.log
+
 # PHY SUPPLY IR
 # The drop at the PHY's own supply pins, from the voltages that the top's sign-off run
 # solved. That run works at the typical corner (0.70 V), and the specification allows the
@@ -198,7 +229,7 @@ serial-ports:
 
 # BAD CASES
 # Each own check once on a damaged input, where it must fail and say why.
-bad-cases: utilization-bad slvt-share-bad clock-skew-bad phy-supply-ir-bad serial-ports-bad top-ir-bad latency-bad latency-late latency-held latency-unmatched handoff-bad
+bad-cases: utilization-bad slvt-share-bad clock-skew-bad spares-bad phy-supply-ir-bad serial-ports-bad top-ir-bad latency-bad latency-late latency-held latency-unmatched handoff-bad
 
 # A lane database whose core was never defined
 utilization-bad:

@@ -77,6 +77,12 @@ floorplan-$(TOP): synth-$(TOP)
 	  "$(TOP_DIR)/2_4_scan_swap.odb $(TOP_DIR)/2_floorplan.odb" $(TOP_OPENROAD) $(TOP_FLOW)/scan_swap.tcl
 
 # PLACEMENT
+# Spares sit in the centre column only, at least a channel's width from every partition
+# and outside the PHY's halo.
+TOP_SPARES := SPARE_PITCH=30 SPARE_MIN_CELLS=60 SPARE_CONTROL_PITCH=15 SPARE_CONTROL_MIN_CELLS=20 \
+  SPARE_CONTROL="u_reg_port.* u_registers.* u_reorder_control.* u_framer.*" SPARE_CLOCK=clk \
+  SPARE_MACRO_KEEPOUT=4 SPARE_BLOCK_KEEPOUT="rhc_lane 12 rhc_coarse 12 tx_phy 12"
+
 place-$(TOP): floorplan-$(TOP)
 	$(TOP_STAGE) 3_1_global_place \
 	  "$(TOP_DIR)/2_4_scan_swap.stamp $(TOP_FLOW)/global_place.tcl $(TOP_FLOW)/views.tcl \
@@ -85,9 +91,14 @@ place-$(TOP): floorplan-$(TOP)
 	$(TOP_STAGE) 3_2_scan_stitch \
 	  "$(TOP_DIR)/3_1_global_place.stamp $(TOP_FLOW)/scan_stitch.tcl" \
 	  "$(TOP_DIR)/3_2_scan_stitch.odb $(TOP_DIR)/scan_chains.txt" $(TOP_OPENROAD) $(TOP_FLOW)/scan_stitch.tcl
-	$(TOP_STAGE) 3_3_detail_place \
-	  "$(TOP_DIR)/3_2_scan_stitch.stamp $(TOP_FLOW)/detail_place.tcl $(TOP_FLOW)/report.tcl" \
-	  "$(TOP_DIR)/3_3_detail_place.odb $(TOP_DIR)/3_place.odb $(TOP_DIR)/3_place.png" \
+	$(TOP_STAGE) 3_3_spares \
+	  "$(TOP_DIR)/3_2_scan_stitch.stamp flow/common/spares.tcl" \
+	  "$(TOP_DIR)/3_3_spares.odb" \
+	  env $(TOP_SPARES) SPARE_INPUT=$(TOP_DIR)/3_2_scan_stitch.odb SPARE_OUTPUT=$(TOP_DIR)/3_3_spares.odb \
+	  $(TOP_OPENROAD) flow/common/spares.tcl
+	$(TOP_STAGE) 3_4_detail_place \
+	  "$(TOP_DIR)/3_3_spares.stamp $(TOP_FLOW)/detail_place.tcl $(TOP_FLOW)/report.tcl" \
+	  "$(TOP_DIR)/3_4_detail_place.odb $(TOP_DIR)/3_place.odb $(TOP_DIR)/3_place.png" \
 	  $(TOP_OPENROAD) $(TOP_FLOW)/detail_place.tcl
 
 # CLOCK TREE
@@ -96,7 +107,7 @@ TOP_TIMING_INPUTS := $(TOP_FLOW)/corners.tcl $(TOP_FLOW)/stage_report.tcl $(TOP_
 
 cts-$(TOP): place-$(TOP)
 	$(TOP_STAGE) 4_cts \
-	  "$(TOP_DIR)/3_3_detail_place.stamp $(TOP_FLOW)/cts.tcl $(TOP_FLOW)/clock_chains.tcl \
+	  "$(TOP_DIR)/3_4_detail_place.stamp $(TOP_FLOW)/cts.tcl $(TOP_FLOW)/clock_chains.tcl \
 	   flow/common/scan_order.tcl $(TOP_TIMING_INPUTS)" \
 	  "$(TOP_DIR)/4_cts.odb $(TOP_DIR)/scan_chains_tree.txt" $(TOP_OPENROAD) $(TOP_FLOW)/cts.tcl
 

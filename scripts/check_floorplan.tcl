@@ -121,6 +121,26 @@ foreach inst $macros {
 judge macros/placed [expr {[llength $outside] == 0}] \
   [expr {[llength $outside] ? "outside the core or not fixed: [some $outside]" : "every macro fixed inside the core"}]
 
+# SPARES
+# A placed level holds at least one fixed spare cell for every hundred cells of its logic.
+if {$placed} {
+  set spares {}
+  set loose {}
+  foreach inst $cells {
+    if {[string match spare_* [$inst getName]]} {
+      lappend spares $inst
+      if {[$inst getPlacementStatus] ni {FIRM LOCKED}} {
+        lappend loose [$inst getName]
+      }
+    }
+  }
+  set logic [expr {[llength $cells] - [llength $spares]}]
+  judge spares [expr {[llength $spares] >= 0.01 * $logic && [llength $loose] == 0}] \
+    [format "%d spare cells for %d cells of logic (%.2f%%)%s" [llength $spares] $logic \
+      [expr {100.0 * [llength $spares] / max($logic, 1)}] \
+      [expr {[llength $loose] ? ", not fixed: [some $loose]" : ", every one fixed"}]]
+}
+
 # KEEP-OUTS
 # No standard cell may start inside a macro's halo: 2 um around the SRAMs and the
 # partitions, 8 um around the PHY.

@@ -231,6 +231,15 @@ unset_case_analysis [get_ports {test_mode scan_en}]
 estimate_parasitics -placement
 report_corner_slack tree
 
+# SPARE FLOPS
+# The tree stage moves every clock pin onto the leaves, which it may not do on a
+# dont_touch cell, so the spare flops are marked only once the trees are done.
+foreach inst [$block getInsts] {
+  if {[string match spare_* [$inst getName]]} {
+    $inst setDoNotTouch 1
+  }
+}
+
 # TIMING REPAIR
 # Hold is repaired to 15 ps at FF, because the partition loses 4 to 6 ps of hold in
 # flat timing across the levels.

@@ -24,6 +24,8 @@ set cell_area 0.0
 set tap_area 0.0
 set macro_area 0.0
 set cells 0
+set spares 0
+set spare_area 0.0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   set area [expr {double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
@@ -34,6 +36,10 @@ foreach inst [$block getInsts] {
   } elseif {![string match FILLER* [$master getName]]} {
     incr cells
     set cell_area [expr {$cell_area + $area}]
+    if {[string match spare_* [$inst getName]]} {
+      incr spares
+      set spare_area [expr {$spare_area + $area}]
+    }
   }
 }
 set core [$block getCoreArea]
@@ -41,6 +47,7 @@ set core_area [expr {double([$core dx]) * [$core dy] / $dbu / $dbu}]
 
 set summary [open $report_dir/final.txt w]
 puts $summary [format "cells %d, cell area %.1f um2, macro area %.1f um2" $cells $cell_area $macro_area]
+puts $summary [format "spares %d of the cells, %.1f um2" $spares $spare_area]
 puts $summary [format "utilization %.1f%% (cells, taps and macros over the core)" \
   [expr {100.0 * ($cell_area + $tap_area + $macro_area) / $core_area}]]
 foreach name [sta::scenes] {

@@ -1,7 +1,7 @@
 set common_dir [file dirname [info script]]
 set build_dir $::env(BUILD_DIR)
 source $common_dir/kit.tcl
-read_db $build_dir/3_2_scan.odb
+read_db $build_dir/3_3_spares.odb
 read_sdc $::env(SDC_FILE)
 source $platform/setRC.tcl
 set_dont_use $::env(DONT_USE_CELLS)

@@ -16,6 +16,8 @@ set cells 0
 set taps 0
 set flops 0
 set cell_area 0.0
+set spares 0
+set spare_area 0.0
 set tap_area 0.0
 set macro_area 0.0
 set threshold_count [dict create L 0 R 0 SL 0]
@@ -31,6 +33,10 @@ foreach inst [$block getInsts] {
   } else {
     incr cells
     set cell_area [expr {$cell_area + $area}]
+    if {[string match spare_* [$inst getName]]} {
+      incr spares
+      set spare_area [expr {$spare_area + $area}]
+    }
     if {[string match SDF* $name]} {
       incr flops
     }
@@ -48,6 +54,7 @@ puts $summary [format "die %.2f x %.2f um" [expr {[$die dx] / double($dbu)}] [ex
 puts $summary [format "core %.2f x %.2f um, %.1f um2" \
   [expr {[$core dx] / double($dbu)}] [expr {[$core dy] / double($dbu)}] $core_area]
 puts $summary "cells $cells (no taps), scan flops $flops, taps and endcaps $taps"
+puts $summary [format "spares %d of the cells, %.1f um2" $spares $spare_area]
 puts $summary [format "cell area %.1f um2, macro area %.1f um2" $cell_area $macro_area]
 puts $summary [format "utilization %.1f%% (cells, taps and macros over the core)" \
   [expr {100.0 * ($cell_area + $tap_area + $macro_area) / $core_area}]]

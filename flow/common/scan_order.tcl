@@ -351,13 +351,14 @@ if {[info exists scan_order_buffer_span]} {
   puts "scan order: $long_links links longer than $scan_order_buffer_span um buffered"
 }
 
-# Buffers that fed only the old links now drive nothing.
+# Buffers that fed only the old links now drive nothing. Spares drive nothing either,
+# and stay.
 set removed 0
 set found 1
 while {$found} {
   set found 0
   foreach inst [$block getInsts] {
-    if {![scan_order_is_buffer $inst]} continue
+    if {![scan_order_is_buffer $inst] || [$inst isDoNotTouch]} continue
     set output [[$inst findITerm Y] getNet]
     set input [[$inst findITerm A] getNet]
     if {$input ne "NULL" && [$input getSigType] eq "CLOCK"} continue

@@ -35,6 +35,7 @@ proc stronger_master {master dont_use} {
 proc swap_stronger {drivers dont_use} {
   set swapped 0
   dict for {name driver} $drivers {
+    if {[$driver isDoNotTouch]} continue
     set master [stronger_master [$driver getMaster] $dont_use]
     if {$master ne ""} {
       $driver swapMaster $master

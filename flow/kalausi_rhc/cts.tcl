@@ -346,6 +346,15 @@ detailed_placement
 set scan_order_buffer_span 50
 source flow/common/scan_order.tcl
 
+# SPARE FLOPS
+# The tree stage moves every clock pin onto the leaves, which it may not do on a
+# dont_touch cell, so the spare flops are marked only once the trees are done.
+foreach inst [$block getInsts] {
+  if {[string match spare_* [$inst getName]]} {
+    $inst setDoNotTouch 1
+  }
+}
+
 # TIMING AFTER THE TREE
 # Port budgets count from the mean clock arrival at the registers, so the constraints
 # are read again now that the trees are built. scan_en stays free, as in placement, so

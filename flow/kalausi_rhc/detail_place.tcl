@@ -1,5 +1,5 @@
 set build_dir $::env(TOP_DIR)
-read_db $build_dir/3_2_scan_stitch.odb
+read_db $build_dir/3_3_spares.odb
 source [file dirname [info script]]/views.tcl
 read_sdc $::env(TOP_FUNC_SDC)
 
@@ -147,7 +147,7 @@ check_placement -verbose
 global_connect
 set_case_analysis 0 [get_ports test_mode]
 
-write_db $build_dir/3_3_detail_place.odb
-file copy -force $build_dir/3_3_detail_place.odb $build_dir/3_place.odb
+write_db $build_dir/3_4_detail_place.odb
+file copy -force $build_dir/3_4_detail_place.odb $build_dir/3_place.odb
 
 source [file dirname [info script]]/report.tcl

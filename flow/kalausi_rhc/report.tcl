@@ -14,6 +14,8 @@ set cells 0
 set flops 0
 set taps 0
 set cell_area 0.0
+set spares 0
+set spare_area 0.0
 set tap_area 0.0
 set blocked_area 0.0
 set threshold_count [dict create L 0 R 0 SL 0]
@@ -36,6 +38,10 @@ foreach inst [$block getInsts] {
   } else {
     incr cells
     set cell_area [expr {$cell_area + $area}]
+    if {[string match spare_* [$inst getName]]} {
+      incr spares
+      set spare_area [expr {$spare_area + $area}]
+    }
     if {[string match SDF* $name]} {
       incr flops
     }
@@ -58,6 +64,7 @@ puts $summary [format "die %.3f x %.3f um, core %.3f x %.3f um" \
   [expr {[$die dx] / double($dbu)}] [expr {[$die dy] / double($dbu)}] \
   [expr {[$core dx] / double($dbu)}] [expr {[$core dy] / double($dbu)}]]
 puts $summary "top cells $cells (no taps), scan flops $flops, taps and endcaps $taps"
+puts $summary [format "spares %d of the cells, %.1f um2" $spares $spare_area]
 puts $summary [format "cell area %.1f um2, free area %.1f um2, utilization of the free area %.1f%%" \
   $cell_area $free_area [expr {100.0 * ($cell_area + $tap_area) / $free_area}]]
 dict for {tag count} $threshold_count {

@@ -122,11 +122,15 @@ foreach {mux_name clock_name} {u_clocking.u_phy_clock_mux.u_mux phy_clk u_clocki
 set cells 0
 set clock_buffers 0
 set hold_buffers 0
+set spares 0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   if {[$master isBlock] || [string match TAPCELL* [$master getName]]
       || [string match FILLER* [$master getName]] || [string match DECAP* [$master getName]]} continue
   incr cells
+  if {[string match spare_* [$inst getName]]} {
+    incr spares
+  }
   if {[string match clkbuf* [$inst getName]] || [string match clk_* [$inst getName]]
       || [string match phy_clk_* [$inst getName]]} {
     incr clock_buffers
@@ -135,7 +139,7 @@ foreach inst [$block getInsts] {
     incr hold_buffers
   }
 }
-puts $summary "cells $cells (no taps or fill), clock buffers $clock_buffers, hold buffers $hold_buffers"
+puts $summary "cells $cells (no taps or fill, $spares of them spares), clock buffers $clock_buffers, hold buffers $hold_buffers"
 close $summary
 puts [exec cat $report_dir/${stage}_summary.txt]
 
