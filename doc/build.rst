@@ -25,8 +25,8 @@ target               partitions                                  top
                      don't-use list                              read into a database
 ``floorplan-``       core, scan swap, macros, pins, power grid   die from the partitions' abstracts, pins,
                                                                  power grid, scan swap
-``place-``           global placement, scan stitch, repair,      global placement, scan stitch, detailed
-                     report                                      placement
+``place-``           global placement, scan stitch, spare        global placement, scan stitch, spare
+                     cells, repair, report                       cells, detailed placement
 ``abstract-``        placed views in ``placed/``                 none
 ``cts-``             clock tree, scan chains in tree order       clock tree, scan chains in tree order
 ``route-``           global and detailed routing, and for the    global and detailed routing
@@ -93,7 +93,8 @@ It runs three jobs side by side:
   unconstrained endpoint, an unconnected pin or a power grid connectivity fault). Then the top is
   synthesized, ``signoff run --early`` runs on every level (the top's with
   ``-D views=placed``, so that it reads the partitions' placed Liberty), ``scripts/check_floorplan.tcl``
-  holds the placed partitions to the floorplan and scan targets (and must fail once on a
+  holds the placed partitions to the floorplan and scan targets, and counts their fixed
+  spare cells against one for every hundred cells of logic (and must fail once on a
   damaged lane), and the partitions' scan chains are flushed.
 
 Sign-off run
@@ -136,13 +137,15 @@ step                           what it runs
                                both modes at SS and FF, with the extracted parasitics
 ``phy-supply-ir``              the static drop at the PHY's M8 supply pins, read from the
                                top's sign-off IR output
+``spares``                     each level's spare cells: masters, clusters, distance to
+                               the farthest cell, ties, fixed status and power
 ``serial-ports``               each ``tx_serial`` port's shape on its PHY pin
 ``top-ir``                     the top's static IR with spread partition loads
 ``bad-cases``                  our checks on damaged inputs from ``tests/cases``
 =============================  =========================================================
 
-Each step is also a make target of its own. ``utilization``, ``slvt-share`` and
-``clock-skew`` have a target for each level as well (for example ``make
+Each step is also a make target of its own. ``utilization``, ``slvt-share``,
+``clock-skew`` and ``spares`` have a target for each level as well (for example ``make
 clock-skew-rhc_lane``), and their reports go to ``build/checks``.
 
 Own checks
@@ -164,6 +167,8 @@ check                  damaged input                                         bad
 ``utilization``        a lane database without a core                        ``utilization-bad``
 ``slvt-share``         every second coarse cell on SLVT                      ``slvt-share-bad``
 ``clock-skew``         the coarse clock port cut from its tree               ``clock-skew-bad``
+``spares``             a lane spare input left floating and a spare output   ``spares-bad``
+                       on a net, and a lane without spares
 ``phy-supply-ir``      2.65% drop at the PHY's VDD pin, and no IR output     ``phy-supply-ir-bad``
 ``serial-ports``       one serial port moved off its PHY pin                 ``serial-ports-bad``
 ``top-ir``             the M8 to M9 vias over ``u_lane0`` removed, and the   ``top-ir-bad``

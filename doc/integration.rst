@@ -304,6 +304,42 @@ ports and changes only their order, which it writes to ``scan_chains_tree.txt``.
 In whole-14, ``make scan-flush-kalausi_rhc``, ``make scan-flush-rhc_lane`` and ``make
 scan-flush-rhc_coarse`` passed every chain of the three levels on their final netlists.
 
+Spare cells
+-----------
+
+Each level carries spare gates for a late fix made in metal and vias alone. They sit in
+clusters of 17 cells, placed over the level's logic and denser over its control logic,
+every one fixed and ``dont_touch``. Their inputs are tied to the cluster's own tie cells
+and their outputs are open. The floorplan notes derive the mix and the 30 um pitch.
+
+===========  ========  ========  ========================  ==================================
+level        clusters  spares    farthest cell (99%)       where
+===========  ========  ========  ========================  ==================================
+rhc_lane     SPL_LC    SPL_LN    SPL_LD                    each lane instance, so
+                                                           ``u_lane0/spare_*`` and so on
+rhc_coarse   SPL_CC    SPL_CN    SPL_CD                    ``u_coarse/spare_*``
+kalausi_rhc  SPL_TC    SPL_TN    SPL_TD                    ``spare_*`` at the top, in the
+                                                           centre column only
+===========  ========  ========  ========================  ==================================
+
+Figures are from ``make spares`` on whole-19's final databases. A cluster ``cNN`` holds
+``spare_cNN_invx2_1`` and ``_2``, ``spare_cNN_bufx2_1``, ``spare_cNN_nand2x1_1`` to
+``_3``, ``spare_cNN_nor2x1_1`` and ``_2``, ``spare_cNN_aoi22x1_1``,
+``spare_cNN_oai22x1_1``, ``spare_cNN_xor2x1_1`` and ``_2``, ``spare_cNN_xnor2x1_1`` and
+``_2``, ``spare_cNN_sdfhx1_1``, and the tie cells ``spare_cNN_tielo`` and
+``spare_cNN_tiehi`` on the nets ``spare_cNN_low`` and ``spare_cNN_high``. All are RVT.
+The inputs of the NAND-type gates and the flop are on the low net and those of the
+NOR-type gates on the high net. The spare flop is clocked from the level's core clock
+tree and is on no scan chain. A fix that uses it links its ``SI`` and ``SE`` into a chain
+in the same metal change.
+
+An ECO that takes a spare frees its pins from the tie net, connects them and keeps the
+cell where it is. Its sign-off configuration lists ``spare*`` under ``except`` in its
+``[frozen]`` table, with the reason, so that the changed spares do not count as changed
+logic. The register port's registers lie in the channel between lanes 0 and 1, where
+no cluster may go, and they set the top's largest distance. They run on ``reg_clk`` at
+10 ns, where a long detour fits.
+
 What the views leave out
 ------------------------
 

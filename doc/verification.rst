@@ -491,6 +491,14 @@ Own checks
   condition on their CLK to GCLK fall arc, which makes OpenSTA drop the rise arc once
   ``test_mode`` holds SE high, so the script reads a run-time copy of the kit's
   sequential Liberty without that condition, as the sign-off command does.
+- ``make spares`` (``scripts/spares.tcl``) reads each level's final database and lists
+  its spare cells (``spare_*``) by master and threshold and by cluster, and the largest
+  distance from any other standard cell to the nearest cluster centre. It fails on a
+  level without spares, on a spare that is not fixed or not ``dont_touch``, on an SLVT
+  spare, on a spare input that floats or is not on a tie net of its own cluster (a flop's
+  clock pin must be on a clock net), on a spare output that drives a net, and on a tie
+  cell that drives anything outside its cluster. It also gives the spares' leakage and
+  the flops' clock pin power at TT from the kit's Liberty.
 - ``make phy-supply-ir`` (``scripts/phy_supply_ir.py``) reads the voltages that the top's
   sign-off IR run solved at the VDD and VSS pins of ``u_phy`` and takes each drop as a
   share of 0.70 V, the supply of the corner at which that run works. It fails above 2%,
