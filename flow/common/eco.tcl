@@ -42,6 +42,65 @@ foreach inst [$block getInsts] {
 }
 source $common_dir/size_drivers.tcl
 size_clock_drivers 72 $::env(DONT_USE_CELLS) 2
+
+# CLOCK LEAVES BY WIRE
+# Where a leaf's slew is set by its wire it hardly changes with the corner, so the SS
+# figure above misses it (70.4 ps at SS, 66.5 ps at TT in whole-19), and routing it
+# again gave the same wire (spares-2). A clock net whose sinks read over 57 ps at the
+# mean of FF and SS is split instead: its sinks farther from the driver than the median
+# move to a copy of the driver at their centre, fed from the driver's own input.
+set slow_leaves {}
+foreach pin [all_registers -clock_pins] {
+  sta::redirect_string_begin
+  report_slews $pin
+  set slews [sta::redirect_string_end]
+  foreach {- fast slow} [regexp -all -inline {(\d+\.\d+):(\d+\.\d+)} $slews] {
+    if {($fast + $slow) / 2.0 > 57.0} {
+      set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+      set net [[$inst findITerm [get_property $pin lib_pin_name]] getNet]
+      dict set slow_leaves [$net getName] $net
+    }
+  }
+}
+set split_nets {}
+dict for {name net} $slow_leaves {
+  set driver [[$net getFirstOutput] getInst]
+  if {![string match BUF* [[$driver getMaster] getName]]} continue
+  lassign [$driver getLocation] driver_x driver_y
+  set sinks {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      lassign [[$iterm getInst] getLocation] x y
+      lappend sinks [list [expr {abs($x - $driver_x) + abs($y - $driver_y)}] $x $y $iterm]
+    }
+  }
+  set sinks [lsort -integer -index 0 $sinks]
+  set far [lrange $sinks [expr {[llength $sinks] / 2}] end]
+  set sum_x 0
+  set sum_y 0
+  foreach sink $far {
+    incr sum_x [lindex $sink 1]
+    incr sum_y [lindex $sink 2]
+  }
+  set copy [odb::dbInst_create $block [$driver getMaster] [$driver getName]_split]
+  set copy_net [odb::dbNet_create $block ${name}_split]
+  $copy_net setSigType CLOCK
+  set input_net [[$driver findITerm A] getNet]
+  [$copy findITerm A] connect $input_net
+  [$copy findITerm Y] connect $copy_net
+  foreach sink $far {
+    set iterm [lindex $sink 3]
+    $iterm disconnect
+    $iterm connect $copy_net
+  }
+  $copy setLocation [expr {$sum_x / [llength $far]}] [expr {$sum_y / [llength $far]}]
+  $copy setPlacementStatus PLACED
+  lappend split_nets $net $input_net
+  puts "eco: $name split, [llength $far] of [llength $sinks] sinks to [$copy getName]"
+}
+global_connect
+estimate_parasitics -placement
+read_spef $report_dir/5_route.spef
 # The library's 320 ps limit is tightened by 5% here, since sign-off read five pins 1 ps
 # over it at FF where this session's extraction read them just under it (lane-final-6).
 set_max_transition 304 [current_design]
@@ -96,6 +155,9 @@ dict for {name net} $touched {
   if {$wire ne "NULL"} {
     odb::dbWire_destroy $wire
   }
+}
+foreach net $split_nets {
+  dict set touched [$net getName] $net
 }
 puts "eco: $added cells added, $changed changed, [dict size $touched] nets to route again"
 
