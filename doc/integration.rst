@@ -21,8 +21,16 @@ ECO alone, and its partitions are checksum-equal to release 1.5's (whole-17).
 The timing, port skew and flat timing figures below are whole-18's. The other figures
 are whole-14's, and the README and the release record give whole-18's.
 
-The design is not signed off. Both partitions give SIGNOFF PASS, and the top stays open
-on one item, the parasitics of the abutted serial nets, a fault of the check with the
+Release 1.7 (commit f2f20bd, whole run whole-19) rebuilds every level with spare cells
+(below) and changes nothing else that the chip team sees: ports, pins, outline, grids
+and constraints are the same. The spare cells section gives whole-19's figures. The
+other tables below were not restated from whole-19, and the README and the release
+record give whole-19's figures for timing, flat timing, IR, power and skew.
+
+The design is not signed off. In release 1.7 the coarse partition gives SIGNOFF PASS.
+The lane fails one item, the clock pin slew at TT on one gated leaf (66.5 ps against 60
+ps on 12 pins), and the top's ``levels`` check follows the lane's verdict. The top is
+also open on the parasitics of the abutted serial nets, a fault of the check with the
 project's own stand-in passing. Run names are those of the run table.
 
 The history, reorder and map SRAMs have only abstract views with one typical timing
@@ -312,15 +320,14 @@ clusters of 17 cells, placed over the level's logic and denser over its control 
 every one fixed and ``dont_touch``. Their inputs are tied to the cluster's own tie cells
 and their outputs are open. The floorplan notes derive the mix and the 30 um pitch.
 
-===========  ========  ========  ========================  ==================================
-level        clusters  spares    farthest cell (99%)       where
-===========  ========  ========  ========================  ==================================
-rhc_lane     SPL_LC    SPL_LN    SPL_LD                    each lane instance, so
-                                                           ``u_lane0/spare_*`` and so on
-rhc_coarse   SPL_CC    SPL_CN    SPL_CD                    ``u_coarse/spare_*``
-kalausi_rhc  SPL_TC    SPL_TN    SPL_TD                    ``spare_*`` at the top, in the
-                                                           centre column only
-===========  ========  ========  ========================  ==================================
+===========  ========  ======  ====================  ==========================================
+level        clusters  spares  farthest cell (99%)   instances
+===========  ========  ======  ====================  ==========================================
+rhc_lane     31        527     29.3 um (24.7 um)     ``spare_*`` in each lane, so
+                                                     ``u_lane0/spare_*`` and so on
+rhc_coarse   16        272     35.1 um (25.4 um)     ``u_coarse/spare_*``
+kalausi_rhc  12        204     206.7 um (203.0 um)   ``spare_*`` at the top, in the centre column
+===========  ========  ======  ====================  ==========================================
 
 Figures are from ``make spares`` on whole-19's final databases. A cluster ``cNN`` holds
 ``spare_cNN_invx2_1`` and ``_2``, ``spare_cNN_bufx2_1``, ``spare_cNN_nand2x1_1`` to

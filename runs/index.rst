@@ -949,3 +949,92 @@ the stage did not measure it.
      - 0
      - 1,417 um2 own cells
      - ``release_1_6.rst``
+   * - spares-1 (lane)
+     - rhc_lane
+     - whole-18's scanned placement with the spares stage (31 clusters, 527 cells) in a
+       scratch folder, to global route, then routed, ECO and signed off: SIGNOFF FAIL on
+       clock pin slew at TT alone (66.5 ps on 12 pins)
+     - -7.9 (GR)
+     - -37.3 (GR)
+     - +10.1 (GR)
+     - 0
+     - 0
+     - 6,798 placed, 59.9%
+     - ``spare_cells.rst``
+   * - spares-1 (coarse)
+     - rhc_coarse
+     - as the lane (16 clusters, 272 cells), to global route, then to its views;
+       checksum-equal to whole-19
+     - +1.2 (GR)
+     - 0
+     - +15.0 (GR)
+     - 0
+     - 0
+     - 4,157 placed, 57.7%
+     - ``spare_cells.rst``
+   * - spares-1 (top)
+     - kalausi_rhc
+     - whole-18's stitched top and partition views with the spares stage (10 clusters,
+       170 cells), to global route
+     - +33.1 (GR)
+     - 0
+     - +14.6 (GR)
+     - 0
+     - -
+     - 714 hold buffers after global route
+     - ``spare_cells.rst``
+   * - spares-2
+     - rhc_lane
+     - spares-1's lane with the ECO routing every clock leaf over 57 ps at the corners'
+       mean again: the same wire, 66.6 ps at TT
+     - +14.4 (flow)
+     - 0
+     - +7.8 (flow)
+     - 0
+     - 0
+     - 7,561, 64.9%
+     - ``spare_cells.rst``
+   * - spares-3
+     - rhc_lane
+     - spares-1's lane with the ECO splitting such a leaf (commit 715b75e): 47.8 ps at
+       TT, SIGNOFF PASS
+     - +4.0
+     - 0
+     - +7.9
+     - 0
+     - 0
+     - 7,561, 64.9%
+     - ``spare_cells.rst``
+   * - whole-19 (lane)
+     - rhc_lane
+     - release 1.7, clean clone at f2f20bd, one call of ``make signoff``; spares 527;
+       SIGNOFF FAIL on clock pin slew at TT alone (66.5 ps on 12 of 6,761 pins)
+     - +10.5
+     - 0
+     - +7.8
+     - 0
+     - 0
+     - 7,561, 64.9%
+     - ``release_1_7.rst``
+   * - whole-19 (coarse)
+     - rhc_coarse
+     - spares 272; SIGNOFF PASS, checksum-equal to spares-1
+     - +18.5
+     - 0
+     - +8.2
+     - 0
+     - 0
+     - 4,567, 61.0%
+     - ``release_1_7.rst``
+   * - whole-19 (top)
+     - kalausi_rhc
+     - spares 204; SIGNOFF FAIL on ``levels`` (the lane's verdict), parasitics open;
+       flat timing clean in both modes and corners, IR 1.17%, 398.96 mW; 1,664 hold
+       buffers
+     - +43.1
+     - 0
+     - +14.1
+     - 0
+     - 0
+     - 1,476 um2 own cells
+     - ``release_1_7.rst``

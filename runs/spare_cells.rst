@@ -118,3 +118,39 @@ rather than one path, and whose databases are gone. The ECO's pair also differs 
 parasitics, since the ECO times changed nets on placement estimates. Not settled from
 reading: the flow's wire-free arrivals are in no report, so its choice is inferred from
 the order of its commands, and the ECO does not print its reference register.
+
+Clock slew on a lane leaf: spares-2 and spares-3
+------------------------------------------------
+
+The lane of spares-1 was routed, taken through its ECO and signed off by the command
+while whole-19 ran. It failed one item, and whole-19's lane, checksum-equal to it from
+the tree stage through the detailed route, failed the same::
+
+    FAIL  clocks       8 of 10 items passed
+            fail slew/func/TT: 66.476 ps (at most 60), u_slot_b.u_window.g_row[0].older[16]$_SDFFE_PN0P_/CLK; 12 of 6761 pins over
+
+All 12 pins hang on one gated leaf, ``clknet_3_2_0_u_slot_b.u_window.g_row[0].carry_clk``
+(a ``BUFx12`` and 17 sinks). Its driver and sinks stand where they stood in whole-18,
+where the same leaf read 35.3 ps at TT. Its routed wire came out with 2.90 kOhm and
+11.9 fF against 2.30 kOhm and 9.7 fF, and spare cluster ``c13`` sits among its sinks
+(centre 82.6, 24.0 um). The slew is set by the wire, so it hardly changes with the corner:
+54.4 ps at FF and 70.4 ps at SS after routing. The ECO sizes up a clock driver whose sinks
+exceed 72 ps at SS, a stand-in for 60 ps at TT that came from a leaf set by its driver
+(83.7 ps at SS, 62.9 ps at TT in lane-final-6), and it logged ``0 clock drivers over 72
+ps``.
+
+- spares-2 gave every clock net whose sinks read over 57 ps at the mean of FF and SS to
+  the router again in the ECO. The ECO found this one net alone, and the new route read
+  66.6 ps at TT, the same wire.
+- spares-3 splits such a leaf in the ECO instead. The sinks farther from the driver than
+  the median (9 of 17) move to a copy of the driver at their centre, fed from the
+  driver's input. The lane's worst clock pin then read 47.8 ps at TT, and the lane's
+  sign-off run gave SIGNOFF PASS (27 passed). Setup at SS fell from +10.5 ps (whole-19)
+  to +4.0 ps at sign-off, on ``u_slot_b.g_descriptor[0].row[0]`` to
+  ``u_slot_b.u_window.term_bin[3]``, whose wires the ECO's route changed. Hold at FF read
+  +7.9 ps and the port skew 35.9 ps, as in whole-19. The flat timing setup at SS, which
+  runs inside the lanes, would fall by as much.
+
+Both ran on spares-1's lane, whose database is whole-19's up to the detailed route.
+spares-3's change is commit 715b75e, after release 1.7. No whole build has run it, so
+the release keeps the miss, listed in ``signoff/pending``.

@@ -134,8 +134,16 @@ set percentile [lindex $distances [expr {int(0.99 * ([llength $distances] - 1))}
 puts [format "  %d cells: every one within %.1f um of a cluster (%s), 99%% within %.1f um" \
   [llength $distances] [expr {double($farthest) / $dbu}] $farthest_name [expr {double($percentile) / $dbu}]]
 
+if {[llength $faults] > 0} {
+  foreach fault $faults {
+    puts "FAIL  $fault"
+  }
+  exit 1
+}
 # POWER
-# Leakage and clock pin power of the spares at TT, from the kit's Liberty and the level's
+# Only for spares that passed, since a spare output on its own tie net loops through its
+# input, and the activity propagation then never ended (whole-19's bad case). Leakage
+# and clock pin power of the spares at TT, from the kit's Liberty and the level's
 # functional constraints. Their inputs hold their tie values, and the flops' clock pins
 # run with the core clock.
 set platform $::env(FLOW_HOME)/platforms/asap7
@@ -166,10 +174,4 @@ foreach inst $spares {
 }
 puts [format "  power at TT: leakage %.2f uW, flop clock pins %.1f uW" [expr {$leakage * 1e6}] [expr {$clock_power * 1e6}]]
 
-if {[llength $faults] > 0} {
-  foreach fault $faults {
-    puts "FAIL  $fault"
-  }
-  exit 1
-}
 puts "PASS  $level: every spare placed, fixed and dont_touch, its inputs tied in its cluster, no output connected"
