@@ -528,3 +528,10 @@ of the channels (at most 10 um wide) and the PHY's 8 um halo. Legalization keeps
 off the tap columns. The register port's registers sit in the channel between lanes 0
 and 1, near their pins, so at the top the largest distance is set by them. They run
 on ``reg_clk`` at 10 ns with 4 ns budgets, where a detour of a few hundred um fits.
+
+In whole-19 the lane holds 31 clusters (527 spares), the coarse partition 16 (272) and
+the top 12 (204). Every cell of the lane lies within 29.3 um of a cluster and of the
+coarse partition within 35.1 um, 99% of both within 25.4 um. At the top 99% lie within
+203 um, because the register port's cells in the west channel are about 200 um from the
+centre column. The spares add 64.2 um2 to each lane and 33.1 um2 to the coarse
+partition, 0.4 and 0.3 points of utilization.

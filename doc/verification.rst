@@ -497,7 +497,7 @@ Own checks
   level without spares, on a spare that is not fixed or not ``dont_touch``, on an SLVT
   spare, on a spare input that floats or is not on a tie net of its own cluster (a flop's
   clock pin must be on a clock net), on a spare output that drives a net, and on a tie
-  cell that drives anything outside its cluster. It also gives the spares' leakage and
+  cell that drives anything outside its cluster. Once they pass, it gives their leakage and
   the flops' clock pin power at TT from the kit's Liberty.
 - ``make phy-supply-ir`` (``scripts/phy_supply_ir.py``) reads the voltages that the top's
   sign-off IR run solved at the VDD and VSS pins of ``u_phy`` and takes each drop as a

@@ -55,7 +55,18 @@ The steps of ``make signoff`` ended::
     PASS  spares                       83 s  PASS  kalausi_rhc: every spare placed, fixed and dont_touch, its inputs tied in its cluster, no output connected
     PASS  flat-timing                 668 s  flat timing: PASS in shift at the fast corner
 
-Every other step passed (``runs/reports/whole-19_signoff.txt``). The lane fails one item::
+    FAIL  bad-cases                   747 s  grep '^FAIL  spare_c00_nand2x1_1/A is floating' build/checks/bad/spares.log
+    3 of 21 steps failed
+
+Every other step passed (``runs/reports/whole-19_signoff.txt``). Two of the bad cases
+failed on the spares. The SLVT check's damage swaps every second cell to SLVT and
+stopped on a spare (``ODB-0368 Attempt to change master of dont_touch instance
+spare_c00_tielo``). The spares query on its damaged lane, whose inverter output joins
+its cluster's low tie net and so loops through its own input, never left the power
+estimate and was stopped after 12 minutes of CPU, so its log held no FAIL line. On main,
+commit 6562cf3 makes the damage skip ``dont_touch`` cells and the query report power only
+once the spares pass, and both bad cases then fail as they must on whole-19's databases
+in 16 s. The lane fails one item::
 
     fail slew/func/TT: 66.476 ps (at most 60), u_slot_b.u_window.g_row[0].older[16]$_SDFFE_PN0P_/CLK; 12 of 6761 pins over
 
