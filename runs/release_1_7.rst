@@ -170,7 +170,19 @@ improved from -52.8 to -48.3 ps (154 endpoints, ``make scan-hold-kalausi_rhc``).
 Release runs
 ------------
 
-RELEASE_RUNS
+``signoff run --release`` on each configuration, after ``make handoff`` (75 files,
+``handoff: 75 files in build/handoff, made from f2f20bd``), ended::
+
+    SIGNOFF FAIL rhc_lane (not signed off): 26 passed; failed: clocks
+    SIGNOFF PASS rhc_coarse: 27 passed
+    SIGNOFF FAIL kalausi_rhc (not signed off): 27 passed; failed: parasitics, levels
+
+The top's record check passed 16 of 16 items. The hand-off netlists carry every spare:
+``rhc_lane.v`` 527 instances and 62 tie nets named ``spare_*``, ``rhc_coarse.v`` 272 and
+32, ``kalausi_rhc.v`` 204 and 24, and the GDS of each level passes LVS against its netlist
+with them. The partitions' LEF pins are checksum-equal to whole-18's (the obstruction
+shapes differ with the routing), and their Liberty pins are the same with capacitances
+within 1.7 fF of whole-18's.
 
 Not run or not checked
 ----------------------
