@@ -1005,6 +1005,19 @@ the stage did not measure it.
      - 0
      - 7,561, 64.9%
      - ``spare_cells.rst``
+   * - spares-4
+     - kalausi_rhc
+     - the top built on spares-3's lane and spares-1's coarse partition in the scratch
+       folder; every design check passed, ``levels`` passed on the lane; ``levels`` on
+       the coarse partition and ``record`` failed on the scratch folder's copied report
+       and old figures; no flat timing
+     - +20.3
+     - 0
+     - +11.5
+     - 0
+     - 0
+     - 1,471 um2 own cells
+     - ``spare_cells.rst``
    * - whole-19 (lane)
      - rhc_lane
      - release 1.7, clean clone at f2f20bd, one call of ``make signoff``; spares 527;

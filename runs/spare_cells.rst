@@ -154,3 +154,13 @@ ps``.
 Both ran on spares-1's lane, whose database is whole-19's up to the detailed route.
 spares-3's change is commit 715b75e, after release 1.7. No whole build has run it, so
 the release keeps the miss, listed in ``signoff/pending``.
+
+spares-4 built the top in the same scratch folder on spares-3's lane and spares-1's
+coarse partition (``make flat-extract`` at 8 threads) and ran the top's sign-off there.
+Every check of the design passed (setup +20.3 ps on the same reset-synchronizer path as
+whole-19's +43.1 ps, hold +11.5 ps, clock pins 56.2 ps at TT), and ``levels`` passed on
+the lane. It failed ``levels`` on the coarse partition, whose sign-off report was copied
+in from whole-19 and names whole-19's GDS, and ``record``, which compared its figures with
+whole-18's rows in the scratch folder's ``runs/signoff.csv``. Both are artefacts of the
+scratch folder, and flat timing was not run there, so spares-4 shows only that the top
+builds and signs off on the split lane.
