@@ -51,8 +51,9 @@ positions to beamlets. ``dose_step`` on the first word of a step gives ``advance
 ``dose_ready`` is a register output. It is low in these cases, and high otherwise:
 
 - from the third ``clk`` edge at which ``rst_n`` is low, until both clear sweeps and the
-  reorder handshake after the reset have ended, which is at least 256 cycles after
-  ``rst_n`` rises,
+  reorder handshake after the reset have ended, which is 262 cycles after ``rst_n`` rises
+  (a cycle more or less with the synchronizer's phase) while the word clock runs with the
+  lock held,
 - while a reorder reset is active. After a loss of lock it falls within about three word
   clocks and three cycles of ``pll_lock`` falling, inside a step as well,
 - during slot B's drain. The cycle after a step's last word has ``dose_ready`` high when
@@ -70,12 +71,14 @@ stable, holds all four until ``reg_ack`` is high, reads ``reg_rdata`` for a read
 
 - The port takes a request at the first ``reg_clk`` edge at which ``reg_req`` is high and
   the ``clk`` side has dropped its last acknowledge, and captures the fields at that edge.
+  At the rated clocks the ``clk`` side has dropped its acknowledge by the edge at which
+  ``reg_ack`` falls.
 - With ``clk`` running and out of reset, ``reg_ack`` rises at the third or fourth
   ``reg_clk`` edge after the request was taken. It falls at the first edge at which
   ``reg_req`` is low.
 - ``reg_rdata`` is loaded as ``reg_ack`` rises and holds until the next transfer
-  completes. For a write it carries what a read of that address would have returned
-  just before the write.
+  completes, and a register reset leaves it undefined until then. For a write it carries
+  what a read of that address would have returned just before the write.
 - When ``reg_ack`` rises for a write, the top's register and every partition's copy
   already hold the new value.
 - A request that is dropped before ``reg_ack`` executes if the port had already taken
@@ -187,7 +190,8 @@ Requests that meet
        stayed done. A host that abandons a write in a register reset reads the register back
        to learn whether the write took effect.
    * - A core reset during a dose transfer
-     - Words taken in the first two edges of the reset are lost with it. The step being
+     - Words taken at the first three ``clk`` edges of the reset, the one at which
+       ``dose_ready`` falls included, are lost. The step being
        input and every step not yet framed whole are lost without a count, and a frame
        being sent stops with idle words.
    * - A dose word in the first cycle after ``rst_n`` ends
@@ -269,7 +273,7 @@ port                            dir   width  function
 ``gray_valid``                  out   2      [0] slot A, [1] slot B: a half word is complete, for one cycle
 ``gray_addr``                   out   16     per slot 8 bits: [7] step mod 2, [6:4] row, [3:1] word, [0] upper half
 ``gray_data``                   out   64     per slot 32 bits: 8 gray levels, lowest column in bits 3:0
-``heat_valid``                  out   1      a block's heat is complete, once per block and step
+``heat_valid``                  out   1      a block's heat is complete, once per block and step, blocks 0 to 15 in order
 ``heat_block``                  out   4      block j within the lane
 ``heat_value``                  out   16     heat of the block
 ``heat_advance``                out   1      ``row_advance`` of the heat's step
@@ -289,7 +293,7 @@ port                            dir   width  function
 ``edge_from_east_valid``        in    1      from lane l+1's ``edge_to_west``
 ``edge_from_east_row``          in    3
 ``edge_from_east_record``       in    52
-``cfg_valid``                   in    1      register write broadcast
+``cfg_valid``                   in    1      register write broadcast, in any cycle
 ``cfg_addr``                    in    12
 ``cfg_wdata``                   in    32     bits 15:0 are read
 ``cfg_ready``                   out   1      the bank clear sweep after reset has ended
@@ -302,6 +306,11 @@ base values for chip columns 16l to 16l+15 to lane l as blocks 0 to 15. Lane 0's
 ``edge_from_west`` and lane 3's ``edge_from_east`` inputs are tied low. ``gray_addr[6]``
 is always 0 and ``gray_addr[14]`` always 1, because slot A serves rows 0 to 3 and slot B
 rows 4 to 7. ``cfg_ready`` rises 129 cycles after the lane's ``rst_n`` input rises.
+
+T0 is two cycles after the edge that samples ``dose_valid`` or ``dose_drain``, so
+``gray_valid``, ``heat_valid`` and ``edge_to_east_valid`` follow it by 12 cycles and
+``edge_to_west_valid`` by 3. A lane takes set g from the cycle after its last
+``heat_valid`` of step 4g+3 until 4 cycles before the first ``dose_valid`` of step 4g+8.
 
 rhc_coarse
 ~~~~~~~~~~
@@ -325,7 +334,7 @@ port                            dir   width  function
 
 A broadcast sends one value a cycle for 64 cycles, columns 0 to 63 in order, after each
 pass. The base outputs hold their last value between broadcasts. ``cfg_ready`` rises
-after the 256-cycle sweep.
+258 cycles after the partition's ``rst_n`` input rises.
 
 tx_phy
 ~~~~~~

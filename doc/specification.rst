@@ -376,9 +376,11 @@ pll_lock low   none            requests a reorder reset (loss of lock)
 =============  ==============  ===========================================================
 
 Core reset. ``dose_ready`` falls at the third ``clk`` edge after ``rst_n`` falls, once
-the reset has passed its synchronizer, and stays low until both sweeps have ended. A
-word taken in the two cycles before is lost with the rest of the state. Each lane then writes zero records to all 128 addresses of its banks (128 cycles,
-``cfg_ready`` rises 129 cycles after the partition's reset ends) and the coarse
+the reset has passed its synchronizer, and stays low until both sweeps have ended.
+Words taken at the first three ``clk`` edges of the reset, the one at which
+``dose_ready`` falls included, are lost with the rest of the state. Each lane then writes
+zero records to all 128 addresses of its banks (128 cycles, ``cfg_ready`` rises 129
+cycles after the lane's ``rst_n`` input rises) and the coarse
 partition clears its 256 addresses (256 cycles). Configuration writes are ignored while
 a partition is in reset. A register request
 waits, unanswered, until the core reset ends, and is then served.
