@@ -10,6 +10,7 @@ include mk/checks.mk
 include mk/signoff.mk
 include mk/top_ir.mk
 include mk/latency.mk
+include mk/crossing.mk
 include mk/handoff.mk
 
 .PHONY: ci ci-layout ci-place ci-checks bench early check-floorplan pictures excerpts clean
@@ -35,7 +36,8 @@ ci-checks:
 
 .PHONY: rtl-checks
 rtl-checks:
-	$(MAKE) reset-xcheck reset-xcheck-bad latency latency-bad latency-late latency-held latency-unmatched
+	$(MAKE) reset-xcheck reset-xcheck-bad latency latency-bad latency-late latency-held latency-unmatched \
+	  crossing-hold crossing-hold-bad
 
 FLOW_ERRORS := \[ERROR |not found|no valid objects|unconstrained endpoint|Unconnected|PSM-00(38|39|69)
 
@@ -50,11 +52,15 @@ EARLY_VIEWS := TOP_LANE_LEF=build/rhc_lane/placed/rhc_lane.lef \
   TOP_COARSE_LEF=build/rhc_coarse/placed/rhc_coarse.lef \
   TOP_COARSE_LIB=build/rhc_coarse/placed/rhc_coarse_slow.lib
 
+# The top goes on to its pins, where the serial ports and the reference clock must lie on
+# the PHY's own pins.
 early:
 	$(MAKE) synth-kalausi_rhc $(EARLY_VIEWS)
 	$(SIGNOFF) run signoff/rhc_lane.toml --early build/rhc_lane/3_place.odb
 	$(SIGNOFF) run signoff/rhc_coarse.toml --early build/rhc_coarse/3_place.odb
 	$(SIGNOFF) run signoff/kalausi_rhc.toml --early build/kalausi_rhc/1_synth.v -D views=placed
+	$(MAKE) pins-kalausi_rhc $(EARLY_VIEWS)
+	$(MAKE) serial-ports SERIAL_PORTS_DATABASE=build/kalausi_rhc/2_2_pins.odb CHECK_DIR=build/checks/pins
 
 CHECK_FLOORPLAN := $(OPENROAD) scripts/check_floorplan.tcl
 

@@ -34,7 +34,7 @@ set_timing_derate -early -cell_delay 0.90 [get_lib_cells */fakeregfile_128x64]
 set_timing_derate -late -cell_delay 1.10 [get_lib_cells */fakeregfile_128x64]
 
 # PORT DRIVERS AND LOADS
-# The PHY's serial lanes and reference clock go straight to the PHY and carry no digital timing.
+# The PHY's serial lanes and reference clock join its pins at the die edge and carry no digital timing.
 set phy_ports [get_ports {phy_refclk tx_serial_p[*] tx_serial_n[*]}]
 set digital_inputs [delete_from_list [all_inputs] $phy_ports]
 set digital_outputs [delete_from_list [all_outputs] $phy_ports]

@@ -58,7 +58,9 @@
       "+test=core_reset",
       "+test=all_resets",
       "+test=stopped_word_clock",
-      "+test=reg_reset_window"
+      "+test=reg_reset_window",
+      "+test=reg_drop",
+      "+test=read_core_reset"
     ]
   },
   "spec": "doc/specification.rst",

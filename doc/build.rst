@@ -86,13 +86,16 @@ It runs three jobs side by side:
 
 - the bench, coverage and mutants through ``signoff run --only
   lock,design,bench,coverage,mutants``,
-- the four-state reset check and the loop latency check, each also on damaged inputs
+- the four-state reset check, the loop latency check and the crossing hold check, each also on
+  damaged inputs
   where it must fail,
 - the layout work. Both partitions are built to placement with their placed views, and
   their logs must hold no flow error (an ``[ERROR`` line, an unmatched object, an
   unconstrained endpoint, an unconnected pin or a power grid connectivity fault). Then the top is
   synthesized, ``signoff run --early`` runs on every level (the top's with
-  ``-D views=placed``, so that it reads the partitions' placed Liberty), ``scripts/check_floorplan.tcl``
+  ``-D views=placed``, so that it reads the partitions' placed Liberty), the top is taken on
+  to its pins, where ``make serial-ports`` must find the serial ports and ``phy_refclk`` on
+  the PHY's own pins, ``scripts/check_floorplan.tcl``
   holds the placed partitions to the floorplan and scan targets, and counts their fixed
   spare cells against one for every hundred cells of logic (and must fail once on a
   damaged lane), and the partitions' scan chains are flushed.
@@ -128,6 +131,8 @@ step                           what it runs
 ``signoff-<level>``            ``signoff run`` on the level's configuration
 ``scan-flush-<level>``         a shift simulation through every scan chain of the level
 ``reset-xcheck``               the four-state reset simulation
+``crossing-hold``              the bench with a checker that held crossing data stays
+                               still while the other clock takes it
 ``flat-timing``                timing across both levels, in both modes at SS and FF
 ``phy-interface``              setup and hold at the PHY's ``tx_data`` pins at SS and FF
 ``utilization``                each partition's final utilization against its floorplan
@@ -139,7 +144,10 @@ step                           what it runs
                                top's sign-off IR output
 ``spares``                     each level's spare cells: masters, clusters, distance to
                                the farthest cell, ties, fixed status and power
-``serial-ports``               each ``tx_serial`` port's shape on its PHY pin
+``serial-ports``               each ``tx_serial`` port's and ``phy_refclk``'s shape on its
+                               PHY pin
+``pending-scope``              every net or pin that a failing item lists under a pending
+                               row is named in the row's reason
 ``top-ir``                     the top's static IR with spread partition loads
 ``bad-cases``                  our checks on damaged inputs from ``tests/cases``
 =============================  =========================================================
@@ -170,7 +178,10 @@ check                  damaged input                                         bad
 ``spares``             a lane spare input left floating and a spare output   ``spares-bad``
                        on a net, and a lane without spares
 ``phy-supply-ir``      2.65% drop at the PHY's VDD pin, and no IR output     ``phy-supply-ir-bad``
-``serial-ports``       one serial port moved off its PHY pin                 ``serial-ports-bad``
+``serial-ports``       one serial port and the reference clock moved off     ``serial-ports-bad``
+                       their PHY pins
+``pending-scope``      a parasitics row without ``phy_refclk``, and a row    ``pending-scope-bad``
+                       under which nothing fails
 ``top-ir``             the M8 to M9 vias over ``u_lane0`` removed, and the   ``top-ir-bad``
                        M7 straps on the west lanes' centre line removed
                        with the partitions loaded at their pin centres
@@ -178,6 +189,7 @@ check                  damaged input                                         bad
 ``latency``            ``dose_ready`` held low two cycles with a word        ``latency-held``
                        waiting, without a drain
 ``latency``            drain cycles recorded as transfers                    ``latency-unmatched``
+``crossing-hold``      the read-data gate opened by the core reset           ``crossing-hold-bad``
 ``handoff-files``      the lane taken from a folder without a build, and a   ``handoff-bad``
                        lane SDC without output delays
 =====================  ====================================================  ==========================

@@ -72,8 +72,9 @@ The constraints keep the one budget, and the top's ECO repairs each port path fr
 whichever reference makes the budget the harder to meet, as measured on the routed top
 (``5_3_reference`` in the build notes).
 
-``phy_refclk``, ``tx_serial_p`` and ``tx_serial_n`` run straight between the package
-and the PHY. They get no driver, load or delay and are listed as analog ports.
+``phy_refclk``, ``tx_serial_p`` and ``tx_serial_n`` join the PHY's own pins at the die
+edge and have no on-die wire, so they get no driver, load or delay and are listed as
+analog ports.
 
 Partition port budgets
 ----------------------
@@ -224,11 +225,11 @@ Transmit PHY views
 PHY from the link team's figures (specification, Top level).
 
 - The abstract is a ``CLASS BLOCK`` of 140 x 50 um with its core-side pins on M5 along
-  the north edge: ``phy_refclk``, ``pll_lock``, ``tx_data[19:0]``, ``word_clk_out``,
-  ``word_clk`` and ``tx_data[39:20]``, on 0.96 um centres around the middle of the edge.
-  The serial pins ``tx_serial_p[3:0]`` and ``tx_serial_n[3:0]`` are on M5 along the
-  south edge, which abuts the die edge. Pins lie on M5 tracks when the origin is on a
-  multiple of 0.048 um.
+  the north edge: ``pll_lock``, ``tx_data[19:0]``, ``word_clk_out``, ``word_clk`` and
+  ``tx_data[39:20]``, on 0.96 um centres around the middle of the edge. The serial pins
+  ``tx_serial_p[3:0]`` and ``tx_serial_n[3:0]`` and the reference clock ``phy_refclk``
+  (at x = 76.8 um, between lanes 1 and 2) are on M5 along the south edge, which abuts
+  the die edge. Pins lie on M5 tracks when the origin is on a multiple of 0.048 um.
 - M1 to M7 are obstructed over the whole body, so no signal crosses it.
 - ``VDD`` and ``VSS`` are four horizontal M8 straps each, 1.6 um wide on a 12 um pitch,
   for the top's M9 straps to land on.

@@ -112,8 +112,9 @@ ports                               edge    where
                                             to lanes 0 and 3
 ``reg_*``                           west    in the channel between lanes 0 and 1, inputs
                                             on M4 and outputs on M6 so that all 81 fit
-``tx_serial_p``, ``tx_serial_n``    south   exactly over the PHY's own pins, on M5
-``phy_refclk``, ``scan_*[7:6]``     south   between lane 1 and the PHY
+``tx_serial_p``, ``tx_serial_n``,   south   exactly over the PHY's own pins, on M5
+``phy_refclk``
+``scan_*[7:6]``                     south   between lane 1 and the PHY
 ``scan_*[9:8]``                     south   between the PHY and lane 2
 ==================================  ======  ============================================
 

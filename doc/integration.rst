@@ -73,15 +73,16 @@ ports                                  edge    where
 ``reg_*`` (81 ports)                   west    in the channel between lanes 0 and 1 (y from
                                                114.4 to 122.1 um), inputs and
                                                outputs on M4
-``tx_serial_p``, ``tx_serial_n``       south   on the PHY's own serial pins, on M5
-``phy_refclk``, ``scan_*[7:6]``        south   between lane 1 and the PHY
+``tx_serial_p``, ``tx_serial_n``,      south   on the PHY's own serial-side pins, on M5
+``phy_refclk``
+``scan_*[7:6]``                        south   between lane 1 and the PHY
 ``scan_*[9:8]``                        south   between the PHY and lane 2
 ``VDD``, ``VSS``                       top     the M9 mesh straps
 =====================================  ======  ===============================================
 
-Each serial port is drawn over its PHY pin at the die edge and joins it by abutment,
-so the eight serial nets have no wire. Sign-off's parasitics check counts them
-as unrouted, and ``make serial-ports`` stands in for it (eight of eight in whole-14).
+Each serial port and ``phy_refclk`` is drawn over its PHY pin at the die edge and joins
+it by abutment, so these nine nets have no wire. Sign-off's parasitics check counts them
+as unrouted, and ``make serial-ports`` stands in for it.
 
 Transmit PHY
 ------------
@@ -99,8 +100,10 @@ fall on M5 tracks. The link team's figures give the rest:
   pitch. The top's M9 straps land on them. The PHY draws 80 mA static (56 mW at 0.70 V).
 - ``tx_data[39:0]`` needs 55 ps setup and 25 ps hold to the rising ``word_clk``.
 
-The parallel pins (``phy_refclk``, ``pll_lock``, ``tx_data``, ``word_clk_out``,
-``word_clk``) are on M5 along the PHY's north edge. ``make phy-interface`` times
+The parallel pins (``pll_lock``, ``tx_data``, ``word_clk_out``, ``word_clk``) are on M5
+along the PHY's north edge. ``phy_refclk`` is on the serial side with the serial pins, so
+its top port lies on the PHY's pin at the die edge (x = 234.0 um) and the reference clock
+has no on-die wire in the top. Its budget runs from the package to that pin. ``make phy-interface`` times
 ``tx_data`` against ``word_clk`` on the top's flat netlist with extracted parasitics. In
 whole-14 it read the following.
 

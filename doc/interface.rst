@@ -76,13 +76,16 @@ stable, holds all four until ``reg_ack`` is high, reads ``reg_rdata`` for a read
 - With ``clk`` running and out of reset, ``reg_ack`` rises at the third or fourth
   ``reg_clk`` edge after the request was taken. It falls at the first edge at which
   ``reg_req`` is low.
-- ``reg_rdata`` is loaded as ``reg_ack`` rises and holds until the next transfer
-  completes, and a register reset leaves it undefined until then. For a write it carries
-  what a read of that address would have returned just before the write.
+- ``reg_rdata`` is loaded as the transfer completes, which is as ``reg_ack`` rises unless
+  the request was dropped. It holds until the next transfer completes, and a register
+  reset leaves it undefined until then. For a write it carries what a read of that
+  address would have returned just before the write.
 - When ``reg_ack`` rises for a write, the top's register and every partition's copy
   already hold the new value.
 - A request that is dropped before ``reg_ack`` executes if the port had already taken
-  it, and ``reg_ack`` is then high for one ``reg_clk`` cycle.
+  it, and gets no ``reg_ack``. The next request may follow as soon as ``reg_ack`` is low.
+  The port takes it once the ``clk`` side has dropped the acknowledge of the dropped
+  request, and it gets exactly one ``reg_ack``, its own.
 - Reads of write-only or unused addresses return 0, and writes to read-only or unused
   addresses change nothing.
 
@@ -172,10 +175,11 @@ Requests that meet
        values in place before it acts.
    * - A core reset during a register transfer
      - The host gets one ``reg_ack``. A request that ``clk`` has not executed is served
-       after the reset. A request executed just before the reset executes again after
-       it if its acknowledge had not yet crossed back. A write may therefore be cleared
-       by the reset or be in place after it, and a read may return the value before or
-       after the reset. Which one happens is free.
+       after the reset. A request that ``clk`` executed before the reset keeps its
+       acknowledge through the reset until the port drops the request, and is not
+       executed again. A write may therefore be cleared by the reset or be in place
+       after it, and a read may return the value before or after the reset, whole.
+       Which one happens is free.
    * - A register reset during a register transfer
      - A write that ``clk`` has executed stays done, and one not yet executed is lost.
        A read's data is not delivered. No request is taken until the ``clk`` side has

@@ -357,7 +357,10 @@ chains, and the top two of its own, so the top has twelve ``scan_in``/``scan_out
 Clock gates are instantiated by enable group through a wrapper whose test enable is
 ``test_mode``. Every enable of a register group includes the reset, so synchronous
 resets reach gated registers. The history banks' write clocks are gated by the write
-enable alone, since the banks hold no reset state.
+enable alone, since the banks hold no reset state. So are the registers without a reset
+that another clock domain reads as held data (the port's request fields, the ``clk``
+side's read data and the reorder halves' step numbers), so that a reset cannot change
+them while the other domain is taking them.
 
 Resets
 ------
@@ -383,7 +386,9 @@ zero records to all 128 addresses of its banks (128 cycles, ``cfg_ready`` rises 
 cycles after the lane's ``rst_n`` input rises) and the coarse
 partition clears its 256 addresses (256 cycles). Configuration writes are ignored while
 a partition is in reset. A register request
-waits, unanswered, until the core reset ends, and is then served.
+waits, unanswered, until the core reset ends, and is then served. A request that ``clk``
+executed before the reset keeps its acknowledge through the reset, because the request
+synchronizer and the acknowledge have no core reset, so it is not executed again.
 
 Register reset. From the third ``reg_clk`` edge after ``reg_rst_n`` falls, ``reg_ack`` is
 low and requests are ignored until the reset ends. A

@@ -182,6 +182,18 @@ reg_reset_window     plain      ``reg_rst_n`` for 4 ``reg_clk`` cycles and ``rst
                                 write gets one ``reg_ack`` 7 to 10 edges after the resets and reads
                                 back. A dropped one gets none and leaves the reset value, unless
                                 ``rst_n`` ended before ``reg_rst_n`` reached the port.
+reg_drop             plain      A ``LEVEL_ENERGY`` request, taken at its first ``reg_clk`` edge, is
+                                dropped after 1 to 3 edges, and a ``COARSE_KERN`` request is raised
+                                1 to 6 edges after the drop (write then write, write then read and
+                                read then read, 18 cases each). The next request must get exactly
+                                one ``reg_ack`` with its own ``reg_rdata``, and both writes must
+                                read back.
+read_core_reset      plain      ``reg_rst_n`` at its minimum over a ``LEVEL_ENERGY`` write, falling
+                                from 20 ns before to 40 ns after the request in 1.7 ns steps, then
+                                ``rst_n`` at its minimum over a read, from 0 to 40 ns. The read gets
+                                one ``reg_ack`` with the value before the reset or 0x00000100. A
+                                write reads back if acknowledged, and otherwise as either value,
+                                and the next request returns ``ID``. Then step 0 is framed.
 ===================  =========  ====================================================================  =======
 
 The ``reg_reset_window`` run targets a register write that could land twice, or without an
@@ -192,6 +204,37 @@ request through the register reset (``reg_ack for the pending write at reg_clk e
 the resets``), and ``write_repeated.patch`` executes the write in every cycle that the
 request shows (``pending write returned 00005aa5, expected the reset value 00000100``). No
 make target runs them.
+
+The ``reg_drop`` run targets a request raised as soon as the host sees ``reg_ack`` low after
+dropping the one before, while the ``clk`` side still completes the dropped one. A damaged copy
+of the RTL was run by hand against it and fails in the first case:
+``tests/cases/reg_drop/ack_to_next.patch`` sets ``reg_ack`` at every finish again, and the run
+prints ``next write returned 00000100, the word of the dropped request, expected COARSE_KERN
+00081c40``.
+
+Held crossing data cannot be judged at the ports of a zero-delay simulation, because a word
+that changes as the other clock takes it arrives whole. ``make crossing-hold`` therefore builds
+the bench with ``tb/rhc_reg_crossing_check.sv`` bound into the top, as the loop latency check
+does. The checker fails a run when
+
+- ``cross_rdata`` changes other than at an execute, or the port takes at finish a word other
+  than the one in place at the first synchronizer edge of its acknowledge,
+- the port's request fields change other than at a start,
+- a reorder half's step number changes other than at a step start of that half.
+
+It runs ``read_core_reset``, ``core_reset`` and ``reg_reset_window``, and each must print
+``BENCH PASS`` and a count with no change (``crossing hold: 55 read words, 55 requests, 38 step
+numbers held, 0 changes`` for ``core_reset``). ``make crossing-hold-bad`` runs ``read_core_reset`` on a
+copy with ``tests/cases/crossing_hold_bad/read_gate_reset.patch``, which opens the read-data gate
+during the core reset, and must fail with ``cross_rdata changed from 00000b28 to 0000cd76
+without an execute``.
+
+All three runs pass on the present RTL. ``read_core_reset`` prints ``crossing hold: 166 read
+words, 187 requests, 1 step numbers held, 0 changes``. Its core resets at 13.6 and 15.3 ns
+after the read was raised fall after the read has executed and while its acknowledge is on
+its way to ``reg_clk``, so they are the cases in which a ``clk`` side that forgot the
+acknowledge in reset would execute the read again and reload ``cross_rdata`` as the port
+takes it.
 
 The ``stopped_word_clock`` run stands for a PHY whose PLL stops. ``pll_lock`` falls as the
 word clock stops, or one or four word clocks before it, and rises four word clocks after the
@@ -311,8 +354,9 @@ Some parts of the specification cannot be reached from the ports, and the runs d
   61,439 after the shift.
 - The ring wrap needs 64 groups of four steps, so the workload alone took 18.6 of the 36.6
   seconds that all nine runs took together in the last bench run (the budget is 40 seconds).
-- A write that meets a register reset may complete or be lost, so those runs use reads and
-  same-value writes only.
+- A write that meets a register reset may complete or be lost, so the ``registers`` run's
+  reset sweep uses reads and same-value writes only, and ``read_core_reset`` accepts either
+  value after a fresh write that meets one.
 
 Scan and reset checks
 ---------------------
@@ -504,14 +548,22 @@ Own checks
   share of 0.70 V, the supply of the corner at which that run works. It fails above 2%,
   on a pin with no voltage, or when the run wrote no IR output.
 - ``make serial-ports`` (``scripts/serial_ports.tcl``) stands in for the command's
-  parasitics check on the eight ``tx_serial`` nets. Each port lies on its PHY pin at the
-  die edge and joins it by abutment, so the net has no wire, and the command counts it as
-  unrouted. The script fails unless every serial port's shape lies within its PHY pin on
-  the same layer, on a net of those two pins alone.
+  parasitics check on the eight ``tx_serial`` nets and ``phy_refclk``. Each port lies on
+  its PHY pin at the die edge and joins it by abutment, so the net has no wire, and the
+  command counts it as unrouted. The script fails unless every such port's shape lies
+  within its PHY pin on the same layer, on a net of those two pins alone. CI runs it on
+  the top's pin placement as well.
+- ``make pending-scope`` (``scripts/pending_scope.py``) holds each pending row of a
+  sign-off item to the misses that its reason names. It reads every level's
+  ``report.json`` and fails when a failing item under a row lists a net or pin that the
+  reason does not name, when a count-only item's count or worst pin is not stated in the
+  reason, when an item's text gives neither, when a ``levels`` item reads a level whose
+  own verdict is FAIL, and when nothing fails under a row.
 
 Each of them fails on a damaged input kept in ``tests/cases/`` (``make bad-cases``): an
 empty core for the utilization, every second coarse cell swapped to SLVT (53.8%), the
 coarse partition's clock port cut from its tree, solved voltages with 18.55 mV of drop
-at the PHY's VDD pin, then an empty IR folder, and ``tx_serial_p[2]`` moved 2 um along
-the die edge.
+at the PHY's VDD pin, then an empty IR folder, ``tx_serial_p[2]`` and ``phy_refclk``
+moved 2 um along the die edge, and a pending file whose parasitics row leaves out
+``phy_refclk`` and whose second row covers nothing that fails.
 

@@ -26,6 +26,7 @@ STEP.scan-flush-rhc_coarse = $(MAKE) scan-flush-rhc_coarse
 STEP.scan-flush-kalausi_rhc = $(MAKE) scan-flush-kalausi_rhc
 STEP.reset-xcheck = $(MAKE) reset-xcheck
 STEP.latency = $(MAKE) latency
+STEP.crossing-hold = $(MAKE) crossing-hold
 # The top is already built, so flat timing and the PHY interface take its extraction as it
 # stands rather than retry a failed build.
 STEP.flat-timing = $(MAKE) -o flat-extract flat-timing
@@ -36,15 +37,16 @@ STEP.clock-skew = $(MAKE) -k clock-skew
 STEP.spares = $(MAKE) -k spares
 STEP.phy-supply-ir = $(MAKE) phy-supply-ir
 STEP.serial-ports = $(MAKE) serial-ports
+STEP.pending-scope = $(MAKE) pending-scope
 # The top's IR under spread partition loads reads the recorded sign-off power of every level.
 STEP.top-ir = $(MAKE) top-ir
 STEP.bad-cases = $(MAKE) -k bad-cases
 
 SIGNOFF_STEPS := build-rhc_lane build-rhc_coarse build-kalausi_rhc \
   signoff-rhc_lane signoff-rhc_coarse signoff-kalausi_rhc \
-  scan-flush-rhc_lane scan-flush-rhc_coarse scan-flush-kalausi_rhc reset-xcheck latency \
+  scan-flush-rhc_lane scan-flush-rhc_coarse scan-flush-kalausi_rhc reset-xcheck latency crossing-hold \
   flat-timing phy-interface utilization slvt-share clock-skew spares phy-supply-ir serial-ports \
-  top-ir bad-cases
+  pending-scope top-ir bad-cases
 SIGNOFF_STEP_TARGETS := $(addprefix signoff-step-,$(SIGNOFF_STEPS))
 
 signoff-step-build-kalausi_rhc: signoff-step-build-rhc_lane signoff-step-build-rhc_coarse
@@ -57,7 +59,7 @@ signoff-step-scan-flush-rhc_coarse: signoff-step-build-rhc_coarse
 signoff-step-scan-flush-kalausi_rhc signoff-step-flat-timing signoff-step-phy-interface \
   signoff-step-utilization signoff-step-slvt-share signoff-step-clock-skew signoff-step-spares \
   signoff-step-serial-ports: signoff-step-build-kalausi_rhc
-signoff-step-phy-supply-ir signoff-step-top-ir: signoff-step-signoff-kalausi_rhc
+signoff-step-phy-supply-ir signoff-step-top-ir signoff-step-pending-scope: signoff-step-signoff-kalausi_rhc
 # The top's IR bad cases take the top's power from runs/signoff.csv, which the top's
 # sign-off run updates. Run before it, they read the previous build's figure.
 signoff-step-bad-cases: signoff-step-signoff-kalausi_rhc
@@ -106,6 +108,7 @@ CHECK_LEVELS := $(PARTITIONS) $(TOP)
 $(TOP)_DIR = $(TOP_DIR)
 
 .PHONY: utilization slvt-share clock-skew phy-supply-ir serial-ports bad-cases serial-ports-bad \
+  pending-scope pending-scope-bad \
   utilization-bad slvt-share-bad clock-skew-bad phy-supply-ir-bad spares spares-bad \
   $(addprefix spares-,$(CHECK_LEVELS)) \
   $(addprefix utilization-,$(PARTITIONS)) $(addprefix slvt-share-,$(CHECK_LEVELS)) \
@@ -219,17 +222,39 @@ phy-supply-ir:
 # parasitics check counts as unrouted. This check stands in for it: each port's shape
 # must lie on its PHY pin, on a net of those two pins alone.
 SERIAL_PORTS = $(CHECK_OPENROAD) scripts/serial_ports.tcl
+SERIAL_PORTS_DATABASE ?= $(TOP_DIR)/6_final.odb
 
 serial-ports:
 	mkdir -p $(CHECK_DIR)
-	env DATABASE=$(TOP_DIR)/6_final.odb REPORT_DIR=$(CHECK_DIR) \
+	env DATABASE=$(SERIAL_PORTS_DATABASE) REPORT_DIR=$(CHECK_DIR) \
 	  $(SERIAL_PORTS) > $(CHECK_DIR)/serial_ports.log 2>&1 || \
 	  { grep '^serial ports' $(CHECK_DIR)/serial_ports.log || tail -n 5 $(CHECK_DIR)/serial_ports.log; exit 1; }
 	grep '^serial ports' $(CHECK_DIR)/serial_ports.log
 
+# PENDING SCOPE
+# A pending row of a sign-off item stands for the misses that its reason names. Every net or
+# pin that a failing item under it lists must appear in the reason, a count-only item's count
+# must be stated there, and a row under which nothing fails must go.
+PENDING_SCOPE = python3 scripts/pending_scope.py --reports $(SIGNOFF_DIR)
+
+pending-scope:
+	mkdir -p $(CHECK_DIR)
+	$(PENDING_SCOPE) --pending signoff/pending > $(CHECK_DIR)/pending_scope.txt 2>&1 || \
+	  { cat $(CHECK_DIR)/pending_scope.txt; exit 1; }
+	cat $(CHECK_DIR)/pending_scope.txt
+
 # BAD CASES
 # Each own check once on a damaged input, where it must fail and say why.
-bad-cases: utilization-bad slvt-share-bad clock-skew-bad spares-bad phy-supply-ir-bad serial-ports-bad top-ir-bad latency-bad latency-late latency-held latency-unmatched handoff-bad
+bad-cases: utilization-bad slvt-share-bad clock-skew-bad spares-bad phy-supply-ir-bad serial-ports-bad \
+  pending-scope-bad top-ir-bad latency-bad latency-late latency-held latency-unmatched crossing-hold-bad \
+  handoff-bad
+
+# A parasitics row that leaves out the reference clock, and a row under which nothing fails
+pending-scope-bad:
+	mkdir -p $(CHECK_DIR)/bad
+	! $(PENDING_SCOPE) --pending tests/cases/pending_scope_bad/pending > $(CHECK_DIR)/bad/pending_scope.txt 2>&1
+	grep -F 'pending scope: FAIL kalausi_rhc:parasitics:* (row 1)' $(CHECK_DIR)/bad/pending_scope.txt
+	grep -F 'pending scope: FAIL rhc_coarse:goals:* (row 2) covers no failing item' $(CHECK_DIR)/bad/pending_scope.txt
 
 # A lane database whose core was never defined
 utilization-bad:
@@ -272,3 +297,4 @@ serial-ports-bad:
 	! env DATABASE=$(TOP_DIR)/6_final.odb REPORT_DIR=$(CHECK_DIR)/bad \
 	  DAMAGE=tests/cases/serial_ports_bad/damage.tcl $(SERIAL_PORTS) > $(CHECK_DIR)/bad/serial_ports.log 2>&1
 	grep -F 'serial ports: tx_serial_p[2] FAIL, the port' $(CHECK_DIR)/bad/serial_ports.log
+	grep -F 'serial ports: phy_refclk FAIL, the port' $(CHECK_DIR)/bad/serial_ports.log

@@ -47,7 +47,7 @@ TOP_YOSYS_NETLIST := $(TOP_DIR)/orfs/results/asap7/$(TOP)/base/1_2_yosys.v
 
 TOP_OPENROAD := openroad -no_init -no_splash -threads $(TOP_THREADS) -exit
 
-.PHONY: synth-$(TOP) floorplan-$(TOP) place-$(TOP) cts-$(TOP) route-$(TOP) reference-$(TOP) eco-$(TOP) final-$(TOP) \
+.PHONY: synth-$(TOP) pins-$(TOP) floorplan-$(TOP) place-$(TOP) cts-$(TOP) route-$(TOP) reference-$(TOP) eco-$(TOP) final-$(TOP) \
   flat-timing
 
 # SYNTHESIS
@@ -61,13 +61,16 @@ synth-$(TOP):
 	  "$(TOP_DIR)/1_synth.odb" $(TOP_OPENROAD) $(TOP_FLOW)/synth.tcl
 
 # FLOORPLAN
-floorplan-$(TOP): synth-$(TOP)
+# CI stops after the pins, to check the PHY's serial side.
+pins-$(TOP): synth-$(TOP)
 	$(TOP_STAGE) 2_1_floorplan \
 	  "$(TOP_DIR)/1_synth.stamp $(TOP_FLOW)/floorplan.tcl flow/common/macros.tcl" \
 	  "$(TOP_DIR)/2_1_floorplan.odb" $(TOP_OPENROAD) $(TOP_FLOW)/floorplan.tcl
 	$(TOP_STAGE) 2_2_pins \
 	  "$(TOP_DIR)/2_1_floorplan.stamp $(TOP_FLOW)/pins.tcl flow/common/pins.tcl" \
 	  "$(TOP_DIR)/2_2_pins.odb" $(TOP_OPENROAD) $(TOP_FLOW)/pins.tcl
+
+floorplan-$(TOP): pins-$(TOP)
 	$(TOP_STAGE) 2_3_pdn \
 	  "$(TOP_DIR)/2_2_pins.stamp $(TOP_FLOW)/pdn.tcl" \
 	  "$(TOP_DIR)/2_3_pdn.odb" $(TOP_OPENROAD) $(TOP_FLOW)/pdn.tcl

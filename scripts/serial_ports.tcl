@@ -14,13 +14,14 @@ if {$phy eq "NULL"} {
 }
 
 # PORTS ON THE PHY'S PINS
-# Each serial port must join its PHY pin by its own shape alone, since neither carries a
-# wire: the port's pin shape lies on the PHY pin's shape, on the same layer.
+# Each serial port and the reference clock must join its PHY pin by its own shape alone,
+# since neither carries a wire: the port's pin shape lies on the PHY pin's shape, on the
+# same layer.
 set checked 0
 set failed 0
 set lines {}
 foreach pin_name [lsort [lmap mterm [[$phy getMaster] getMTerms] {$mterm getName}]] {
-  if {![string match tx_serial* $pin_name]} continue
+  if {![string match tx_serial* $pin_name] && $pin_name ne "phy_refclk"} continue
   incr checked
   set iterm [$phy findITerm $pin_name]
   set net [$iterm getNet]
@@ -64,7 +65,7 @@ foreach pin_name [lsort [lmap mterm [[$phy getMaster] getMTerms] {$mterm getName
 
 # RESULT
 if {$checked == 0} {
-  lappend lines "serial ports: FAIL, u_phy has no serial pins"
+  lappend lines "serial ports: FAIL, u_phy has no serial-side pins"
   incr failed
 } else {
   lappend lines [format "serial ports: %d of %d ports on their PHY pins %s" [expr {$checked - $failed}] \

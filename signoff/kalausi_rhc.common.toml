@@ -44,7 +44,7 @@ lib = { slow = "build/rhc_coarse/$views/rhc_coarse_slow.lib", typical = "build/r
 # PORTS
 [[timing.analog_port]]
 name = ["phy_refclk", "tx_serial_p", "tx_serial_n"]
-reason = "the PHY's reference clock and serial lanes run straight between the pads and the PHY macro"
+reason = "the PHY's reference clock and serial lanes join the PHY macro's own pins at the die edge, with no on-die wire, and run from there to the pads"
 
 [[timing.port]]
 name = ["scan_*"]

@@ -1407,6 +1407,284 @@ module kalausi_rhc_tb;
     if (due_ps > now_ps) #((due_ps - now_ps) * 1ps);
   endtask
 
+  // ACKNOWLEDGE COUNT
+  int   ack_rises = 0;                 // rises of reg_ack as the host samples it
+  logic ack_sampled = 1'b0;
+
+  always @(negedge reg_clk) begin
+    if (reg_ack === 1'b1 && !ack_sampled) ack_rises++;
+    ack_sampled = (reg_ack === 1'b1);
+  end
+
+  function automatic logic [15:0] fresh_energy();
+    logic [15:0] value;
+    do value = 16'(next_random()); while (value == level_energy_shadow || value == 16'h0100);
+    return value;
+  endfunction
+
+  // The upper byte is never 0, so the word differs from any LEVEL_ENERGY value.
+  function automatic logic [23:0] fresh_kern();
+    logic [23:0] value;
+    do value = 24'(next_random()); while (value == coarse_kern_shadow || value[23:16] == 8'h0);
+    return value;
+  endfunction
+
+  task automatic wait_ack_low(input string what);
+    int waited;
+    waited = 0;
+    while (reg_ack !== 1'b0) begin
+      @(negedge reg_clk);
+      waited++;
+      if (waited > 20) fail($sformatf("reg_ack stuck high %s", what));
+    end
+  endtask
+
+  // DROPPED REQUESTS
+  // A request of LEVEL_ENERGY held for held_edges reg_clk edges from an idle port, so it is taken at
+  // its first edge, then dropped. The host raises the next one, of COARSE_KERN, gap_edges edges after
+  // the drop, or later if it still samples reg_ack high.
+  task automatic reg_drop_case(input bit dropped_write, input bit next_write, input int held_edges,
+                               input int gap_edges, inout int first_edge, inout int last_edge);
+    logic [15:0] energy;
+    logic [23:0] kern;
+    logic [31:0] expected;
+    logic [31:0] returned;
+    logic [31:0] dropped_word;
+    int          rises;
+    int          edges;
+    string       dropped_kind;
+    string       next_kind;
+
+    dropped_kind = dropped_write ? "write" : "read";
+    next_kind = next_write ? "write" : "read";
+    case_label = $sformatf(", %s from reg_clk edge 1 dropped at edge %0d, next %s raised for edge %0d", dropped_kind,
+                           held_edges + 1, next_kind, held_edges + gap_edges + 1);
+    dropped_word = {16'h0, level_energy_shadow};
+    energy = fresh_energy();
+    kern = fresh_kern();
+    expected = {8'h0, coarse_kern_shadow};
+    reg_lock();
+    repeat (2) begin
+      @(negedge reg_clk);
+      if (reg_ack !== 1'b0) fail("reg_ack high before the case");
+    end
+    rises = ack_rises;
+
+    // dropped request
+    reg_req = 1'b1;
+    reg_write = dropped_write;
+    reg_addr = 12'h002;
+    reg_wdata = {16'(next_random()), energy};
+    repeat (held_edges) begin
+      @(negedge reg_clk);
+      if (reg_ack !== 1'b0) fail("reg_ack high before the request was dropped");
+    end
+    reg_req = 1'b0;
+    reg_write = 1'(next_random());
+    reg_addr = 12'(next_random());
+    reg_wdata = next_random();
+    if (dropped_write) shadow_write(12'h002, {16'h0, energy});
+
+    // next request
+    repeat (gap_edges) @(negedge reg_clk);
+    wait_ack_low("after the drop");
+    reg_req = 1'b1;
+    reg_write = next_write;
+    reg_addr = 12'h003;
+    reg_wdata = {8'(next_random()), kern};
+    edges = 0;
+    do begin
+      @(negedge reg_clk);
+      edges++;
+      if (edges > 20) fail("no reg_ack for the next request within 20 reg_clk edges");
+    end while (reg_ack !== 1'b1);
+    returned = reg_rdata;
+    reg_req = 1'b0;
+    @(negedge reg_clk);
+    wait_ack_low("after the next request");
+
+    // A late acknowledge of either request would still be counted here.
+    repeat (2) @(negedge reg_clk);
+    reg_unlock();
+    rises = ack_rises - rises;
+    if (rises != 1)
+      fail($sformatf("%0d rises of reg_ack from the dropped request to the end of the next one, expected 1", rises));
+    if (returned === dropped_word)
+      fail($sformatf("next %s returned %08h, the word of the dropped request, expected COARSE_KERN %08h", next_kind,
+                     returned, expected));
+    else if (returned !== expected)
+      fail($sformatf("next %s returned %08h, expected COARSE_KERN %08h", next_kind, returned, expected));
+    if (next_write) begin
+      shadow_write(12'h003, {8'h0, kern});
+      expect_register(12'h003, {8'h0, kern}, "COARSE_KERN after its write");
+    end
+    if (dropped_write) expect_register(12'h002, {16'h0, energy}, "LEVEL_ENERGY after the dropped write");
+    if (edges < first_edge) first_edge = edges;
+    if (edges > last_edge) last_edge = edges;
+    case_label = "";
+  endtask
+
+  // Drops after 1 to 3 edges, and the next request 1 to 6 edges after the drop, for three pairings.
+  task automatic run_reg_drop();
+    bit dropped_writes [3] = '{1'b1, 1'b1, 1'b0};
+    bit next_writes [3] = '{1'b1, 1'b0, 1'b0};
+    power_up();
+    start_epoch(1'b0);
+    for (int family = 0; family < 3; family++) begin
+      int    first_edge;
+      int    last_edge;
+      string dropped_kind;
+      string next_kind;
+      string written;
+      dropped_kind = dropped_writes[family] ? "write" : "read";
+      next_kind = next_writes[family] ? "write" : "read";
+      written = "";
+      if (dropped_writes[family]) written = {written, ", LEVEL_ENERGY written"};
+      if (next_writes[family]) written = {written, ", COARSE_KERN written"};
+      first_edge = 1000;
+      last_edge = 0;
+      for (int held_edges = 1; held_edges <= 3; held_edges++)
+        for (int gap_edges = 1; gap_edges <= 6; gap_edges++)
+          reg_drop_case(dropped_writes[family], next_writes[family], held_edges, gap_edges, first_edge, last_edge);
+      $display("reg_drop: dropped %s, next %s: 18 cases, one reg_ack each, at reg_clk edge %0d to %0d of the next request%s",
+               dropped_kind, next_kind, first_edge, last_edge, written);
+    end
+    check_final_registers(0);
+  endtask
+
+  // RESETS DURING A TRANSFER
+  localparam int CROSSING_SPAN_PS = 40000;   // past the acknowledge of a transfer raised at offset 0
+  localparam int CROSSING_STEP_PS = 1700;    // no multiple of either clock period, so the phases vary
+  localparam int RESET_LEAD_EDGES = 2;       // a register reset may fall up to two reg_clk cycles before the write
+
+  // rst_n falls offset_ps after the read of LEVEL_ENERGY is raised, for 16 or 17 rising edges of clk.
+  task automatic read_core_reset_case(input int offset_ps, inout int before_count);
+    logic [15:0] energy;
+    logic [31:0] value;
+    bit          done;
+    int          rises;
+
+    case_label = $sformatf(", core reset %0d ps after a read was raised", offset_ps);
+    energy = fresh_energy();
+    reg_write_word(12'h002, {16'h0, energy});
+    shadow_write(12'h002, {16'h0, energy});
+    reg_lock();
+    rises = ack_rises;
+    fork
+      reg_transfer(1'b0, 12'h002, '0, value, done);
+      begin
+        @(negedge reg_clk);
+        #(offset_ps * 1ps);
+        core_reset_start();
+        repeat (16) @(posedge clk);
+        @(negedge clk);
+        core_reset_end();
+      end
+    join
+    repeat (2) @(negedge reg_clk);
+    reg_unlock();
+    rises = ack_rises - rises;
+    if (!done) fail("read lost");
+    if (rises != 1) fail($sformatf("%0d rises of reg_ack for one read", rises));
+    if (value !== {16'h0, energy} && value !== 32'h0000_0100)
+      fail($sformatf("LEVEL_ENERGY read %08h, expected %08h from before the reset or the reset value 00000100", value,
+                     {16'h0, energy}));
+    if (value === {16'h0, energy}) before_count++;
+    expect_register(12'h002, 32'h0000_0100, "LEVEL_ENERGY after the core reset");
+    case_label = "";
+  endtask
+
+  // reg_rst_n falls offset_ps after a write of LEVEL_ENERGY is raised (before it when negative), for 4 or 5
+  // rising edges of reg_clk. The host drops the write once it sees the reset, and then changes the fields.
+  task automatic write_reg_reset_case(input int offset_ps, inout int acked_count, inout int executed_count);
+    logic [15:0] earlier;
+    logic [15:0] energy;
+    logic [31:0] value;
+    bit          done;
+    int          rises;
+
+    if (offset_ps < 0) case_label = $sformatf(", register reset %0d ps before a write was raised", -offset_ps);
+    else case_label = $sformatf(", register reset %0d ps after a write was raised", offset_ps);
+    earlier = level_energy_shadow;
+    energy = fresh_energy();
+    reg_lock();
+    rises = ack_rises;
+    fork
+      begin
+        repeat (RESET_LEAD_EDGES) @(negedge reg_clk);
+        reg_transfer(1'b1, 12'h002, {16'h0, energy}, value, done);
+        if (!done) begin
+          reg_write = 1'(next_random());
+          reg_addr = 12'(next_random());
+          reg_wdata = next_random();
+        end
+      end
+      begin
+        @(negedge reg_clk);
+        #((RESET_LEAD_EDGES * REG_PERIOD_PS + offset_ps) * 1ps);
+        reg_rst_n = 1'b0;
+        repeat (4) @(posedge reg_clk);
+        @(negedge reg_clk);
+        reg_rst_n = 1'b1;
+      end
+    join
+    rises = ack_rises - rises;
+    if (rises > 1) fail($sformatf("%0d rises of reg_ack for one write", rises));
+    if (done && value !== {16'h0, earlier})
+      fail($sformatf("write returned %08h, expected the earlier value %08h", value, {16'h0, earlier}));
+
+    // A port that took a request before the clk side dropped its acknowledge would return the write's word.
+    reg_transfer(1'b0, 12'h000, '0, value, done);
+    if (!done || value !== 32'h5248_4301) fail($sformatf("ID read %08h in the first transfer after the reset", value));
+    reg_transfer(1'b0, 12'h002, '0, value, done);
+    reg_unlock();
+    if (!done) fail("LEVEL_ENERGY read lost after the reset");
+    if (rises == 1 && value !== {16'h0, energy})
+      fail($sformatf("LEVEL_ENERGY read %08h after an acknowledged write of %04h", value, energy));
+    if (value !== {16'h0, energy} && value !== {16'h0, earlier})
+      fail($sformatf("LEVEL_ENERGY read %08h, expected the written %04h or the earlier %04h", value, energy, earlier));
+    shadow_write(12'h002, value);
+    if (rises == 1) acked_count++;
+    if (value === {16'h0, energy}) executed_count++;
+    case_label = "";
+  endtask
+
+  // Register resets over a write and core resets over a read, then one step once the design has recovered.
+  task automatic run_read_core_reset();
+    int cases;
+    int before_count;
+    int acked_count;
+    int executed_count;
+    power_up();
+    start_epoch(1'b1);
+
+    cases = 0;
+    acked_count = 0;
+    executed_count = 0;
+    for (int offset_ps = -RESET_LEAD_EDGES * REG_PERIOD_PS; offset_ps <= CROSSING_SPAN_PS; offset_ps += CROSSING_STEP_PS) begin
+      write_reg_reset_case(offset_ps, acked_count, executed_count);
+      cases++;
+    end
+    $display("read_core_reset: %0d register resets over a write, %0d acknowledged, %0d executed, %0d lost", cases,
+             acked_count, executed_count, cases - executed_count);
+
+    cases = 0;
+    before_count = 0;
+    for (int offset_ps = 0; offset_ps <= CROSSING_SPAN_PS; offset_ps += CROSSING_STEP_PS) begin
+      read_core_reset_case(offset_ps, before_count);
+      cases++;
+    end
+    $display("read_core_reset: %0d core resets over a read, one reg_ack each, %0d returned the value before the reset, %0d the reset value",
+             cases, before_count, cases - before_count);
+
+    start_epoch(1'b1);
+    apply_config(0);
+    drive_steps(0, 0);
+    wait_frames(20000);
+    check_final_registers(0);
+    if (frames_received != 1) fail($sformatf("%0d frames after the resets", frames_received));
+  endtask
+
   // WATCHDOG
   initial begin
     #(4ms);
@@ -1429,6 +1707,7 @@ module kalausi_rhc_tb;
     case (test_name)
       "lock_loss", "core_reset", "all_resets", "stopped_word_clock", "reg_reset_window": load_scenario("plain");
       "registers": load_scenario("directed");
+      "reg_drop", "read_core_reset": load_scenario("plain");
       default: load_scenario("main");
     endcase
     $display("test %s on scenario %s, clk %0d ps", test_name, scenario, clk_high_ps + clk_low_ps);
@@ -1443,6 +1722,8 @@ module kalausi_rhc_tb;
       "all_resets": run_all_resets();
       "stopped_word_clock": run_stopped_word_clock();
       "reg_reset_window": run_reg_reset_window();
+      "reg_drop": run_reg_drop();
+      "read_core_reset": run_read_core_reset();
       default: fail({"unknown test ", test_name});
     endcase
     finish_pass();

@@ -13,7 +13,7 @@ MACRO tx_phy
     USE CLOCK ;
     PORT
       LAYER M5 ;
-        RECT 40.308 49.520 40.332 50.000 ;
+        RECT 76.788 0.000 76.812 0.480 ;
     END
   END phy_refclk
   PIN pll_lock

@@ -106,7 +106,7 @@ global_connect
 estimate_parasitics -placement
 
 # PORT BUFFERS
-# The PHY's serial and reference clock nets run straight from the die edge to its pins.
+# The PHY's serial and reference clock ports lie on its pins at the die edge and have no wire.
 set_dont_touch [get_nets {tx_serial_p* tx_serial_n* phy_refclk}]
 buffer_ports -inputs -outputs -buffer_cell BUFx4_ASAP7_75t_L
 

@@ -12,12 +12,12 @@ proc box_of {name} {
 }
 
 # SERIAL SIDE
-# The serial ports sit on the die edge exactly over the PHY's own pins, so that they
-# join without a wire. place_pin takes the centre of the pin.
+# The serial ports and the reference clock sit on the die edge exactly over the PHY's own
+# pins, so that they join without a wire. place_pin takes the centre of the pin.
 set phy [$block findInst u_phy]
 foreach iterm [$phy getITerms] {
   set name [[$iterm getMTerm] getName]
-  if {![string match tx_serial* $name]} continue
+  if {![string match tx_serial* $name] && $name ne "phy_refclk"} continue
   set box [$iterm getBBox]
   place_pin -pin_name $name -layer M5 \
     -location [list [um [expr {([$box xMin] + [$box xMax]) / 2}]] [um [expr {([$box yMin] + [$box yMax]) / 2}]]] \
@@ -54,9 +54,8 @@ set_io_pin_constraint -region top:[expr {$centre_right - $scan_width}]-$centre_r
   -pin_names [ports_matching {scan_in?10? scan_in?11? scan_out?10? scan_out?11?}]
 
 # Lanes 1 and 2 take their scan ports on the south edge, in the gaps beside the PHY.
-# The PHY's reference clock enters west of it and climbs to its parallel side.
 set_io_pin_constraint -region bottom:[um [$lane1 xMax]]-[expr {[um [$phy_box xMin]] - 0.5}] \
-  -pin_names [ports_matching {phy_refclk scan_in?6? scan_in?7? scan_out?6? scan_out?7?}]
+  -pin_names [ports_matching {scan_in?6? scan_in?7? scan_out?6? scan_out?7?}]
 set_io_pin_constraint -region bottom:[expr {[um [$phy_box xMax]] + 0.5}]-[um [$lane2 xMin]] \
   -pin_names [ports_matching {scan_in?8? scan_in?9? scan_out?8? scan_out?9?}]
 

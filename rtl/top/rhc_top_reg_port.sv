@@ -35,8 +35,11 @@ module rhc_top_reg_port (
   );
 
   // HANDSHAKE
+  // A request dropped in flight still completes, but its acknowledge is not shown. The host
+  // may already hold its next request high and would take that acknowledge as its own.
   logic start;
   logic finish;
+  logic held;                        // request high at every edge since it was taken
 
   assign start = reg_req & ~cross_req & ~reg_ack & ~ack_sync;
   assign finish = cross_req & ack_sync;
@@ -44,6 +47,7 @@ module rhc_top_reg_port (
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       cross_req <= 1'b0;
+      held <= 1'b0;
       reg_ack <= 1'b0;
     end else begin
       if (start) begin
@@ -52,7 +56,13 @@ module rhc_top_reg_port (
         cross_req <= 1'b0;
       end
 
-      if (finish) begin
+      if (start) begin
+        held <= 1'b1;
+      end else if (!reg_req) begin
+        held <= 1'b0;
+      end
+
+      if (finish && held && reg_req) begin
         reg_ack <= 1'b1;
       end else if (!reg_req) begin
         reg_ack <= 1'b0;
@@ -61,11 +71,13 @@ module rhc_top_reg_port (
   end
 
   // HELD REQUEST
+  // These fields have no reset, and the gate stays shut in reset, because clk may still be
+  // reading them for a request that the reset cut short.
   logic request_clk;
 
   rhc_clock_gate u_request_gate (
     .clk       (clk),
-    .enable    (start | ~rst_n),
+    .enable    (start),
     .test_mode (test_mode),
     .gated_clk (request_clk)
   );

@@ -29,12 +29,15 @@ module rhc_top_registers
 );
 
   // SYNCHRONIZERS
+  // The request synchronizer and the acknowledge have no core reset. A request that clk
+  // executed before a core reset keeps its acknowledge until the port drops the request,
+  // so it is not executed again while the port may still be taking its read data.
   logic req_sync;
   logic lock_sync;
 
   rhc_sync u_req_sync (
     .clk      (clk),
-    .rst_n    (rst_n),
+    .rst_n    (1'b1),
     .async_in (cross_req),
     .sync_out (req_sync)
   );
@@ -51,13 +54,11 @@ module rhc_top_registers
   logic execute;
   logic execute_write;
 
-  assign execute = req_sync & ~cross_ack;
+  assign execute = rst_n & req_sync & ~cross_ack;
   assign execute_write = execute & cross_write;
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      cross_ack <= 1'b0;
-    end else if (execute) begin
+    if (execute) begin
       cross_ack <= 1'b1;
     end else if (!req_sync) begin
       cross_ack <= 1'b0;
@@ -121,9 +122,11 @@ module rhc_top_registers
     endcase
   end
 
+  // No reset here, and the gate stays shut in reset, so a word whose acknowledge is still
+  // crossing to reg_clk holds through a core reset.
   rhc_clock_gate u_read_gate (
     .clk       (clk),
-    .enable    (execute | ~rst_n),
+    .enable    (execute),
     .test_mode (test_mode),
     .gated_clk (read_clk)
   );

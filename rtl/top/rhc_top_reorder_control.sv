@@ -164,20 +164,21 @@ module rhc_top_reorder_control (
 
   // STEP NUMBERS
   // A half's step number is held from its first word until its release, so the PHY side
-  // reads it as held data after the hand-over toggle.
+  // reads it as held data after the hand-over toggle. The gates stay shut in reset, so a
+  // core reset cannot change a number that the PHY side is taking.
   logic step_clk0;
   logic step_clk1;
 
   rhc_clock_gate u_step0_gate (
     .clk       (clk),
-    .enable    ((step_start & ~step_half) | ~rst_n),
+    .enable    (step_start & ~step_half),
     .test_mode (test_mode),
     .gated_clk (step_clk0)
   );
 
   rhc_clock_gate u_step1_gate (
     .clk       (clk),
-    .enable    ((step_start & step_half) | ~rst_n),
+    .enable    (step_start & step_half),
     .test_mode (test_mode),
     .gated_clk (step_clk1)
   );
