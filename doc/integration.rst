@@ -22,16 +22,21 @@ The timing, port skew and flat timing figures below are whole-18's. The other fi
 are whole-14's, and the README and the release record give whole-18's.
 
 Release 1.7 (commit f2f20bd, whole run whole-19) rebuilds every level with spare cells
-(below) and changes nothing else that the chip team sees: ports, pins, outline, grids
-and constraints are the same. The spare cells section gives whole-19's figures. The
-other tables below were not restated from whole-19, and the README and the release
-record give whole-19's figures for timing, flat timing, IR, power and skew.
+(below). The spare cells section gives whole-19's figures.
 
-The design is not signed off. In release 1.7 the coarse partition gives SIGNOFF PASS.
-The lane fails one item, the clock pin slew at TT on one gated leaf (66.5 ps against 60
-ps on 12 pins), and the top's ``levels`` check follows the lane's verdict. The top is
-also open on the parasitics of the abutted serial nets, a fault of the check with the
-project's own stand-in passing. Run names are those of the run table.
+Release 1.8 (commit 95c231c, whole run whole-20) changes the top's register port (a
+dropped request gets no ``reg_ack``, and data held across a clock crossing is not
+reloaded in a reset) and puts ``phy_refclk`` on the PHY's serial side, so its port lies
+on the PHY's pin at the die edge (Outline and pins, Transmit PHY). The partitions'
+ports, the outline, grids and constraints are unchanged. Tables below that were not
+restated name their run, and the README and the release record give whole-20's figures
+for timing, flat timing, IR, power and skew.
+
+The design is not signed off. In release 1.8 both partitions give SIGNOFF PASS. The
+top's sign-off run had not ended when the release was recorded. It fails on the slew at
+one pin (``wire2576/A``, 334.5 ps at SS against 320 ps) and is open
+on the parasitics of the nine abutted nets, a fault of the check with the project's own
+stand-in passing. Run names are those of the run table.
 
 The history, reorder and map SRAMs have only abstract views with one typical timing
 corner, used at all three corners with a 10% derate. Figures below that rest on them

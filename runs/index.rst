@@ -1051,3 +1051,37 @@ the stage did not measure it.
      - 0
      - 1,476 um2 own cells
      - ``release_1_7.rst``
+   * - whole-20 (lane)
+     - rhc_lane
+     - release 1.8, clean clone at 95c231c, one call of ``make signoff``; the ECO split
+       the leaf ``clknet_3_2_0_u_slot_b.u_window.g_row[0].carry_clk`` (9 of 17 sinks);
+       SIGNOFF PASS, clock pins 47.8 ps at TT
+     - +4.0
+     - 0
+     - +7.9
+     - 0
+     - 0
+     - 7,561, 64.9%
+     - ``release_1_8.rst``
+   * - whole-20 (coarse)
+     - rhc_coarse
+     - spares 272; SIGNOFF PASS, figures equal to whole-19's
+     - +18.5
+     - 0
+     - +8.2
+     - 0
+     - 0
+     - 4,567, 61.0%
+     - ``release_1_8.rst``
+   * - whole-20 (top)
+     - kalausi_rhc
+     - release 1.8; top sign-off not ended when recorded: 22 of 24 ended checks pass,
+       ``electrical`` fails on one pin's slew (334.5 ps at SS), parasitics open on nine
+       abutted nets; flat timing clean in both modes and corners; serial ports 9 of 9
+     - +4.0 (flat)
+     - 0
+     - +8.1 (flat)
+     - 0
+     - 0
+     - 9,093 cells
+     - ``release_1_8.rst``

@@ -27,15 +27,15 @@ rhc_coarse,synth_cells,24105
 rhc_coarse,timed_endpoints,23354
 rhc_coarse,wire_length_um,208861
 rhc_lane,bench_flash_cycles,512
-rhc_lane,cell_area_um2,7560.66
+rhc_lane,cell_area_um2,7561.07
 rhc_lane,core_area_um2,15250
 rhc_lane,die_area_um2,15792.3
 rhc_lane,excepted_endpoints,0
 rhc_lane,exceptions,4
-rhc_lane,hold_slack_ns,0.007812
+rhc_lane,hold_slack_ns,0.007902
 rhc_lane,period_ns,0.941
-rhc_lane,power_mw,67.4017
-rhc_lane,setup_slack_ns,0.010532
+rhc_lane,power_mw,67.398
+rhc_lane,setup_slack_ns,0.003959
 rhc_lane,synth_cells,45968
 rhc_lane,timed_endpoints,28914
-rhc_lane,wire_length_um,319068
+rhc_lane,wire_length_um,319077

@@ -9,8 +9,12 @@ LEVELS = ("rhc_lane", "rhc_coarse", "kalausi_rhc")
 FAILING = {"fail", "open"}
 PASSING = {"pass", "n/a", "na", "skip", "not applicable"}
 
-# An item that lists its objects: "8 of 10375 loaded nets have ... (unrouted or open?): a, b"
-LISTED = re.compile(r"^(?P<count>\d+) of \d+ [^:]*:\s*(?P<names>.+)$")
+# An item that lists its objects, perhaps only the first few:
+# "9 of 10143 loaded nets have ... (unrouted or open?): a, b, c and 6 more"
+LISTED = re.compile(r"^(?P<count>\d+) of \d+ (loaded )?(?P<what>nets|pins)[^:]*:\s*(?P<names>.+)$")
+MORE = re.compile(r"^(?P<last>.*?) and (?P<more>\d+) more\b.*$")
+# An item that gives its count and worst pin: "1 pins over; worst wire2576/A 0.3345 ns (at most 0.32)"
+OVER = re.compile(r"^(?P<count>\d+) (?P<what>pins|nets) over; worst (?P<worst>\S+) .*$")
 # An item that gives its worst object and a count: "66.5 ps (at most 60), PIN; 12 of 6761 pins over"
 COUNTED = re.compile(r"^.*?, (?P<worst>\S+); (?P<count>\d+) of \d+ (?P<what>[a-z ]+) over$")
 
@@ -60,14 +64,33 @@ def named(reason, name):
 LEVEL_VERDICT = re.compile(r"^\S+/(?P<level>\w+)/report\.json says (?P<verdict>FAIL|OPEN)$")
 
 
+def count_stated(reason, count, what):
+    return re.search(r"\b" + str(count) + r" (loaded )?" + what.rstrip("s") + r"s?\b", reason) is not None
+
+
+# A shortened list is judged by the names it gives and by its count, which the reason must state.
 def judge_item(reason, text):
     listed = LISTED.match(text)
     if listed:
         names = [name.strip() for name in listed.group("names").split(",") if name.strip()]
         count = int(listed.group("count"))
-        if len(names) < count:
-            return [f"lists {len(names)} of its {count} objects, so the rest cannot be told"]
-        return [f"{name} is not named" for name in names if not named(reason, name)]
+        problems = []
+        more = MORE.match(names[-1]) if names else None
+        if more:
+            names[-1] = more.group("last").strip()
+            if not count_stated(reason, count, listed.group("what")):
+                problems.append(f"{count} {listed.group('what')}, a count that the reason does not state")
+        elif len(names) < count:
+            problems.append(f"lists {len(names)} of its {count} objects, so the rest cannot be told")
+        return problems + [f"{name} is not named" for name in names if not named(reason, name)]
+    over = OVER.match(text)
+    if over:
+        problems = []
+        if not named(reason, over.group("worst")):
+            problems.append(f"worst object {over.group('worst')} is not named")
+        if not count_stated(reason, int(over.group("count")), over.group("what")):
+            problems.append(f"{over.group('count')} {over.group('what')} over, a count that the reason does not state")
+        return problems
     counted = COUNTED.match(text)
     if counted:
         problems = []
