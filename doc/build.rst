@@ -30,13 +30,16 @@ target               partitions                                  top
 ``abstract-``        placed views in ``placed/``                 none
 ``cts-``             clock tree, scan chains in tree order       clock tree, scan chains in tree order
 ``route-``           global and detailed routing, and for the    global and detailed routing
-                     lane an extraction and a setup ECO
+                     lane an extraction, a setup ECO and up to
+                     three slew passes on its extraction
 ``reference-``       none                                        flat timing's port reference, measured on
                                                                  the routed top and the final partitions
 ``eco-``             none                                        hold ECO in ``shift``, then ``func`` with
                                                                  driver sizing and repeaters for slew,
                                                                  then hold in ``shift`` and in ``func``,
-                                                                 each on the extraction before it
+                                                                 then up to three slew passes until one
+                                                                 finds no pin over the limit, each on the
+                                                                 extraction before it
 ``final-``           fill, GDS, final report                     finish, netlist and the GDS with both
                                                                  partitions' layouts
 ``views-``           routed views in ``abstract/``, one          none

@@ -165,14 +165,24 @@ ifneq ($$($(1)_ECO),)
 	   flow/common/size_drivers.tcl flow/common/eco.sh" \
 	  "$$($(1)_DIR)/5_eco.odb" \
 	  sh flow/common/eco.sh $$($(1)_ENV) $(OPENROAD) flow/common/eco.tcl
+	$$(STAGE) $$($(1)_DIR) 5_5_slew \
+	  "$$($(1)_DIR)/5_4_eco.stamp $$($(1)_SDC) flow/common/corners.tcl flow/common/eco_slew.tcl \
+	   flow/common/size_drivers.tcl flow/common/repeaters.tcl flow/common/eco.sh" \
+	  "$$($(1)_DIR)/5_slew.odb" \
+	  sh -c 'cp $$($(1)_DIR)/5_eco.odb $$($(1)_DIR)/5_slew.odb && \
+	    $$($(1)_ENV) SLEW_PASS=0 $(OPENROAD) flow/common/eco_slew.tcl && \
+	    for pass in 1 2 3; do \
+	      sh flow/common/eco.sh $$($(1)_ENV) SLEW_PASS=$$$$pass $(OPENROAD) flow/common/eco_slew.tcl || exit 1; \
+	      if [ "$$$$(cat $$($(1)_DIR)/reports/5_slew.txt)" = 0 ]; then break; fi; \
+	    done'
 endif
 
 # FINISHING
 final-$(1): route-$(1)
 	$$(STAGE) $$($(1)_DIR) 6_1_fill \
-	  "$$($(1)_DIR)/$$(if $$($(1)_ECO),5_4_eco,5_2_route).stamp $$($(1)_KIT) flow/common/finish.tcl" \
+	  "$$($(1)_DIR)/$$(if $$($(1)_ECO),5_5_slew,5_2_route).stamp $$($(1)_KIT) flow/common/finish.tcl" \
 	  "$$($(1)_DIR)/6_final.odb $$($(1)_DIR)/6_final.def" \
-	  $$($(1)_ENV) ROUTED_ODB=$$(if $$($(1)_ECO),5_eco.odb,5_route.odb) $(OPENROAD) flow/common/finish.tcl
+	  $$($(1)_ENV) ROUTED_ODB=$$(if $$($(1)_ECO),5_slew.odb,5_route.odb) $(OPENROAD) flow/common/finish.tcl
 	$$(STAGE) $$($(1)_DIR) 6_2_gds \
 	  "$$($(1)_DIR)/6_1_fill.stamp flow/common/stream.sh" \
 	  "$$($(1)_DIR)/6_final.gds" \

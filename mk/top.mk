@@ -155,7 +155,8 @@ reference-$(TOP): route-$(TOP)
 # database, which stays as it is, so that the stage can run again from it. A shift pass
 # places its hold buffers first, the functional pass then sizes drivers, adds repeaters,
 # repairs, routes and reports, and two hold passes, shift mode first, each on the
-# extraction of the pass before, mend what is left.
+# extraction of the pass before, mend what is left. Slew passes, at most three, then mend
+# the pins that the reroutes took over the limit, until one changes nothing.
 eco-$(TOP): reference-$(TOP)
 	$(TOP_STAGE) 5_3_eco \
 	  "$(TOP_DIR)/5_3_reference.stamp $(TOP_FLOW)/eco.tcl $(TOP_FLOW)/port_reference.tcl flow/common/eco.sh \
@@ -164,7 +165,11 @@ eco-$(TOP): reference-$(TOP)
 	  sh -c 'env ECO_MODE=shift $(TOP_OPENROAD) $(TOP_FLOW)/eco.tcl && \
 	    sh flow/common/eco.sh env ECO_MODE=func $(TOP_OPENROAD) $(TOP_FLOW)/eco.tcl && \
 	    sh flow/common/eco.sh env ECO_MODE=hold_shift $(TOP_OPENROAD) $(TOP_FLOW)/eco.tcl && \
-	    sh flow/common/eco.sh env ECO_MODE=hold $(TOP_OPENROAD) $(TOP_FLOW)/eco.tcl'
+	    sh flow/common/eco.sh env ECO_MODE=hold $(TOP_OPENROAD) $(TOP_FLOW)/eco.tcl && \
+	    for pass in 1 2 3; do \
+	      sh flow/common/eco.sh env ECO_MODE=slew ECO_SLEW_PASS=$$pass $(TOP_OPENROAD) $(TOP_FLOW)/eco.tcl || exit 1; \
+	      if [ "$$(cat $(TOP_DIR)/reports/5_3_eco_slew.txt)" = 0 ]; then break; fi; \
+	    done'
 
 # FINAL LAYOUT
 # The GDS takes each partition's final layout as its cell. The banks and the PHY have

@@ -113,19 +113,7 @@ read_spef $report_dir/5_route.spef
 repair_timing -setup -setup_margin 15 -repair_tns 100 -skip_pin_swap -skip_buffering -skip_gate_cloning \
   -skip_buffer_removal -match_cell_footprint
 repair_timing -hold -hold_margin 0
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[dict exists $before $name] && [lindex [dict get $before $name] 0] eq [[$inst getMaster] getName]
-      && [$inst getPlacementStatus] eq "PLACED"} {
-    $inst setPlacementStatus LOCKED
-  }
-}
-detailed_placement
-foreach inst [$block getInsts] {
-  if {[dict exists $before [$inst getName]]} {
-    $inst setPlacementStatus [lindex [dict get $before [$inst getName]] 2]
-  }
-}
+legalize_changed $before
 check_placement
 
 # TOUCHED NETS
@@ -162,28 +150,8 @@ foreach net $split_nets {
 puts "eco: $added cells added, $changed changed, [dict size $touched] nets to route again"
 
 # PINS WITHOUT ACCESS
-# On a routed database the router can find no access point at a pin of a net that the
-# ECO did not touch, and stops with DRT-1231; a route of the unchanged database stops
-# there too. flow/common/eco.sh then runs the stage again with those pins listed, and
-# their nets lose their wires as well.
-set clear_pins {}
-if {[info exists ::env(ECO_CLEAR_PINS)]} {
-  set clear_pins [split [string trim $::env(ECO_CLEAR_PINS)]]
-}
-foreach pin_name $clear_pins {
-  set iterm [$block findITerm $pin_name]
-  if {$iterm eq "NULL"} {
-    set iterm [$block findITerm [string map {\\ {}} $pin_name]]
-  }
-  if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
-    error "eco: $pin_name, named by the router, is not a connected pin"
-  }
-  set wire [[$iterm getNet] getWire]
-  if {$wire ne "NULL"} {
-    odb::dbWire_destroy $wire
-  }
-  puts "eco: wires of [[$iterm getNet] getName] destroyed for $pin_name"
-}
+# A route of the unchanged database stops at such a pin too.
+clear_router_pins eco
 global_route -end_incremental -congestion_report_file $report_dir/congestion_eco.rpt
 
 # DETAILED ROUTE

@@ -53,7 +53,7 @@ proc wire_far_point {net source sink} {
   return $best_point
 }
 
-proc add_repeaters {corner buffer} {
+proc add_repeaters {corner buffer {prefix repeater}} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
   sta::redirect_string_begin
@@ -96,10 +96,60 @@ proc add_repeaters {corner buffer} {
     set sink_name "[[$sink getInst] getName]/[[$sink getMTerm] getName]"
     insert_buffer -buffer_cell $buffer -net [get_nets $name] -load_pins [get_pins $sink_name] \
       -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
-      -buffer_name repeater_$added -net_name repeater_net_$added
+      -buffer_name ${prefix}_$added -net_name ${prefix}_net_$added
     puts [format "repeaters: %s to %s, buffer at (%.2f, %.2f)" $name $sink_name \
       [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
     incr added
   }
   return $added
+}
+
+# SLEW AFTER A REROUTE
+# Each pin over the library's limit at either corner gets a repeater in the middle of its
+# routed wire where its net has two pins, or else a stronger driver. Returns the number of
+# pins over and the number of cells added or resized.
+proc mend_slew {dont_use buffer prefix} {
+  set block [ord::get_db_block]
+  set over_pins {}
+  set two_pin 0
+  set drivers {}
+  foreach corner {slow fast} {
+    sta::redirect_string_begin
+    report_check_types -max_slew -violators -corner $corner
+    foreach line [split [sta::redirect_string_end] "\n"] {
+      if {![string match *VIOLATED* $line]} continue
+      if {![regexp {^(\S+)/(\S+)\s+\S+\s+(\S+)\s+-\S+ \(VIOLATED\)} $line -> inst_name pin_name slew]} {
+        puts "slew: not mended, $line"
+        dict set over_pins [lindex $line 0] [lindex $line 2]
+        continue
+      }
+      set inst [$block findInst [string map {[ \\[ ] \\]} $inst_name]]
+      if {$inst eq "NULL"} {
+        error "slew: no instance $inst_name from the slew report"
+      }
+      set pin $inst_name/$pin_name
+      if {![dict exists $over_pins $pin] || $slew > [dict get $over_pins $pin]} {
+        dict set over_pins $pin $slew
+      }
+      set net [[$inst findITerm $pin_name] getNet]
+      if {[llength [$net getITerms]] == 2 && [llength [$net getBTerms]] == 0} {
+        incr two_pin
+        continue
+      }
+      foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal] && ![[[$iterm getInst] getMaster] isBlock]} {
+          dict set drivers [[$iterm getInst] getName] [$iterm getInst]
+        }
+      }
+    }
+  }
+  dict for {pin slew} $over_pins {
+    puts "slew: $pin at $slew ps"
+  }
+  set changed [swap_stronger $drivers $dont_use]
+  if {$two_pin > 0} {
+    incr changed [add_repeaters slow $buffer $prefix]
+  }
+  puts "slew: [dict size $over_pins] pins over, $changed cells added or resized"
+  return [list [dict size $over_pins] $changed]
 }

@@ -115,3 +115,46 @@ proc size_clock_drivers {limit dont_use rounds} {
   }
   return $resized
 }
+
+# An ECO's new and resized cells are legalized with every other cell locked, and each
+# cell keeps its status afterwards. before maps a name to its master, location and status.
+proc legalize_changed {before args} {
+  set block [ord::get_db_block]
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $before $name] && [lindex [dict get $before $name] 0] eq [[$inst getMaster] getName]
+        && [$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+    }
+  }
+  detailed_placement {*}$args
+  foreach inst [$block getInsts] {
+    if {[dict exists $before [$inst getName]]} {
+      $inst setPlacementStatus [lindex [dict get $before [$inst getName]] 2]
+    }
+  }
+}
+
+# On a routed database the router can find no access point at a pin of a net that the
+# ECO did not touch, and stops with DRT-1231. flow/common/eco.sh then runs the step again
+# with those pins in ECO_CLEAR_PINS, and their nets lose their wires as well.
+proc clear_router_pins {label} {
+  if {![info exists ::env(ECO_CLEAR_PINS)]} {
+    return
+  }
+  set block [ord::get_db_block]
+  foreach pin_name [split [string trim $::env(ECO_CLEAR_PINS)]] {
+    set iterm [$block findITerm $pin_name]
+    if {$iterm eq "NULL"} {
+      set iterm [$block findITerm [string map {\\ {}} $pin_name]]
+    }
+    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+      error "$label: $pin_name, named by the router, is not a connected pin"
+    }
+    set wire [[$iterm getNet] getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+    puts "$label: wires of [[$iterm getNet] getName] destroyed for $pin_name"
+  }
+}

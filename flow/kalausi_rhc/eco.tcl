@@ -2,7 +2,8 @@ set build_dir $::env(TOP_DIR)
 set report_dir $build_dir/reports
 file mkdir $report_dir
 set mode $::env(ECO_MODE)
-read_db $build_dir/[dict get {shift 5_route.odb func 5_3_eco_shift.odb hold_shift 5_3_eco.odb hold 5_3_eco.odb} $mode]
+read_db $build_dir/[dict get {shift 5_route.odb func 5_3_eco_shift.odb hold_shift 5_3_eco.odb hold 5_3_eco.odb
+  slew 5_3_eco.odb} $mode]
 source [file dirname [info script]]/corners.tcl
 set ::clock_tree_built 1
 set timing_mode [expr {$mode in {shift hold_shift} ? "shift" : "func"}]
@@ -10,6 +11,8 @@ read_sdc [dict get [list shift $::env(TOP_SHIFT_SDC) func $::env(TOP_FUNC_SDC)] 
 set_propagated_clock [all_clocks]
 set_routing_layers -signal M2-M7 -clock M4-M7
 set block [ord::get_db_block]
+source [file dirname [info script]]/../common/size_drivers.tcl
+source [file dirname [info script]]/../common/repeaters.tcl
 
 # MODE
 # The shift pass runs first, on the routed database, and the functional pass then
@@ -20,14 +23,16 @@ set block [ord::get_db_block]
 # parasitics, and in scan-tree-2 one lane output into an edge pipe register came out of
 # it at -0.6 ps of hold at FF, which the stage report and sign-off both read. In
 # whole-17 scan_in[1] came out of the shift pass at -3.1 ps in flat timing.
+# Slew passes come last and read the extraction of the pass before, as the hold passes do.
 set hold_pass [expr {$mode in {hold hold_shift}}]
+set later_pass [expr {$mode in {hold hold_shift slew}}]
 
 # PARASITICS
 # Extraction drops the router's patches from the database in memory, so the routing
 # stage's own SPEF is read, into both corners, and the hold pass reads the functional
 # pass's. The nets of the shift pass are not in the routing stage's SPEF and are taken
 # without wire, which reads their hold short.
-set parasitics [expr {$hold_pass ? "5_3_eco.spef" : "5_route.spef"}]
+set parasitics [expr {$later_pass ? "5_3_eco.spef" : "5_route.spef"}]
 foreach corner {slow fast} {
   read_spef -corner $corner $report_dir/$parasitics
 }
@@ -81,7 +86,6 @@ global_route -start_incremental
 # strongest buffer from the weakest. The library's 320 ps limit is tightened by 10% for
 # the rerouted nets.
 if {$mode eq "func"} {
-  source [file dirname [info script]]/../common/size_drivers.tcl
   set_max_transition 288 [current_design]
   size_drivers $::env(TOP_LAYOUT_DONT_USE) {slow fast} 12
 }
@@ -92,12 +96,25 @@ if {$mode eq "func"} {
 # a BUFx24 (whole-3). A net that is still over the limit after sizing gets a buffer in the
 # middle of its detour.
 if {$mode eq "func"} {
-  source [file dirname [info script]]/../common/repeaters.tcl
   puts "eco func: [add_repeaters slow BUFx12f_ASAP7_75t_L] repeaters"
 }
 
+# SLEW AFTER THE REROUTE
+# A resized driver's input net loses its wires as well, and the router may take it by
+# another way. In whole-20 the input net of wire2576 left M7 over u_coarse for M3 and M2 in
+# the west channel and read 334.5 ps at SS against 320. Slew passes read the last
+# extraction and mend what is over, until one changes nothing.
+if {$mode eq "slew"} {
+  lassign [mend_slew $::env(TOP_LAYOUT_DONT_USE) BUFx12f_ASAP7_75t_L slew$::env(ECO_SLEW_PASS)_repeater] - slew_changes
+  set count [open $report_dir/5_3_eco_slew.txt w]
+  puts $count $slew_changes
+  close $count
+}
+
 # The hold pass reads routed wires, so it keeps 5 ps only, for the wires of its own buffers.
-repair_timing -hold -hold_margin [expr {$hold_pass ? 5 : 15}] -setup_margin 25
+if {$mode ne "slew"} {
+  repair_timing -hold -hold_margin [expr {$hold_pass ? 5 : 15}] -setup_margin 25
+}
 
 # The shift pass cannot see functional setup, and where an input fans out both to a
 # register that needs hold in shift and to a clock gate's enable, its buffers delayed
@@ -112,19 +129,7 @@ if {$mode eq "func"} {
 }
 # A resized cell stays free to move, since it can overlap its neighbour (output2525 on
 # input2462 in top-final-3).
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[dict exists $before $name] && [$inst getPlacementStatus] eq "PLACED"
-      && [lindex [dict get $before $name] 0] eq [[$inst getMaster] getName]} {
-    $inst setPlacementStatus LOCKED
-  }
-}
-detailed_placement -max_displacement {1500 300}
-foreach inst [$block getInsts] {
-  if {[dict exists $before [$inst getName]]} {
-    $inst setPlacementStatus [lindex [dict get $before [$inst getName]] 2]
-  }
-}
+legalize_changed $before -max_displacement {1500 300}
 
 # TOUCHED NETS
 # Nets on new, resized or moved cells lose their wires, so that the router takes them
@@ -155,24 +160,8 @@ dict for {name net} $touched {
   }
 }
 puts "eco $mode: $added cells added, $changed changed, [dict size $touched] nets to route again"
-# The router can stop with DRT-1231 at a pin that the ECO did not touch. flow/common/eco.sh
-# then runs the functional pass again with those pins listed, and their nets lose their
-# wires as well.
-if {$mode ne "shift" && [info exists ::env(ECO_CLEAR_PINS)]} {
-  foreach pin_name [split [string trim $::env(ECO_CLEAR_PINS)]] {
-    set iterm [$block findITerm $pin_name]
-    if {$iterm eq "NULL"} {
-      set iterm [$block findITerm [string map {\\ {}} $pin_name]]
-    }
-    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
-      error "eco: $pin_name, named by the router, is not a connected pin"
-    }
-    set wire [[$iterm getNet] getWire]
-    if {$wire ne "NULL"} {
-      odb::dbWire_destroy $wire
-    }
-    puts "eco $mode: wires of [[$iterm getNet] getName] destroyed for $pin_name"
-  }
+if {$mode ne "shift"} {
+  clear_router_pins "eco $mode"
 }
 global_route -end_incremental -congestion_report_file $report_dir/5_3_eco_${mode}_congestion.rpt
 check_placement -verbose
@@ -185,7 +174,7 @@ if {$mode eq "shift"} {
 # DETAILED ROUTE
 # The nets of both passes are routed here. A hold pass that changed nothing leaves the
 # database and its extraction as they are.
-set rerouted [expr {!$hold_pass || $added + $changed > 0}]
+set rerouted [expr {!$later_pass || $added + $changed > 0}]
 if {$rerouted} {
   detailed_route -output_drc $report_dir/5_3_eco_drc.rpt -droute_end_iter 64 -verbose 1
   check_antennas -report_file $report_dir/5_3_eco_antenna.rpt
