@@ -7,36 +7,19 @@ banks and the transmit PHY ``tx_phy`` as a black box. The PHY sits on the die's 
 edge, the dose input enters on the north edge and the register port on the west edge.
 The partitions are hard blocks whose port budgets were set from the top's floorplan.
 
-This is release 1.4, commit aa1834a as built by the whole run whole-14 (one call of
-``make signoff`` in a clean clone with an empty build folder), and every figure below
-comes from that run unless it names another. The partitions of whole-14 are
-checksum-equal to whole-13's. Against release 1.3 this release changes the top's power
-grid alone. The grid stage now lays M7 straps on each partition's centre line and M8
-bars at the partitions' pin-strap pitch, which release 1.3 added with a supply ECO on
-the final database. The ECO is gone, and the handed-off top is the one that the flow
-builds.
+This is release 1.9, commit b6fcf4c as built by the whole run whole-21, and every
+figure below comes from that run unless it names another. Against release 1.8 it
+changes the routed ECOs alone. The top's and the lane's ECOs now end with slew passes that
+mend any pin that a reroute took over the limit. The partitions' final databases are
+checksum-equal to release 1.8's. Release 1.8 put ``phy_refclk`` on the PHY's serial
+side (Outline and pins, Transmit PHY) and changed the top's register port. Release 1.4
+moved the top's power grid into its own grid stage, and release 1.7 added spare cells
+at every level.
 
-Release 1.6 (commit 55f7b32, whole run whole-18) changes the top's clock tree and routed
-ECO alone, and its partitions are checksum-equal to release 1.5's (whole-17).
-The timing, port skew and flat timing figures below are whole-18's. The other figures
-are whole-14's, and the README and the release record give whole-18's.
-
-Release 1.7 (commit f2f20bd, whole run whole-19) rebuilds every level with spare cells
-(below). The spare cells section gives whole-19's figures.
-
-Release 1.8 (commit 95c231c, whole run whole-20) changes the top's register port (a
-dropped request gets no ``reg_ack``, and data held across a clock crossing is not
-reloaded in a reset) and puts ``phy_refclk`` on the PHY's serial side, so its port lies
-on the PHY's pin at the die edge (Outline and pins, Transmit PHY). The partitions'
-ports, the outline, grids and constraints are unchanged. Tables below that were not
-restated name their run, and the README and the release record give whole-20's figures
-for timing, flat timing, IR, power and skew.
-
-The design is not signed off. In release 1.8 both partitions give SIGNOFF PASS. The
-top's sign-off run had not ended when the release was recorded. It fails on the slew at
-one pin (``wire2576/A``, 334.5 ps at SS against 320 ps) and is open
-on the parasitics of the nine abutted nets, a fault of the check with the project's own
-stand-in passing. Run names are those of the run table.
+The design is not signed off. Both partitions give SIGNOFF PASS. The top passes the
+electrical check, and its sign-off run was still in its last checks when this was
+written. It is open on the parasitics of the nine abutted nets, a fault of the check
+with the project's own stand-in passing. Run names are those of the run table.
 
 The history, reorder and map SRAMs have only abstract views with one typical timing
 corner, used at all three corners with a 10% derate. Figures below that rest on them
@@ -109,14 +92,14 @@ The parallel pins (``pll_lock``, ``tx_data``, ``word_clk_out``, ``word_clk``) ar
 along the PHY's north edge. ``phy_refclk`` is on the serial side with the serial pins, so
 its top port lies on the PHY's pin at the die edge (x = 234.0 um) and the reference clock
 has no on-die wire in the top. Its budget runs from the package to that pin. ``make phy-interface`` times
-``tx_data`` against ``word_clk`` on the top's flat netlist with extracted parasitics. In
-whole-14 it read the following.
+``tx_data`` against ``word_clk`` on the top's flat netlist with extracted parasitics. It
+read the following.
 
 ==========  ===========  ==========
 corner      setup slack  hold slack
 ==========  ===========  ==========
-SS          +605.1 ps    +96.7 ps
-FF          +723.3 ps    +38.7 ps
+SS          +625.4 ps    +107.3 ps
+FF          +735.3 ps    +42.5 ps
 ==========  ===========  ==========
 
 These paths run from the framer's output registers straight to the PHY's pins and pass
@@ -213,16 +196,16 @@ digital port gets 5 ns. ``phy_refclk`` and the serial ports are analog and carry
 digital timing.
 
 Flat timing across both levels (``make flat-timing``) is clean in both modes at both
-corners in whole-18. The figures are estimates, since paths through
+corners. The figures are estimates, since paths through
 the banks rest on their typical-only views.
 
 ======  ======  ===========  ==========
 mode    corner  setup worst  hold worst
 ======  ======  ===========  ==========
-func    SS      +11.5 ps     +20.4 ps
-func    FF      +230.0 ps    +7.7 ps
-shift   SS      +680.4 ps    +20.4 ps
-shift   FF      +764.5 ps    +7.7 ps
+func    SS      +4.0 ps      +26.6 ps
+func    FF      +230.4 ps    +8.1 ps
+shift   SS      +707.8 ps    +26.6 ps
+shift   FF      +778.8 ps    +8.1 ps
 ======  ======  ===========  ==========
 
 The top's constraints count its port budgets from the register nearest the mean clock

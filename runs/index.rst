@@ -1085,3 +1085,47 @@ the stage did not measure it.
      - 0
      - 9,093 cells
      - ``release_1_8.rst``
+   * - slew-1
+     - kalausi_rhc
+     - one top slew pass on whole-20's routed ECO: a ``BUFx12f`` on ``net2575``'s detour in
+       the west channel; electrical report empty
+     - -
+     - -
+     - -
+     - -
+     - 0
+     - 9,094 cells
+     - ``release_1_9.rst``
+   * - slew-2
+     - kalausi_rhc
+     - the top's ECO stage again from whole-20's routed top, with the slew passes: one
+       repeater, then a pass that changed nothing; electrical report empty
+     - +45.0
+     - 0
+     - +14.1
+     - -
+     - 0
+     - 9,094 cells
+     - ``release_1_9.rst``
+   * - slew-3
+     - rhc_lane
+     - the lane's slew stage on whole-20's routed ECO with a 246 ps trial limit: two drivers
+       resized and routed, then a pass that changed nothing
+     - -
+     - -
+     - -
+     - -
+     - 0
+     - -
+     - ``release_1_9.rst``
+   * - slew-4
+     - rhc_lane
+     - the lane's setup ECO as committed at b6fcf4c, then its slew stage: ``5_eco.odb``
+       checksum-equal to whole-20's, no pin over the limit
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - ``release_1_9.rst``
