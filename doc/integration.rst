@@ -16,10 +16,9 @@ side (Outline and pins, Transmit PHY) and changed the top's register port. Relea
 moved the top's power grid into its own grid stage, and release 1.7 added spare cells
 at every level.
 
-The design is not signed off. Both partitions give SIGNOFF PASS. The top passes the
-electrical check, and its sign-off run was still in its last checks when this was
-written. It is open on the parasitics of the nine abutted nets, a fault of the check
-with the project's own stand-in passing. Run names are those of the run table.
+The design is not signed off. Both partitions give SIGNOFF PASS. The top gives SIGNOFF
+OPEN. It passes the electrical check and every other check but the parasitics of the
+nine abutted nets, a fault of the check with the project's own stand-in passing. Run names are those of the run table.
 
 The history, reorder and map SRAMs have only abstract views with one typical timing
 corner, used at all three corners with a 10% derate. Figures below that rest on them
@@ -128,11 +127,11 @@ is shared out. The level shares are locked in the limits files, and ``make phy-s
 holds the PHY's supply pins to the specification's 2%.
 
 =============================  =======  =============================================
-level                          share    measured in whole-14
+level                          share    measured
 =============================  =======  =============================================
 ``kalausi_rhc`` (own grid)     2%       1.17% VDD, 1.11% VSS (sign-off)
-``rhc_lane``                   1%       0.68%
-``rhc_coarse``                 1%       0.37%
+``rhc_lane``                   1%       0.64%
+``rhc_coarse``                 1%       0.42%
 PHY supply pins (in the top)   2%       0.74% VDD, 0.86% VSS
 =============================  =======  =============================================
 
@@ -141,13 +140,13 @@ all on the block's centre line, and ties those nodes together. On release 1.0's 
 read 3.69% VDD and 3.99% VSS at the lanes in whole-13. Half of such a drop lay in the M6
 pin straps between the load point and the nearest M7 strap (whole-5). With the
 centre-line groups and the 5.4 um bars the worst nodes of the die are the reorder banks.
-``make top-ir``, which spreads each partition's current over its M6 straps, gives 1.36%
-VDD and 1.33% VSS, both worst at the top's own cells.
+``make top-ir``, which spreads each partition's current over its M6 straps, gives 1.427%
+VDD and 1.507% VSS, both worst at the top's own cells.
 
 For IR, each 128x64 bank draws 3 mW, each 256x64 bank 4 mW and the PHY 56 mW, all from
 the limits. The views carry no power. Each partition copy takes the total power of its
-own level's sign-off run in whole-14: 67.3 mW for each lane (measured on ``u_lane0`` in
-the top bench's workload) and 33.7 mW for the coarse partition. These powers, and the
+own level's sign-off run: 67.4 mW for each lane (measured on ``u_lane0`` in the top
+bench's workload) and 33.8 mW for the coarse partition, 398.8 mW for the die. These powers, and the
 drops above that rest on them, take the SRAMs' power from their typical-only views and
 are estimates.
 
@@ -181,13 +180,12 @@ shares is in the constraints notes.
 ===============  ===============  ================
 level            port skew        setup / hold
 ===============  ===============  ================
-``rhc_lane``     16.8 ps          +11.5 / +9.2 ps
-``rhc_coarse``   20.1 ps          +11.1 / +7.3 ps
-``kalausi_rhc``  37.5 ps          +54.0 / +8.6 ps
+``rhc_lane``     35.9 ps          +4.0 / +7.9 ps
+``rhc_coarse``   29.8 ps          +18.5 / +8.2 ps
+``kalausi_rhc``  22.1 ps          +69.1 / +14.2 ps
 ===============  ===============  ================
 
-Setup is at SS and hold the worst of both modes and all corners, from the sign-off runs
-of whole-18 (release 1.6). The limit on port skew is 47.05 ps. The setup and hold figures rest on the SRAM views and are estimates.
+Setup is at SS and hold the worst of both modes and all corners, from the sign-off runs. The limit on port skew is 47.05 ps. The setup and hold figures rest on the SRAM views and are estimates.
 
 The top's own ports are timed from the specification's budgets in ``func``: 470 ps in and
 out for ``dose_valid``, ``dose_data``, ``dose_step`` and ``dose_ready``, 4 ns in and out

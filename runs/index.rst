@@ -1129,3 +1129,37 @@ the stage did not measure it.
      - -
      - -
      - ``release_1_9.rst``
+   * - whole-21 (lane)
+     - rhc_lane
+     - release 1.9, clean clone at 3711872 brought to b6fcf4c during routing, one call of
+       ``make signoff``; the slew stage found nothing; databases checksum-equal to whole-20's;
+       SIGNOFF PASS, release run PASS
+     - +4.0
+     - 0
+     - +7.9
+     - 0
+     - 0
+     - 7,561, 64.9%
+     - ``release_1_9.rst``
+   * - whole-21 (coarse)
+     - rhc_coarse
+     - checksum-equal to whole-20's; SIGNOFF PASS, release run PASS
+     - +18.5
+     - 0
+     - +8.2
+     - 0
+     - 0
+     - 4,567, 61.0%
+     - ``release_1_9.rst``
+   * - whole-21 (top)
+     - kalausi_rhc
+     - release 1.9; the ECO's slew passes put one repeater on ``net2575``; SIGNOFF OPEN on
+       the parasitics of nine abutted nets alone, electrical passes; flat timing clean in
+       both modes and corners; pending-scope, top-ir and PHY supply IR pass; handoff made
+     - +69.1 (+4.0 flat)
+     - 0
+     - +14.2 (+8.1 flat)
+     - 0
+     - 0
+     - 9,094 cells
+     - ``release_1_9.rst``

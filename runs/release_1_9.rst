@@ -104,16 +104,16 @@ router markers                   0               0
 cells (no taps or fill)          9,093           9,094
 ===============================  ==============  ==============
 
-slew-3 ran the lane's slew stage on whole-20's routed lane with the limit lowered to
-246 ps for the trial alone, so that the mending path ran. The first pass found 615 pins
-over, resized two drivers, routed their nets with no marker left, and the second pass
-changed nothing. The trial's limit was set on the whole design, so it also reached the
-SRAM pins, which the committed pass does not limit. Of the 597 pins left over, 596 are
-SRAM pins on nets that the lane holds constant and one is the output port
-``gray_addr[14]``, and sign-off's electrical check passes the lane on all of them. slew-4 ran the
-lane's setup ECO as committed, with its procedures moved to ``size_drivers.tcl``, and then
-the slew stage. Its ``5_eco.odb`` was checksum-equal to whole-20's, and the slew stage
-found no pin over the limit::
+slew-3 ran the lane's slew stage on whole-20's routed lane with the limit lowered to 246
+ps for the trial alone, so that the mending path ran. The first pass found 615 pins over,
+resized two drivers, routed their nets with no marker left, and the second pass changed
+nothing. The trial's limit was set on the whole design, so it also reached the SRAM pins,
+which the committed pass does not limit. Of the 597 pins left over, 596 are SRAM pins on
+nets that the lane holds constant and one is the output port ``gray_addr[14]``, and
+sign-off's electrical check passes the lane on all of them. slew-4 ran the lane's setup
+ECO as committed, with its procedures moved to ``size_drivers.tcl``, and then the slew
+stage. Its ``5_eco.odb`` was checksum-equal to whole-20's, and the slew stage found no pin
+over the limit::
 
     slew: 0 pins over, 0 cells added or resized
 
@@ -150,13 +150,78 @@ The top's ECO stage ran as in slew-2::
 Slews at partition pins
 -----------------------
 
-The partitions' views give their input pins no slew limit, so neither the flow's slew passes nor sign-off's electrical check read them. A
-query of whole-21's final top, with sign-off's SS extraction and 320 ps set on every pin,
-found 88 partition input pins over it and no cell pin. 49 of them load the partition
-(worst ``u_lane1/dose_stamp[17]`` at 581.5 ps, the rest on ``dose_``, ``base_`` and
-``heat_`` ports), and 39 are pins that the partition leaves unconnected, with no
-capacitance in its view (worst ``u_lane3/cfg_wdata[29]`` at 1,193.5 ps). The ECO's driver
-sizing works to 288 ps at these pins, but its repeaters serve only nets of two pins, and
-these nets fan out to several partitions. Flat
-timing, which times these paths through the partitions' own input cells, is clean, but
-the slews at those cells were not read. This is not mended in this release.
+The partitions' views give their input pins no slew limit, so neither the flow's slew
+passes nor sign-off's electrical check read them. A query of whole-21's final top, with
+sign-off's SS extraction and 320 ps set on every pin, found 88 partition input pins over
+it and no cell pin. 49 of them load the partition (worst ``u_lane1/dose_stamp[17]`` at
+581.5 ps, the rest on ``dose_``, ``base_`` and ``heat_`` ports), and 39 are pins that the
+partition leaves unconnected, with no capacitance in its view (worst
+``u_lane3/cfg_wdata[29]`` at 1,193.5 ps). The ECO's driver sizing works to 288 ps at these
+pins, but its repeaters serve only nets of two pins, and these nets fan out to several
+partitions. Flat timing, which times these paths through the partitions' own input cells,
+is clean, but the slews at those cells were not read. This is not mended in this release.
+
+Verdicts
+--------
+
+``make signoff`` ran from 05:16 to 08:06 and ended with these steps::
+
+    PASS  build-rhc_lane              605 s  7_views_fast: done in 71 s
+    PASS  build-kalausi_rhc          4722 s  7_extract_coarse: up to date
+    PASS  signoff-rhc_lane           2687 s  SIGNOFF PASS rhc_lane: 26 passed
+    PASS  signoff-rhc_coarse         1741 s  SIGNOFF PASS rhc_coarse: 26 passed
+    FAIL  signoff-kalausi_rhc        4688 s  SIGNOFF OPEN kalausi_rhc (not signed off): 27 passed; open: parasitics
+    PASS  flat-timing                1166 s  flat timing: PASS in shift at the fast corner
+    PASS  phy-supply-ir                 5 s  phy supply ir: u_phy/VSS (M8, net VSS) 0.857% (6.00 mV of 0.70 V), at most 2%, PASS
+    PASS  pending-scope                 0 s  pending scope: 1 rows of sign-off items, 0 problems PASS
+    PASS  top-ir                       25 s  top ir: VSS 1.507% (10.5 mV) worst at (151.36, 152.28) near wire2983 (top cell) PASS
+    PASS  bad-cases                   220 s  BENCH FAIL crossing hold: cross_rdata changed from 00000b28 to 0000cd76 without an execute (test rea
+    1 of 23 steps failed
+
+The other 13 steps pass as in whole-20. The bad-cases step passes when each damaged
+input fails its check, and its last line is the last of those failures. The top's
+electrical check::
+
+    PASS  electrical   13 of 13 items passed, 794 s
+
+``make pending-scope`` read the run's own ``report.json`` for the first time::
+
+    pending scope: kalausi_rhc:parasitics:* covers 3 failing items, each within what its reason names
+
+The release runs gave ``SIGNOFF PASS rhc_lane: 27 passed``, ``SIGNOFF PASS rhc_coarse: 27
+passed`` and ``SIGNOFF FAIL kalausi_rhc (not signed off): 28 passed; failed:
+parasitics``, since a release run allows no open item. ``make handoff`` wrote 75 files
+from b6fcf4c.
+
+Top figures
+-----------
+
+====================================  ====================  ====================
+figure                                whole-20              whole-21
+====================================  ====================  ====================
+verdict                               none when recorded    OPEN (parasitics)
+pins over the slew limit              1 (334.5 ps at SS)    0
+setup / hold (sign-off)               not recorded          +69.1 / +14.2 ps
+port skew                             not recorded          22.1 ps
+clock pins at TT                      not recorded          38.1 ps
+static IR VDD / VSS                   not recorded          1.17% / 1.11%
+``make top-ir`` VDD / VSS             not run               1.427% / 1.507%
+PHY supply pins VDD / VSS             not run               0.736% / 0.857%
+power at TT                           not recorded          398.8 mW
+flat func SS setup / hold             +4.0 / +26.6 ps       +4.0 / +26.6 ps
+flat func FF setup / hold             +230.4 / +8.1 ps      +230.4 / +8.1 ps
+PHY SS setup / hold                   +625.4 / +107.3 ps    +625.4 / +107.3 ps
+PHY FF setup / hold                   +735.3 / +42.5 ps     +735.3 / +42.5 ps
+top cells                             9,093                 9,094
+top hold buffers                      1,526                 1,526
+====================================  ====================  ====================
+
+Not run or not checked
+----------------------
+
+- The partitions' input pin slews above are not limited by any check.
+- The parasitics of the nine abutted nets stay open, a fault of the check, with ``make
+  serial-ports`` (9 of 9) standing in.
+- The lane's worst setup slack, +4.0 ps since the leaf split of release 1.8, was not
+  traced.
+- Mutant survivors are as in release 1.7.

@@ -1,18 +1,18 @@
 name,figure,value
 kalausi_rhc,bench_flash_cycles,512
-kalausi_rhc,cell_area_um2,1475.85
+kalausi_rhc,cell_area_um2,1444.21
 kalausi_rhc,core_area_um2,104523
 kalausi_rhc,die_area_um2,107490
-kalausi_rhc,excepted_endpoints,376
+kalausi_rhc,excepted_endpoints,380
 kalausi_rhc,exceptions,20
-kalausi_rhc,hold_slack_ns,0.014127
+kalausi_rhc,hold_slack_ns,0.014212
 kalausi_rhc,max_delays_ns,0.941
 kalausi_rhc,period_ns,0.941
-kalausi_rhc,power_mw,398.96
-kalausi_rhc,setup_slack_ns,0.043136
-kalausi_rhc,synth_cells,5464
+kalausi_rhc,power_mw,398.82
+kalausi_rhc,setup_slack_ns,0.069078
+kalausi_rhc,synth_cells,5510
 kalausi_rhc,timed_endpoints,10192
-kalausi_rhc,wire_length_um,270159
+kalausi_rhc,wire_length_um,263336
 rhc_coarse,bench_flash_cycles,512
 rhc_coarse,cell_area_um2,4566.94
 rhc_coarse,core_area_um2,12145.7
