@@ -39,7 +39,33 @@ Margins that apply to every clock and every level:
   10 fF
 
 We set no ``set_max_transition`` or ``set_max_capacitance`` of our own. The Liberty
-limits of the kit apply.
+limits of the kit apply, 320 ps of slew at every kit cell's input.
+
+Partition input limits
+----------------------
+
+The timing model written for a partition gives its input pins no ``max_transition``, and
+its library no default. At the top a partition pin would then carry no limit, and
+neither the top's repairs nor sign-off's electrical check would read the slew there.
+Each view therefore gives every input pin that loads the partition its own limit: the
+kit's 320 ps, less the rise of slew along the partition's wire from the pin to its first
+cells at that corner, less 5 ps, rounded down to 5 ps. A pin within its limit keeps the
+first cells behind it inside the kit's tables, which end at 320 ps. A pin that the
+partition leaves unconnected loads no cell and gets no limit.
+
+The rise is read in each view's own session, with 320 ps set on every input and the
+partition's extraction loaded. On whole-21's routed partitions it was the same at every
+input slew from 200 to 320 ps, so one reading serves (run ``limits-1``).
+
+================  ======  ===================  ========  ====================  =========
+level             pins    rise, data pins      limit     rise, ``clk``         limit
+================  ======  ===================  ========  ====================  =========
+``rhc_lane``      223     2.4 ps at most       310 ps    43.0 ps SS, 44.2 FF   270 ps
+``rhc_coarse``    131     0.3 ps at most       310 ps    7.0 ps SS, 7.4 FF     305 ps
+================  ======  ===================  ========  ====================  =========
+
+The lane's clock pin reaches its root buffer over a long wire, hence its larger rise.
+The placed views that CI reads get limits in the same way, from placement estimates.
 
 Top-level port budgets
 ----------------------

@@ -352,6 +352,9 @@ What the views leave out
 - The partitions' Liberty models are written from the routed databases, one for each
   corner, with the clock propagated. They leave out the inputs' driving cell, which the
   top's own drivers replace. Flat timing on the three netlists is the reference.
+- The timing model has no slew limit of its own at the inputs. The views add a
+  ``max_transition`` to every input pin that loads the partition (see the constraints
+  notes, "Partition input limits"), so the integrator's repairs and checks read them.
 - No view carries power. The top's IR takes the macros' power from the limits and each
   partition's from its own sign-off run.
 - The edge records between lanes have no handshake. They rely on all four lanes issuing

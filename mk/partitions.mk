@@ -124,15 +124,15 @@ place-$(1): floorplan-$(1)
 # writes a file that another stage also writes.
 abstract-$(1): place-$(1)
 	$$(STAGE) $$($(1)_DIR) 4_abstract_slow \
-	  "$$($(1)_DIR)/3_4_repair.stamp $$($(1)_SDC) $$($(1)_KIT) flow/common/abstract.tcl" \
+	  "$$($(1)_DIR)/3_4_repair.stamp $$($(1)_SDC) $$($(1)_KIT) flow/common/abstract.tcl flow/common/input_limits.tcl" \
 	  "$$($(1)_DIR)/placed/$(1).lef $$($(1)_DIR)/placed/$(1)_slow.lib" \
 	  $$($(1)_ENV) VIEW_CORNER=slow $(OPENROAD) flow/common/abstract.tcl
 	$$(STAGE) $$($(1)_DIR) 4_abstract_fast \
-	  "$$($(1)_DIR)/3_4_repair.stamp $$($(1)_SDC) $$($(1)_KIT) flow/common/abstract.tcl" \
+	  "$$($(1)_DIR)/3_4_repair.stamp $$($(1)_SDC) $$($(1)_KIT) flow/common/abstract.tcl flow/common/input_limits.tcl" \
 	  "$$($(1)_DIR)/placed/$(1)_fast.lib" \
 	  $$($(1)_ENV) VIEW_CORNER=fast $(OPENROAD) flow/common/abstract.tcl
 	$$(STAGE) $$($(1)_DIR) 4_abstract_typical \
-	  "$$($(1)_DIR)/3_4_repair.stamp $$($(1)_SDC) $$($(1)_KIT) flow/common/abstract.tcl" \
+	  "$$($(1)_DIR)/3_4_repair.stamp $$($(1)_SDC) $$($(1)_KIT) flow/common/abstract.tcl flow/common/input_limits.tcl" \
 	  "$$($(1)_DIR)/placed/$(1)_typical.lib" \
 	  $$($(1)_ENV) VIEW_CORNER=typical $(OPENROAD) flow/common/abstract.tcl
 
@@ -196,15 +196,15 @@ final-$(1): route-$(1)
 # The top's views come from the routed database, one session for each corner.
 views-$(1): final-$(1)
 	$$(STAGE) $$($(1)_DIR) 7_views_slow \
-	  "$$($(1)_DIR)/6_1_fill.stamp $$($(1)_SDC) $$($(1)_KIT) flow/common/views.tcl" \
+	  "$$($(1)_DIR)/6_1_fill.stamp $$($(1)_SDC) $$($(1)_KIT) flow/common/views.tcl flow/common/input_limits.tcl" \
 	  "$$($(1)_DIR)/abstract/$(1).lef $$($(1)_DIR)/abstract/$(1)_slow.lib" \
 	  $$($(1)_ENV) VIEW_CORNER=slow $(OPENROAD) flow/common/views.tcl
 	$$(STAGE) $$($(1)_DIR) 7_views_typical \
-	  "$$($(1)_DIR)/6_1_fill.stamp $$($(1)_SDC) $$($(1)_KIT) flow/common/views.tcl" \
+	  "$$($(1)_DIR)/6_1_fill.stamp $$($(1)_SDC) $$($(1)_KIT) flow/common/views.tcl flow/common/input_limits.tcl" \
 	  "$$($(1)_DIR)/abstract/$(1)_typical.lib" \
 	  $$($(1)_ENV) VIEW_CORNER=typical $(OPENROAD) flow/common/views.tcl
 	$$(STAGE) $$($(1)_DIR) 7_views_fast \
-	  "$$($(1)_DIR)/6_1_fill.stamp $$($(1)_SDC) $$($(1)_KIT) flow/common/views.tcl" \
+	  "$$($(1)_DIR)/6_1_fill.stamp $$($(1)_SDC) $$($(1)_KIT) flow/common/views.tcl flow/common/input_limits.tcl" \
 	  "$$($(1)_DIR)/abstract/$(1)_fast.lib" \
 	  $$($(1)_ENV) VIEW_CORNER=fast $(OPENROAD) flow/common/views.tcl
 endef

@@ -23,6 +23,8 @@ source $platform/setRC.tcl
 estimate_parasitics -placement
 
 write_timing_model -library_name ${design}_$corner -cell_name $design $view_dir/${design}_$corner.lib
+source $common_dir/input_limits.tcl
+input_slew_limits $view_dir/${design}_$corner.lib
 
 # The abstract's obstructions reach the pins at the die edge, which would close them
 # to the top's router. They are cut back to the core, since only pins lie outside it.

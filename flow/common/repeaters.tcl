@@ -87,7 +87,7 @@ proc add_repeaters {corner buffer {prefix repeater}} {
         set sink $iterm
       }
     }
-    if {$source eq "" || $sink eq "" || [[[$sink getInst] getMaster] isBlock]} {
+    if {$source eq "" || $sink eq ""} {
       continue
     }
     # getAvgXY returns a success flag ahead of the point
@@ -105,14 +105,18 @@ proc add_repeaters {corner buffer {prefix repeater}} {
 }
 
 # SLEW AFTER A REROUTE
-# Each pin over the library's limit at either corner gets a repeater in the middle of its
-# routed wire where its net has two pins, or else a stronger driver. Returns the number of
-# pins over and the number of cells added or resized.
+# Each pin over its limit at either corner gets a repeater in the middle of its routed
+# wire where its net has two pins, or else a stronger driver. A net of several pins whose
+# driver is already the strongest, or is a partition's output, is buffered by
+# repair_design alone. Partition pins carry their own limits in the views, so the shared base_,
+# heat_ and dose_ nets are mended here as well. Returns the number of pins over and the
+# number of cells added or resized.
 proc mend_slew {dont_use buffer prefix} {
   set block [ord::get_db_block]
   set over_pins {}
   set two_pin 0
   set drivers {}
+  set buffered {}
   foreach corner {slow fast} {
     sta::redirect_string_begin
     report_check_types -max_slew -violators -corner $corner
@@ -137,8 +141,13 @@ proc mend_slew {dont_use buffer prefix} {
         continue
       }
       foreach iterm [$net getITerms] {
-        if {[$iterm isOutputSignal] && ![[[$iterm getInst] getMaster] isBlock]} {
-          dict set drivers [[$iterm getInst] getName] [$iterm getInst]
+        if {![$iterm isOutputSignal]} continue
+        set driver [$iterm getInst]
+        if {![[$driver getMaster] isBlock] && ![$driver isDoNotTouch]
+            && [stronger_master [$driver getMaster] $dont_use] ne ""} {
+          dict set drivers [$driver getName] $driver
+        } else {
+          dict set buffered [$net getName] 1
         }
       }
     }
@@ -149,6 +158,24 @@ proc mend_slew {dont_use buffer prefix} {
   set changed [swap_stronger $drivers $dont_use]
   if {$two_pin > 0} {
     incr changed [add_repeaters slow $buffer $prefix]
+  }
+  # The repair reads placement estimates at the caller's wire RC, since it does not read
+  # routed parasitics (EST-0027), and every other net is held for it.
+  if {[dict size $buffered] > 0} {
+    puts "slew: repair_design for [join [dict keys $buffered] {, }]"
+    set held {}
+    foreach net [$block getNets] {
+      if {[$net isSpecial] || [$net isDoNotTouch] || [dict exists $buffered [$net getName]]} continue
+      $net setDoNotTouch 1
+      lappend held $net
+    }
+    estimate_parasitics -placement
+    set count [llength [$block getInsts]]
+    repair_design -slew_margin 20
+    incr changed [expr {[llength [$block getInsts]] - $count}]
+    foreach net $held {
+      $net setDoNotTouch 0
+    }
   }
   puts "slew: [dict size $over_pins] pins over, $changed cells added or resized"
   return [list [dict size $over_pins] $changed]

@@ -32,6 +32,8 @@ read_spef $view_dir/${design}_$corner.spef
 
 # TIMING MODEL
 write_timing_model -library_name ${design}_$corner -cell_name $design $view_dir/${design}_$corner.lib
+source $common_dir/input_limits.tcl
+input_slew_limits $view_dir/${design}_$corner.lib
 
 # ABSTRACT
 # The abstract is written with the exact shapes as obstructions. Inside the core they

@@ -102,6 +102,43 @@ foreach gate [$block getInsts] {
   }
 }
 puts "clock gates: $moved gates moved to their nearest group, $clones clones for the other groups"
+
+# TIE CELLS AT PARTITION PINS
+# Synthesis ties every constant input with one cell. The edge inputs of u_lane0 (west)
+# and u_lane3 (east) have no neighbour, and their 112 pins on one tie net at both sides
+# of the die read 1.68 ns of slew at SS against the lanes' 310 ps (tie-1). Each such pin
+# gets a tie cell of its own, put down at the pin and legalized with the rest.
+set ties {}
+foreach inst [$block getInsts] {
+  if {[string match TIE* [[$inst getMaster] getName]]} {
+    lappend ties $inst
+  }
+}
+set pin_ties 0
+foreach tie $ties {
+  set output [lindex [lmap iterm [$tie getITerms] {
+    if {[$iterm isOutputSignal]} {set iterm} else continue
+  }] 0]
+  set net [$output getNet]
+  if {$net eq "NULL"} continue
+  foreach load [$net getITerms] {
+    if {![[[$load getInst] getMaster] isBlock]} continue
+    set new_tie [odb::dbInst_create $block [$tie getMaster] partition_tie_$pin_ties]
+    set new_net [odb::dbNet_create $block partition_tie_net_$pin_ties]
+    $load disconnect
+    $load connect $new_net
+    [$new_tie findITerm [[$output getMTerm] getName]] connect $new_net
+    lassign [$load getAvgXY] - x y
+    $new_tie setLocation $x $y
+    $new_tie setPlacementStatus PLACED
+    incr pin_ties
+  }
+  if {[llength [$net getITerms]] == 1 && [llength [$net getBTerms]] == 0} {
+    odb::dbInst_destroy $tie
+    odb::dbNet_destroy $net
+  }
+}
+puts "tie cells: $pin_ties partition pins tied by a cell of their own"
 global_connect
 estimate_parasitics -placement
 

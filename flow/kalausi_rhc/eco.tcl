@@ -104,11 +104,11 @@ if {$mode eq "func"} {
 # another way. In whole-20 the input net of wire2576 left M7 over u_coarse for M3 and M2 in
 # the west channel and read 334.5 ps at SS against 320. Slew passes read the last
 # extraction and mend what is over, until one changes nothing.
+# Nets of several pins are buffered on placement estimates at 1.5 times the platform's
+# wire RC, as in placement.
 if {$mode eq "slew"} {
-  lassign [mend_slew $::env(TOP_LAYOUT_DONT_USE) BUFx12f_ASAP7_75t_L slew$::env(ECO_SLEW_PASS)_repeater] - slew_changes
-  set count [open $report_dir/5_3_eco_slew.txt w]
-  puts $count $slew_changes
-  close $count
+  set_wire_rc -signal -resistance 4.85E-02 -capacitance 2.60E-01
+  mend_slew $::env(TOP_LAYOUT_DONT_USE) BUFx12f_ASAP7_75t_L slew$::env(ECO_SLEW_PASS)_repeater
 }
 
 # The hold pass reads routed wires, so it keeps 5 ps only, for the wires of its own buffers.
@@ -160,6 +160,11 @@ dict for {name net} $touched {
   }
 }
 puts "eco $mode: $added cells added, $changed changed, [dict size $touched] nets to route again"
+if {$mode eq "slew"} {
+  set count [open $report_dir/5_3_eco_slew.txt w]
+  puts $count [expr {$added + $changed}]
+  close $count
+}
 if {$mode ne "shift"} {
   clear_router_pins "eco $mode"
 }
