@@ -27,7 +27,8 @@ target               partitions                                  top
                                                                  power grid, scan swap
 ``place-``           global placement, scan stitch, spare        global placement, scan stitch, spare
                      cells, repair, report                       cells, detailed placement
-``abstract-``        placed views in ``placed/``                 none
+``abstract-``        placed views in ``placed/``, with input     none
+                     slew limits
 ``cts-``             clock tree, scan chains in tree order       clock tree, scan chains in tree order
 ``route-``           global and detailed routing, and for the    global and detailed routing
                      lane an extraction, a setup ECO and up to
@@ -43,7 +44,8 @@ target               partitions                                  top
 ``final-``           fill, GDS, final report                     finish, netlist and the GDS with both
                                                                  partitions' layouts
 ``views-``           routed views in ``abstract/``, one          none
-                     session for each corner
+                     session for each corner, with input slew
+                     limits
 ``flat-extract``     none                                        extraction of all three final databases
 ===================  ==========================================  ==========================================
 
@@ -158,6 +160,12 @@ step                           what it runs
 Each step is also a make target of its own. ``utilization``, ``slvt-share``,
 ``clock-skew`` and ``spares`` have a target for each level as well (for example ``make
 clock-skew-rhc_lane``), and their reports go to ``build/checks``.
+
+``make partition-pin-slews`` is a query outside the run and outside CI, with no verdict
+and no bad case. It reads the three final netlists with flat timing's extractions and
+reports, at SS and FF, the slew at the first kit cells behind every partition input, in
+``build/kalausi_rhc/flat/pin_slews_<corner>.txt``. Sign-off's electrical check judges the
+partition pins against the views' own limits; the query shows the cells behind them.
 
 Own checks
 ----------

@@ -65,7 +65,9 @@ level             pins    rise, data pins      limit     rise, ``clk``         l
 ================  ======  ===================  ========  ====================  =========
 
 The lane's clock pin reaches its root buffer over a long wire, hence its larger rise.
-The placed views that CI reads get limits in the same way, from placement estimates.
+whole-22's routed views carry the same limits at every corner. The placed views that CI
+reads get limits in the same way, from placement estimates (310 ps, and 315 ps at each
+partition's ``clk``).
 
 Top-level port budgets
 ----------------------

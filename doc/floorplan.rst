@@ -195,8 +195,12 @@ Placement
 
 The top's cells are placed timing-driven at a target density of 0.6, which keeps each
 group next to the pins and blocks that it serves. Ports get buffers, except the PHY's
-serial and reference clock nets. Nets are repaired for slew, capacitance and fanout,
-and setup is repaired with ideal clocks. The flow reads the functional SDC but releases
+serial and reference clock nets. Each partition pin on a tie net gets a tie cell of its
+own at the pin, since synthesis ties all constant inputs with one cell, and the edge
+inputs of ``u_lane0`` and ``u_lane3`` lie at the die's west and east edges. Nets are
+repaired for slew, capacitance and fanout, at the partition pins to the views' own input
+limits (constraints notes, "Partition input limits"), and setup is repaired with ideal
+clocks. The flow reads the functional SDC but releases
 ``test_mode`` and ``scan_en`` while it buffers their nets, because repair skips constant
 nets. Timing is reported in the functional mode.
 

@@ -7,11 +7,12 @@ banks and the transmit PHY ``tx_phy`` as a black box. The PHY sits on the die's 
 edge, the dose input enters on the north edge and the register port on the west edge.
 The partitions are hard blocks whose port budgets were set from the top's floorplan.
 
-This is release 1.9, commit b6fcf4c as built by the whole run whole-21, and every
-figure below comes from that run unless it names another. Against release 1.8 it
-changes the routed ECOs alone. The top's and the lane's ECOs now end with slew passes that
-mend any pin that a reroute took over the limit. The partitions' final databases are
-checksum-equal to release 1.8's. Release 1.8 put ``phy_refclk`` on the PHY's serial
+This is release 1.10, commit bca61b5 as built by the whole run whole-22, and every
+figure below comes from that run unless it names another. Against release 1.9 it gives
+the partitions' views a slew limit at every input that loads the partition, which the
+top's repairs and sign-off's electrical check read, and ties each partition pin by a
+tie cell of its own. The partitions' final databases are checksum-equal to release
+1.9's. Release 1.8 put ``phy_refclk`` on the PHY's serial
 side (Outline and pins, Transmit PHY) and changed the top's register port. Release 1.4
 moved the top's power grid into its own grid stage, and release 1.7 added spare cells
 at every level.
@@ -97,8 +98,8 @@ read the following.
 ==========  ===========  ==========
 corner      setup slack  hold slack
 ==========  ===========  ==========
-SS          +625.4 ps    +107.3 ps
-FF          +735.3 ps    +42.5 ps
+SS          +628.5 ps    +97.9 ps
+FF          +736.6 ps    +37.1 ps
 ==========  ===========  ==========
 
 These paths run from the framer's output registers straight to the PHY's pins and pass
@@ -140,8 +141,8 @@ all on the block's centre line, and ties those nodes together. On release 1.0's 
 read 3.69% VDD and 3.99% VSS at the lanes in whole-13. Half of such a drop lay in the M6
 pin straps between the load point and the nearest M7 strap (whole-5). With the
 centre-line groups and the 5.4 um bars the worst nodes of the die are the reorder banks.
-``make top-ir``, which spreads each partition's current over its M6 straps, gives 1.427%
-VDD and 1.507% VSS, both worst at the top's own cells.
+``make top-ir``, which spreads each partition's current over its M6 straps, gives 1.254%
+VDD and 1.325% VSS, both worst at the top's own cells.
 
 For IR, each 128x64 bank draws 3 mW, each 256x64 bank 4 mW and the PHY 56 mW, all from
 the limits. The views carry no power. Each partition copy takes the total power of its
@@ -182,7 +183,7 @@ level            port skew        setup / hold
 ===============  ===============  ================
 ``rhc_lane``     35.9 ps          +4.0 / +7.9 ps
 ``rhc_coarse``   29.8 ps          +18.5 / +8.2 ps
-``kalausi_rhc``  22.1 ps          +69.1 / +14.2 ps
+``kalausi_rhc``  29.2 ps          +64.3 / +6.2 ps
 ===============  ===============  ================
 
 Setup is at SS and hold the worst of both modes and all corners, from the sign-off runs. The limit on port skew is 47.05 ps. The setup and hold figures rest on the SRAM views and are estimates.
@@ -200,10 +201,10 @@ the banks rest on their typical-only views.
 ======  ======  ===========  ==========
 mode    corner  setup worst  hold worst
 ======  ======  ===========  ==========
-func    SS      +4.0 ps      +26.6 ps
-func    FF      +230.4 ps    +8.1 ps
-shift   SS      +707.8 ps    +26.6 ps
-shift   FF      +778.8 ps    +8.1 ps
+func    SS      +4.0 ps      +24.9 ps
+func    FF      +235.4 ps    +6.2 ps
+shift   SS      +713.6 ps    +24.9 ps
+shift   FF      +782.8 ps    +6.2 ps
 ======  ======  ===========  ==========
 
 The top's constraints count its port budgets from the register nearest the mean clock

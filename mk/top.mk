@@ -237,3 +237,15 @@ phy-interface: flat-extract
 	  $(FLAT_STA) scripts/phy_interface.tcl > $(FLAT_DIR)/phy_bad_case.log 2>&1 || status=1; \
 	grep -Eq 'phy interface: slow hold +worst +-[0-9]' $(FLAT_DIR)/phy_bad_case.log || status=1; \
 	exit $$status
+
+# PARTITION PIN SLEWS
+# A query outside make signoff and CI, with no verdict: the slew at the first kit cells
+# behind every partition input, in the flat hierarchy at SS and FF.
+.PHONY: partition-pin-slews
+partition-pin-slews: flat-extract
+	for corner in slow fast; do \
+	  $(FLAT_ENV) PIN_SLEW_CORNER=$$corner PIN_SLEW_REPORT=$(FLAT_DIR)/pin_slews_$$corner.txt \
+	    $(FLAT_STA) scripts/partition_pin_slews.tcl > $(FLAT_DIR)/pin_slews_$$corner.log 2>&1 \
+	    || { tail -n 20 $(FLAT_DIR)/pin_slews_$$corner.log; exit 1; }; \
+	  grep '^partition pin slews' $(FLAT_DIR)/pin_slews_$$corner.log; \
+	done

@@ -1163,3 +1163,60 @@ the stage did not measure it.
      - 0
      - 9,094 cells
      - ``release_1_9.rst``
+   * - limits-1
+     - rhc_lane, rhc_coarse, kalausi_rhc
+     - input slew limits written into views of whole-21's routed and placed partitions
+       (lane 310 ps, ``clk`` 270 ps; coarse 310 ps, ``clk`` 305 ps); sign-off's electrical
+       check of whole-21's top with them fails, 166 pins over at SS, worst 1.681 ns
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - ``release_1_10.rst``
+   * - limits-2
+     - kalausi_rhc
+     - the top alone from whole-21's partitions and the limited views: 112 partition tie
+       cells; after routing no partition pin in the flow's electrical report; the ECO's
+       slew pass found no pin over; not signed off
+     - +38.2
+     - 0
+     - +13.7
+     - -
+     - -
+     - -
+     - ``release_1_10.rst``
+   * - whole-22 (lane)
+     - rhc_lane
+     - release 1.10, clean clone at bca61b5, one call of ``make signoff`` from synthesis;
+       databases checksum-equal to whole-21's; SIGNOFF PASS, release run PASS
+     - +4.0
+     - 0
+     - +7.9
+     - 0
+     - 0
+     - 7,561, 64.9%
+     - ``release_1_10.rst``
+   * - whole-22 (coarse)
+     - rhc_coarse
+     - checksum-equal to whole-21's; SIGNOFF PASS, release run PASS
+     - +18.5
+     - 0
+     - +8.2
+     - 0
+     - 0
+     - 4,567, 61.0%
+     - ``release_1_10.rst``
+   * - whole-22 (top)
+     - kalausi_rhc
+     - release 1.10; 112 partition tie cells; electrical passes with the views' input
+       limits, first cells behind partition inputs at most 180.2 ps at SS; SIGNOFF OPEN on
+       the parasitics of nine abutted nets alone; flat timing clean; handoff made
+     - +64.3 (+4.0 flat)
+     - 0
+     - +6.2 (+6.2 flat)
+     - 0
+     - 0
+     - 10,798 cells
+     - ``release_1_10.rst``

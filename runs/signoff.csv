@@ -1,18 +1,18 @@
 name,figure,value
 kalausi_rhc,bench_flash_cycles,512
-kalausi_rhc,cell_area_um2,1444.21
+kalausi_rhc,cell_area_um2,1693.76
 kalausi_rhc,core_area_um2,104523
 kalausi_rhc,die_area_um2,107490
-kalausi_rhc,excepted_endpoints,380
+kalausi_rhc,excepted_endpoints,374
 kalausi_rhc,exceptions,20
-kalausi_rhc,hold_slack_ns,0.014212
+kalausi_rhc,hold_slack_ns,0.006153
 kalausi_rhc,max_delays_ns,0.941
 kalausi_rhc,period_ns,0.941
-kalausi_rhc,power_mw,398.82
-kalausi_rhc,setup_slack_ns,0.069078
+kalausi_rhc,power_mw,398.833
+kalausi_rhc,setup_slack_ns,0.064299
 kalausi_rhc,synth_cells,5510
-kalausi_rhc,timed_endpoints,10192
-kalausi_rhc,wire_length_um,263336
+kalausi_rhc,timed_endpoints,10194
+kalausi_rhc,wire_length_um,280656
 rhc_coarse,bench_flash_cycles,512
 rhc_coarse,cell_area_um2,4566.94
 rhc_coarse,core_area_um2,12145.7
