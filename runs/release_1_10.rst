@@ -158,7 +158,11 @@ electrical check, with the views' input limits at every loaded partition pin::
 
 The parasitics of the nine abutted serial-side nets stay open under their pending row,
 with signoff 1.6d, and ``make serial-ports`` finds all nine on their PHY pins.
-RELEASE_RUNS
+
+The release runs gave ``SIGNOFF PASS rhc_lane: 27 passed``, ``SIGNOFF PASS rhc_coarse: 27
+passed`` and ``SIGNOFF FAIL kalausi_rhc (not signed off): 28 passed; failed:
+parasitics``, since a release run allows no open item. ``make handoff`` wrote 75 files
+from bca61b5.
 
 Slews at the partition pins
 ---------------------------
